@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile : flow stages for each level
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+ENGINE_WORK   := $(CURDIR)/build/sector_engine
+ENGINE_STAMPS := $(ENGINE_WORK)/stamps
+ENGINE_RESULT := $(ENGINE_WORK)/results/asap7/sector_engine/base
+ENGINE_LOGS   := $(ENGINE_WORK)/logs/asap7/sector_engine/base
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 is barred because it has no scan equivalent.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/sector_engine/config.mk \
+              WORK_HOME=$(ENGINE_WORK) \
+              NUM_CORES=8 \
+              OR_SEED=42 \
+              DONT_USE_CELLS="$(ENGINE_DONT_USE)"
+
+.PHONY: all FORCE
+all: place-engine
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs changes, not on a new date alone.
+# The hash covers the flow command line, file names and contents. Synthesis
+# takes only its own settings from config.mk, so a floorplan change does not
+# start it again.
+hash_of = $(shell { echo '$(ENGINE_ORFS)' $(1); cat $(1); $(if $(2),$(2);) } | sha256sum | cut -c1-32)
+
+ENGINE_CONFIG         := flow/sector_engine/config.mk
+ENGINE_SYNTH_SETTINGS := grep -E '^(ENGINE_|export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL|ASAP7|CORNER|ADDER|ABC|SLOW|FAST))' $(ENGINE_CONFIG)
+
+ENGINE_SYNTH_INPUTS := constraints/sector_engine_flow.sdc \
+                       $(sort $(wildcard rtl/common/*.sv)) \
+                       $(sort $(wildcard rtl/engine/*.sv))
+
+ENGINE_FLOORPLAN_INPUTS := $(ENGINE_CONFIG) \
+                           flow/scripts/sector_engine_pins.tcl \
+                           flow/scripts/sector_engine_macros.tcl \
+                           flow/scripts/sector_engine_strips.tcl \
+                           flow/scripts/sector_engine_pdn.tcl
+
+ENGINE_PLACE_INPUTS := $(ENGINE_CONFIG)
+
+ENGINE_REPORT_INPUTS := flow/scripts/sector_engine_timing.tcl \
+                        flow/scripts/sector_engine_image.tcl \
+                        constraints/sector_engine_func.sdc
+
+$(ENGINE_STAMPS)/synth.hash:     HASH = $(call hash_of,$(ENGINE_SYNTH_INPUTS),$(ENGINE_SYNTH_SETTINGS))
+$(ENGINE_STAMPS)/floorplan.hash: HASH = $(call hash_of,$(ENGINE_FLOORPLAN_INPUTS))
+$(ENGINE_STAMPS)/place.hash:     HASH = $(call hash_of,$(ENGINE_PLACE_INPUTS))
+$(ENGINE_STAMPS)/report.hash:    HASH = $(call hash_of,$(ENGINE_REPORT_INPUTS))
+
+$(ENGINE_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@echo $(HASH) | cmp -s - $@ || echo $(HASH) > $@
+
+# ----------------------------------------------------------------------------
+# Sector engine
+# ----------------------------------------------------------------------------
+
+.PHONY: synth-engine floorplan-engine place-engine early-engine check-engine
+
+synth-engine: $(ENGINE_STAMPS)/synth.done
+floorplan-engine: $(ENGINE_STAMPS)/floorplan.done
+place-engine: $(ENGINE_STAMPS)/report.done
+
+$(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.hash
+	$(ENGINE_ORFS) clean_synth
+	$(ENGINE_ORFS) synth
+	cp $(ENGINE_RESULT)/1_2_yosys.v $(ENGINE_WORK)/synth.v
+	touch $@
+
+$(ENGINE_STAMPS)/floorplan.done: $(ENGINE_STAMPS)/synth.done $(ENGINE_STAMPS)/floorplan.hash
+	$(ENGINE_ORFS) clean_floorplan
+	$(ENGINE_ORFS) do-floorplan
+	touch $@
+
+$(ENGINE_STAMPS)/place.done: $(ENGINE_STAMPS)/floorplan.done $(ENGINE_STAMPS)/place.hash
+	$(ENGINE_ORFS) clean_place
+	$(ENGINE_ORFS) do-place
+	cp $(ENGINE_RESULT)/3_place.odb $(ENGINE_WORK)/placed.odb
+	touch $@
+
+# Setup timing at SS with the functional SDC, and a picture of the placement
+$(ENGINE_STAMPS)/report.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/report.hash
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_timing.tcl RUN_LOG_NAME_STEM=3_timing_ss
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_image.tcl RUN_LOG_NAME_STEM=3_image
+	touch $@
+
+early-engine: $(ENGINE_STAMPS)/place.done
+	signoff run signoff/sector_engine.toml --early build/sector_engine/placed.odb
+
+check-engine: $(ENGINE_STAMPS)/place.done
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-engine route-engine gds-engine views-engine
+cts-engine route-engine gds-engine views-engine:
+	@echo "$@: not implemented yet"
+	@false

@@ -1,0 +1,633 @@
+======================
+Ilion-RM Specification
+======================
+
+1 Design
+========
+
+Ilion-RM is the road manager of a second-stage muon trigger. It takes
+drift-tube hits from 16 front-end streams and muon candidates from the
+first-stage trigger, fits every candidate inside its road and sends the fitted
+tracks out, sorted by sagitta, once per bunch crossing. The chip serves eight
+trigger sectors. Each sector is fitted by one copy of a hardened partition,
+the sector engine (``sector_engine``), and the top level (``ilion_rm``)
+holds the hit ingest and router, the candidate dispatcher, the track sorter,
+the register ring and the root clock control. The design is built on the
+ASAP7 PDK and closes at 1,040 ps on ``clk_core``. Every engine holds six
+``fakeram7_256x32`` SRAMs as hit banks, 48 macros in all.
+
+Ports, word formats, registers and the outcome of every conflict seen from
+the pins are given in *Ilion-RM Interface*. Chip integration is covered by
+*Ilion-RM Integration Notes*.
+
+2 Sector Engine
+===============
+
+2.1 Units
+---------
+
+The engine is made of the units below. The fit units are grouped under one
+``fit_array`` instance, and all other units form the memory side.
+
+==========================  ===================================================
+Unit (module)               Function
+==========================  ===================================================
+``hit_writer``              Two lane input registers, tag extension, six write
+                            queues of 8 entries
+``hit_bank`` (six)          SRAM wrapper with output register, reset sweep and
+                            scrub pass
+``road_unit``               24 addresses per candidate, tangent offset ``dx``,
+                            outside flags, shared-address mask
+``read_scheduler``          Shared reads first, then per-slot bank choice
+``bank_arbiter`` (six)      Port priority of one bank and the conflict rule
+``read_crossbar``           6-to-2 crossbar and crossbar register
+``fit_slot`` (two)          Filter, tangent offsets, histogram, row maxima,
+                            running peak
+``ownership_scoreboard``    Owner and stored offsets of every hit of the pair
+``award_unit``              Three-cycle award loop over the shared hits
+``segment_unit``            Station means and sagitta from the final peak
+``engine_control``          Pair sequencing, configuration capture,
+                            ``cand_ready``, ``busy``, status pulses
+==========================  ===================================================
+
+2.2 Data Flow
+-------------
+
+Hits arrive on two lanes. The hit writer extends each 7-bit tag to a 12-bit
+crossing against the engine's registered copy of ``bx_count`` and queues the
+hit for its bank. A bank holds one station multilayer (4 layers of 64 tubes),
+and the word of a tube is addressed by ``{layer in bank, tube}``. A write
+replaces the word, so a bank holds the latest hit of every tube.
+
+A pair is one or two candidates of one sector and one crossing. Slot 0 holds
+the first candidate and slot 1 the second, and a lone candidate runs in slot 0.
+At the transfer the engine extends the candidate tag and samples
+``cfg_window``, ``cfg_radius_max`` and ``cfg_min_votes``, which then hold for
+the whole pair. The road unit turns each candidate into one address per layer,
+24 per slot and 4 per bank, and marks the layers where both slots address the
+same word. The read scheduler sends the reads, the crossbar delivers each
+word to its slot, and each slot filters the word and votes it into its
+histogram. After the last vote the award unit settles the shared hits, and
+the segment unit computes the sagitta of each slot. Both tracks leave the
+engine in one cycle.
+
+2.3 Road
+--------
+
+For slot *s* with candidate position ``pos`` (10 bits, unsigned) and
+``slope`` (8 bits, signed), layer *l* = 0 to 23 lies in bank *l* / 4 at layer
+in bank *j* = *l* mod 4. The road unit computes the values below in units of
+*q* = tube pitch / 16.
+
+* *P(l)* = ``pos`` + ``slope`` x *l*, signed, 13 bits wide.
+* *st(l)* = 8 for odd *l* and 0 for even *l*, which is the half-tube stagger.
+* *u* = *P(l)* - *st(l)*.
+
+When *u* < 0 or *u* >= 1024 the layer lies outside the chamber. The tube is
+clamped to 0 (for *u* < 0) or 63, the word is still read, the filter rejects
+it and *dx* = 0. Otherwise the tube is *t* = *u*\ [9:4] and *dx* = 8 -
+*u*\ [3:0] (signed, -7 to 8), which is the tube centre minus the road position.
+The address of layer *l* is ``{j, t}``. Layer *l* is a shared address when
+both slots hold a candidate and their addresses in that layer are equal.
+
+2.4 Read Scheduling
+-------------------
+
+Every slot reads exactly one word per layer. The reads of a pair are sent
+in two phases.
+
+1. The shared addresses are read first, one per cycle in layer order. Each
+   word goes to both slots in the same cycle.
+2. The remaining reads are sent per slot. In every cycle each slot asks for
+   the bank where it has the most reads left, ties to the lowest bank, and
+   names as second choice the bank with most reads left among the others
+   (same tie rule). Within a bank a slot reads its layers in layer order.
+
+When the first choices of both slots are the same bank, one slot is served
+and the other takes its second choice, or idles when it has none. The
+conflict rule decides which slot is served.
+
+====================  ========================================================
+Revision              Slot served on a conflict
+====================  ========================================================
+Base                  Slot 0
+ECO                   The slot with more reads left in its whole road, ties
+                      to slot 0
+====================  ========================================================
+
+A lone candidate reads its 24 words in 24 cycles.
+
+**Bound of 28 cycles.** With *S* shared addresses, phase 1 takes *S* cycles.
+A shared address takes the same bank and layer in both roads, so both slots
+enter phase 2 with the same number of reads left in every bank, 4 - *S_b*
+for bank *b*. The length of phase 2 then depends only on the six counts
+*S_b* (0 to 4), which gives 5^6 = 15,625 patterns. All of them were worked
+through under both rules, and the read phase *I* takes the cycles below.
+
+==================  =============  ==========================================
+Shared addresses    Longest *I*    Pattern reaching it
+==================  =============  ==========================================
+0 to 16 (even)      24             every pattern
+1 to 17 (odd)       25             every pattern
+18, 19, 20          *S* + 8        one bank with no shared address
+21 to 24            48 - *S*       unshared layers of both slots in one bank
+==================  =============  ==========================================
+
+A bank with no shared address must serve 8 reads in phase 2, one per cycle,
+so *I* = *S* + 8 whenever such a bank exists and *S* is 18 or more. The worst
+case is *S* = 20 with the four unshared layers of both slots in one bank, so
+*I* = 20 + 8 = 28. Two slots never take less than 24 cycles, because each
+slot reads one word per cycle. The pattern in which banks 1, 3 and 5 hold
+only shared addresses and banks 0, 2 and 4 only unshared ones takes 24
+cycles under both rules. The two rules give the same bound, because phase 2
+always starts from equal counts.
+
+2.5 Bank Port
+-------------
+
+Each bank has one port and serves one access per cycle, in the priority order
+below.
+
+1. Pair read
+2. Reset-sweep write
+3. Hit write (head of the bank's queue)
+4. Scrub access
+
+Reads never wait for writes, so hit traffic cannot lengthen the latency.
+
+2.6 Filter and Tangent Offsets
+------------------------------
+
+A word read for slot *s* in layer *l* is accepted when the layer is not
+outside, the word's valid bit is 1, the age of the hit against the candidate
+is within the window (*Ilion-RM Interface*, section 4) and the radius is at
+most ``cfg_radius_max``.
+
+With *A* = ``ANGLE_BINS`` angle rows, row *k* = 0 to *A* - 1 and radius *R* =
+radius[10:8] (0 to 7, in *q*), the offsets of an accepted hit are:
+
+* *m_k* = 2 *k* - (*A* - 1), and *w_l* = 2 *l* - 23.
+* *term(k, l)* = floor(*m_k* x *w_l* / 16), an arithmetic shift right by 4.
+* *a+* = *dx* - *term* + *R* and *a-* = *dx* - *term* - *R*.
+* *bin+* = (*a+* + 32) >> 1 and *bin-* = (*a-* + 32) >> 1.
+
+At *A* = 10 the term lies in -13 to 12, so \|\ *a*\ \| <= 28 and both bins lie
+in 2 to 30. Every accepted hit therefore adds exactly 2 *A* counts for every
+*A* from 6 to 10.
+
+2.7 Histogram and Peak
+----------------------
+
+Each slot holds *A* rows of 32 bins of 6 bits, cleared at the start of each
+pair. An accepted hit adds 1 to bin (*k*, *bin+*) and 1 to bin (*k*, *bin-*)
+in every row, 2 when the two coincide. A bin holds at most 48 counts (24
+hits), so it never saturates on the way up.
+
+The peak is the bin with the largest count. Ties go to the lowest index *k* x
+32 + *b*. A slot with no accepted hit has the peak height 0 at *k* = 0, *b* = 0.
+The running peak is updated from the bins touched by each vote and is exact
+one cycle after the last vote.
+
+2.8 Shared Hits and Awards
+--------------------------
+
+A hit is shared when its layer is a shared address and both filters accept
+it. When only one filter accepts a hit in a shared address, the hit belongs
+to that slot without an award, so a slot never loses votes it did not cast.
+
+The first 12 shared hits in layer order are awarded. Shared hits beyond 12 are
+still read and keep their votes in both slots, are not awarded, and set the
+shared-overflow flag of both tracks. The engine then pulses
+``sts_shared_overflow`` once for the pair. A pair can hold up to 24 shared
+hits (one per layer), but never more than 12 awards, so the award loop takes
+at most 36 cycles.
+
+One award takes three cycles and awards are never overlapped, because each
+one must see the peak moved by the one before.
+
+1. For each slot with peak (*k\*_s*, *b\*_s*), the residual is the smaller of
+   \|\ *bin+_s(k\*_s)* - *b\*_s*\ \| and \|\ *bin-_s(k\*_s)* - *b\*_s*\ \|,
+   using that slot's own offsets stored at vote time. Slot 0 wins when its
+   residual is less than or equal to that of slot 1.
+2. The loser's bins at its stored offsets are decremented in every row (by 2
+   where *bin+* = *bin-*), saturating at 0, and its row maxima are
+   recomputed. A decrement below zero is a design error and is caught by an
+   assertion.
+3. The maximum over the rows gives the loser's new peak, with the tie rule of
+   section 2.7.
+
+The winner's histogram and peak are unchanged, and the loser no longer owns
+the hit.
+
+2.9 Segment and Sagitta
+-----------------------
+
+A hit is owned by a slot when the slot accepted it and did not lose it in an
+award. With the final peak (*k\**, *b\**) of the slot, every owned hit in
+layer *l* gives the residual *r_l*:
+
+* *d+* = *bin+(k\*)* - *b\** and *d-* = *bin-(k\*)* - *b\** (signed).
+* *r_l* = *d+* when \|\ *d+*\ \| <= \|\ *d-*\ \|, otherwise *d-*.
+
+Station *s* = 0, 1, 2 covers layers 8 *s* to 8 *s* + 7 (banks 2 *s* and
+2 *s* + 1). With *S_s* the sum of *r_l* over the owned hits of station *s* and
+*n_s* their count, the results are:
+
+* mean_s = (*S_s* x RECIP[*n_s*]) >>> 4, an arithmetic shift with floor,
+  where RECIP = {0, 256, 128, 85, 64, 51, 43, 37, 32} for *n* = 0 to 8.
+* sagitta = mean_1 - ((mean_0 + mean_2) >>> 1), 14 bits signed, in units of
+  bin / 16.
+* station missing when any *n_s* is 0.
+* fit valid when the peak height is at least ``cfg_min_votes``.
+
+A mean lies within +/-496, so the sagitta never exceeds 14 bits.
+
+2.10 Latency
+------------
+
+Latency is counted from the candidate at the engine pins in its transfer
+cycle (cycle 0) to ``trk_valid`` at the pins. The budget below holds for
+``ANGLE_BINS`` = 6 to 10 and for both conflict rules, because every stage has
+a fixed cycle count and the read phase is bounded by 28 cycles under both
+rules.
+
+==============================================  ========  ============
+Stage                                           Cycles    Ends in cycle
+==============================================  ========  ============
+Candidate input register and tag extension      1         1
+Road addresses and shared mask                  1         2
+Read phase, worst case                          28        30
+SRAM access and bank output register            2         32
+Crossbar register                               1         33
+Filter and tangent offsets                      2         35
+Histogram update                                1         36
+Running peak                                    1         37
+Awards, 12 at 3 cycles                          36        73
+Segment and sagitta                             3         76
+Output register                                 1         77
+**Total (limit 80)**                            **77**
+==============================================  ========  ============
+
+A pair with *n* awards takes 3 *n* award cycles, so the latency is at most
+41 + 3 *n*. The limit of 80 cycles leaves a margin of 3.
+
+2.11 Pair Interval
+------------------
+
+The pair interval is the mean number of cycles between transfers under
+sustained load, with a limit of 72. The histograms are the resource that one
+pair holds longest. The next pair may start its read phase while the previous
+pair is still in its awards, as long as its first vote comes after the
+histograms are cleared and the segment unit has taken the previous pair.
+From a pair's first read to its first vote takes 6 cycles (3 to the crossbar
+register, 2 in the filter, 1 to vote), and this part overlaps the previous
+pair. The interval between the first reads of consecutive pairs is built up
+per stage as follows.
+
+=====================================================  ========
+Stage held by the pair                                 Cycles
+=====================================================  ========
+Read phase, worst case                                 28
+Last read to crossbar register                         3
+Filter and tangent offsets                             2
+Histogram update                                       1
+Running peak                                           1
+Awards, 12 at 3 cycles                                 36
+Histogram clear, segment unit takes the pair           1
+Next pair's first read to first vote, overlapped       -6
+**Engine, worst case**                                 **66**
+Top's reaction to ``cand_ready`` (registered copy and  up to 2
+dispatcher output)
+**Worst case at the top (limit 72)**                   **68**
+=====================================================  ========
+
+In general the interval is *I* + 3 *n* + 2 cycles for read phase *I* and *n*
+awards. The largest *I* (28) needs 20 shared addresses, so 12 awards can
+occur together with it, and the engine bound of 66 is reached. The stages do
+not depend on ``ANGLE_BINS``, and *I* has the same bound under both conflict
+rules, so the figures hold for *A* = 6 to 10 and both revisions. A pair
+never takes less than 26 cycles, so read phases of consecutive pairs never
+overlap.
+
+2.12 Write Queues and Hit Rate
+------------------------------
+
+Each bank has a write queue of 8 entries that takes up to 2 hits per cycle
+(lane 0 first). No hit is dropped when each bank receives at most 8 hits in
+any 16 consecutive cycles and at most one hit per cycle, for example one hit
+every two cycles or bursts of 8. The derivation follows.
+
+A queue is written in every port cycle not taken by a pair read, because the
+sweep runs only while the top drops the sector's hits and the scrub has the
+lowest priority. The backlog at the end of any window of cycles is at most
+the hits that arrive in the window less the free port cycles in it. A bank
+serves at most 8 reads per pair (4 per slot, a shared read counting once),
+and the read patterns of all 15,625 shared-address patterns were worked
+through under both rules, for one pair alone and for two pairs 2 to 6 cycles
+apart. The largest backlog is given below.
+
+=============================================  =================  ============
+Arrivals at one bank                           Largest backlog    Queue of 8
+=============================================  =================  ============
+8 in 16 cycles, one per cycle, one pair or     8                  no drop
+pairs 2 to 6 cycles apart
+8 in 16 cycles, two per cycle, one pair        8                  no drop
+8 in 16 cycles, two per cycle, pairs 2 to 5    9                  one drop
+cycles apart
+7 in 16 cycles, two per cycle, one pair or     7                  no drop
+pairs 2 to 6 cycles apart
+=============================================  =================  ============
+
+The backlog of 9 needs a bank that serves 8 reads of one pair in a row and
+then the 4 shared reads that open the next pair, 12 reads within 20 cycles,
+with two bursts of 8 hits at two per cycle placed around them. The rate is
+therefore stated with at most one hit per cycle per bank.
+
+2.13 Reset Sweep and Scrub
+--------------------------
+
+After ``rst_core`` falls the engine writes an invalid word to all 256
+addresses of every bank, which takes 256 cycles. ``hit_ready`` rises when the
+sweep ends, and ``cand_ready`` stays low until then.
+
+A scrub pass starts on ``scrub_req`` and is ignored while a pass runs or
+during the sweep. It reads every word of every bank in address order, in port
+cycles left free by reads and writes, and writes an invalid word where the
+stored hit is valid and its age (*C* - *X_h*, plus 3,564 when negative) is at
+least 2,048 crossings. The invalidating write is cancelled when a hit write
+to the same address was granted after the scrub read. On idle banks a pass
+takes 256 to 512 cycles. With a pass every 1,024 crossings no stored hit
+grows older than about 3,100 crossings, well short of the orbit of 3,564, so
+an old word cannot alias into a window.
+
+2.14 Busy and Internal Clock Gates
+----------------------------------
+
+``busy`` is a registered output. It covers the input registers, the write
+queues, a pair anywhere in the pipeline, the reset sweep, a scrub pass, the
+output registers and pending status pulses. It stays high for at least 2
+cycles after all of these have ended.
+
+The histograms, the ownership scoreboard and the segment unit have clock
+gates of their own, which are enabled while they hold a pair. All flops use
+synchronous resets except those inside the synchronizer wrappers.
+
+3 Top Level
+===========
+
+The top contains the units below. Every engine port is driven from a top
+register and every engine output is registered at the top.
+
+======================  ======================================================
+Unit                    Function
+======================  ======================================================
+Hit ingest              16 stream input registers (32 bits and valid) and the
+                        ``hit_bcr`` register, phase counter and ``bx_count``
+Hit router              A queue of 4 per stream, and per sector two lanes,
+                        each an 8-to-1 round-robin over half of the streams
+Candidate dispatcher    8 sector queues of 4, pairing by crossing, send
+                        control per engine
+Track sorter            Collection of up to 16 tracks per crossing period,
+                        sort by \|sagitta\|, 4 words per cycle out
+Register ring           Byte-wide ring node on ``clk_ring``, handshake to
+                        the core registers, configuration and counters
+Root clock control      Sector clock gates, scrub wake timer, reset
+                        synchronizers and reset distribution
+======================  ======================================================
+
+The top sends a pair to an engine only when the engine is awake, the top's
+registered copy of ``cand_ready`` is high and at least 4 cycles have passed
+since the last pair to that engine, which is the round trip of
+``cand_ready``.
+
+4 Clocking
+==========
+
+4.1 Clocks
+----------
+
+The design has two clocks, both from outside the block. Their periods are
+given below.
+
+===============  ==========  ===========  ==================================
+Clock            ``func``    ``shift``    Source
+===============  ==========  ===========  ==================================
+``clk_core``     1,040 ps    10 ns        24 x 40.079 MHz bunch clock (PLL)
+``clk_ring``     20 ns       10 ns        Ring clock, asynchronous to core
+===============  ==========  ===========  ==================================
+
+One bunch crossing is 24 ``clk_core`` cycles (24 x 1,040 ps = 24.96 ns,
+within 0.04% of the 24.95 ns bunch spacing). The phase counter (0 to 23)
+defines the crossing period used by the sorter. Signals between the two
+clocks cross only through the register handshake and two-flop synchronizers.
+
+4.2 Sector Clock Gate
+---------------------
+
+Each sector has one clock gate at the engine's clock pin. Its enable is high
+when any of the following holds:
+
+* the core domain is in reset,
+* the top's registered copy of the engine's ``busy`` is high,
+* the router or the dispatcher holds a hit or a candidate for the sector,
+* a scrub wake is pending or running,
+* fewer than 8 cycles have passed since the last transfer (hit, pair or
+  ``scrub_req``) to the engine.
+
+The gate closes only after all of these have been false for 2 consecutive
+cycles. The sector is awake when the enable has been high for at least 2
+cycles, and the router and dispatcher grant a sector only while it is awake,
+so the gate is open 2 cycles before a hit or pair reaches the engine pins.
+
+The end of an engine's ``rst_core`` counts as a transfer for this hold, so
+the gate stays open until ``busy`` reports the reset sweep.
+
+The hold of 8 cycles covers the path from a transfer to the gate. A transfer
+at the pins in cycle 0 is in the input register in cycle 1, ``busy`` is high
+at the engine pins in cycle 2 and in the top's register in cycle 3. The hold
+therefore ends well after ``busy`` has taken over.
+
+4.3 Scrub Wake
+--------------
+
+Every 1,024 crossings (``bx_count[9:0]`` wraps to 0 at phase 0) every sector
+gets a scrub request. Its gate opens and, once the sector is awake, the
+engine gets a one-cycle ``scrub_req``.
+
+4.4 Idle Power
+--------------
+
+Idle means no hits and no candidates while ``clk_core`` runs. All sector
+gates are then closed except during scrub wakes. A scrub pass takes at most
+512 cycles of the 24,576 cycles between wakes, so the wakes cost about 2% of
+an engine's clock power. The ingest, router, dispatcher and sorter registers
+have clock gates enabled by valid data, so at idle the clock power that
+remains is the top's tree up to the sector gates and those register gates,
+and the ring clock. The idle standard-cell power, leakage included, must be
+at most 15% of the full-load figure over the whole design.
+
+5 Resets
+========
+
+5.1 Reset Synchronizers
+-----------------------
+
+Each domain has one asynchronous active-low reset input (``rst_core_n``,
+``rst_ring_n``). Each is asserted asynchronously into a two-flop
+synchronizer and released synchronously, then passes two plain flops in its
+own domain so that assertion is also synchronous at the logic, and then one
+distribution register. The units therefore leave reset on the fifth rising
+edge after the input rises. The engines get ``rst_core`` from a top register.
+Both clocks must run during reset.
+
+5.2 Minimum Length
+------------------
+
+Both reset inputs must be held low for at least 100 ns. The slowest clock,
+``clk_ring``, sets this length, which is made up as follows.
+
+=====================================================  ===========
+Part                                                   ``clk_ring``
+                                                       periods
+=====================================================  ===========
+Reset input to the first ring edge (asynchronous)      1
+Two plain flops after the synchronizer                 2
+Ring side's two-flop copy of the core reset            2
+**Minimum length (100 ns)**                            **5**
+=====================================================  ===========
+
+The ring's copy of the core reset must see every core reset, to end an open
+handshake with an error response and to set ``STATUS.RELOAD``. The core side
+needs only a few of the more than 96 ``clk_core`` periods that 100 ns
+contains to clear its synchronizer, its distribution flops and the engines'
+pipelines.
+
+5.3 Effect of Each Reset
+------------------------
+
+The table below lists what each reset clears.
+
+==============================  ==========================  =================
+State                           ``rst_core_n``              ``rst_ring_n``
+==============================  ==========================  =================
+Configuration registers         To defaults                 Untouched
+Counters, ``bx_count``, phase   To 0                        Untouched
+Engines                         Reset, then swept           Untouched
+Router, dispatcher, sorter      Emptied                     Untouched
+Open register handshake         Ended, error response       Ring side cleared
+Ring node, frame in progress    Untouched                   Cleared, dropped
+``STATUS``                      ``RELOAD`` set              Cleared
+==============================  ==========================  =================
+
+While a domain is in reset no port behind it accepts a transfer. Hits and
+candidates are not taken during a core reset, and core-register requests get
+an error response.
+
+6 Test
+======
+
+The design has full scan. Every flop is a scan flop except the flops inside
+``sync_bit`` and ``reset_sync``, which stay off the chains. Each chain is on
+one clock. The engine has four chains and the top five, four on
+``clk_core`` and one on ``clk_ring``, so the chip has 8 x 4 + 5 = 37 chains.
+``scan_mode`` drives the test enable of every clock gate, the sector gates
+included, so every gate is open in scan. In ``shift`` both clocks run at
+10 ns. The engine's ``scan_out`` is tied low in the RTL and the chains are
+added at layout.
+
+7 Floorplan
+===========
+
+7.1 Sector Engine
+-----------------
+
+The engine is a portrait rectangle of 1.6:1 at 52% starting utilization,
+routed on M1 to M6 with its power grid up to M6. Its six banks stand in two
+stacks of three, flush with the west and east edges, with their pin edges
+facing inward. The ``fakeram7_256x32`` has its pins on its west edge, so the
+east stack is unrotated and the west stack mirrored (MY). The strip beside
+each stack holds that stack's write queues, bank arbiters and output
+registers, and is placed at no more than 60% density so that the ECO's cells
+can be legalized there. The crossbar lies between the stacks near the pin
+edge. The two fit slots lie side by side in the middle with the award unit
+and the scoreboard between them, so the award loop never shares a channel
+with the read buses. All engine pins (about 380) are on the south edge.
+
+7.2 Top
+-------
+
+The eight engines stand in two rows of four with plain channels of 10 to
+12 um between columns. The top row is unrotated (R0) and the bottom row
+mirrored about the x axis (MX), so the pins of every engine face a band of
+about 40 um between the rows. The band holds the router, dispatcher, sorter,
+clock control and ring. A strip along the west edge holds the hit ingest and
+one along the east edge the track output registers. Candidates enter through
+the middle channel from the north edge, and clock, reset, ring and scan from
+the south edge. The top routes signals on M1 to M7 and straps power on M7 to
+M9 over the engines.
+
+7.3 Derived Sizes
+-----------------
+
+The engine outline is set from the cell area of the first synthesis. With
+standard-cell area *C* and macro area *M* = 6 x 8.36 x 42.0 um = 2,107 um2,
+the core area is (*C* + *M*) / 0.52 and the width is the square root of that
+area divided by 1.6. The current estimate rests on about 7,300 flops at
+``ANGLE_BINS`` = 8 (2,667 um2 as scan flops) and gives *C* of about
+4,930 um2. The top follows from the engine: four engine widths, three
+channels of 12 um and two edge strips of 10 um across, two engine heights and
+the band of 40 um up. The table gives the estimate next to the figures that
+the runs will fill in.
+
+=====================================  ========================  ============
+Size                                   Estimate                  Measured
+=====================================  ========================  ============
+Engine standard-cell area *C*          4,930 um2                 see runs
+Engine core area (*C* + *M*) / 0.52    13,530 um2                see runs
+Engine outline, set from the first     92 x 147 um               see runs
+synthesis
+Bank stack height                      3 x 42.0 = 126 um         126 um
+Top width, 4 x 92 + 3 x 12 + 2 x 10    424, about 425 um         see runs
+Top height, 2 x 147 + 40               334, about 335 um         see runs
+=====================================  ========================  ============
+
+8 Budgets
+=========
+
+The budgets of the two levels are listed below. The cell ceilings and the
+IR-drop shares are limits of the sign-off, the cell counts are estimates.
+
+===================================  ========================  ==================
+Budget                               Sector engine             Top
+===================================  ========================  ==================
+Cells, estimate (ceiling)            25,000 (50,000)           16,000 (32,000)
+Static IR drop per rail, typical     0.75%, from its M6 pins   1.75%, from M9
+                                                               points at 30 um
+                                                               pitch
+Each SRAM                            2.5 mW                    counted in the
+                                                               engines
+SLVT share of cells                  at most 32%               at most 32%
+Idle standard-cell power             whole design, at most     same limit
+                                     15% of full load
+Latency, candidate to track          80 cycles                 not budgeted
+Pair interval                        72 cycles                 72 cycles, slowest
+                                                               sector
+===================================  ========================  ==================
+
+The two IR shares add to the 2.5% per rail of the chip, since the drops of the
+levels add. The top's IR check carries the current of the eight engines,
+each counted from its own power run.
+
+9 ECO
+=====
+
+After netlist freeze one ECO changes the conflict rule of the bank arbiters
+to the ECO rule of section 2.4 (more reads left in the whole road wins, ties
+to slot 0). The change lies on the SRAM address path, about 60 gates and one
+flop per bank, which are placed in the bank strips at their reserved density.
+New flops join existing clock leaves and scan chains. The clock tree, the
+macros, the partition pins and the top stay frozen. The ECO is a script on
+the routed database of the sector engine, checked for equivalence with the
+changed RTL and signed off again to the same targets. The read phase stays
+within 28 cycles under the new rule, so the 80-cycle bound holds. Both
+revisions are delivered.

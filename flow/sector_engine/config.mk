@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk : sector engine OpenROAD-flow-scripts settings
+# ============================================================================
+
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ENGINE_FLOW := $(ENGINE_ROOT)/flow/scripts
+
+export DESIGN_NAME     = sector_engine
+export DESIGN_NICKNAME = sector_engine
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(sort $(wildcard $(ENGINE_ROOT)/rtl/common/*.sv)) \
+                            $(sort $(wildcard $(ENGINE_ROOT)/rtl/engine/*.sv))
+
+# The flow SDC leaves scan_en and scan_mode free; sign-off reads the func
+# and shift SDC files.
+export SDC_FILE        = $(ENGINE_ROOT)/constraints/sector_engine_flow.sdc
+export ENGINE_SDC_FUNC = $(ENGINE_ROOT)/constraints/sector_engine_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# LVT comes first, so flops, tie cells and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map (FAx1, HAxp5) and the abc call inside synth gave slow
+# arithmetic on this kit. ABC then maps for delay against the SDC period.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Portrait 1.6:1 core at 52% utilization of the synthesised cells and banks
+# (15,090 um2): 2,494 sites by 798 rows.
+export DIE_AREA  = 0 0 136.836 217.620
+export CORE_AREA = 1.080 1.080 135.756 216.540
+
+export MACRO_PLACEMENT_TCL  = $(ENGINE_FLOW)/sector_engine_macros.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_strips.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/sector_engine_pins.tcl
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+
+export PDN_TCL = $(ENGINE_FLOW)/sector_engine_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Cells fill about 50% of the rows left beside the banks and their halos.
+# The target leaves 10 points over that for repair buffers.
+export PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0

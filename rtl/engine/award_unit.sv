@@ -1,0 +1,147 @@
+// ============================================================================
+// award_unit.sv : three-cycle award loop over shared hits
+// ============================================================================
+
+module award_unit #(
+  parameter int ANGLE_BINS = ilion_pkg::ANGLE_BINS_DEFAULT
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    start,
+  input  logic                    pending_any,
+
+  input  logic [ANGLE_BINS*5-1:0] touch_plus0,
+  input  logic [ANGLE_BINS*5-1:0] touch_minus0,
+  input  logic [ANGLE_BINS*5-1:0] touch_plus1,
+  input  logic [ANGLE_BINS*5-1:0] touch_minus1,
+  input  logic [3:0]              peak_row0,
+  input  logic [4:0]              peak_bin0,
+  input  logic [3:0]              peak_row1,
+  input  logic [4:0]              peak_bin1,
+
+  output logic                    take,
+  output logic                    commit,
+  output logic                    winner,
+  output logic                    decrement0,
+  output logic                    decrement1,
+  output logic                    row_reload0,
+  output logic                    row_reload1,
+  output logic                    segment_go,
+  output logic                    overflow,
+  output logic                    active
+);
+
+  localparam int AWARD_LIMIT = ilion_pkg::SHARED_AWARD_LIMIT;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RESIDUAL,
+    RELOAD,
+    PEAK
+  } phase_t;
+
+  phase_t     phase;
+  logic [3:0] award_count;
+  logic       loser;
+
+  // ==========================================================================
+  // Residuals at each slot's current peak row
+  // ==========================================================================
+
+  function automatic logic [4:0] distance(input logic [4:0] first, input logic [4:0] second);
+    return (first >= second) ? first - second : second - first;
+  endfunction
+
+  logic [4:0] plus_at_peak0;
+  logic [4:0] minus_at_peak0;
+  logic [4:0] plus_at_peak1;
+  logic [4:0] minus_at_peak1;
+
+  always_comb begin
+    plus_at_peak0  = '0;
+    minus_at_peak0 = '0;
+    plus_at_peak1  = '0;
+    minus_at_peak1 = '0;
+    for (int row = 0; row < ANGLE_BINS; row++) begin
+      if (peak_row0 == 4'(row)) begin
+        plus_at_peak0  = touch_plus0[5*row +: 5];
+        minus_at_peak0 = touch_minus0[5*row +: 5];
+      end
+      if (peak_row1 == 4'(row)) begin
+        plus_at_peak1  = touch_plus1[5*row +: 5];
+        minus_at_peak1 = touch_minus1[5*row +: 5];
+      end
+    end
+  end
+
+  logic [4:0] plus_distance0;
+  logic [4:0] minus_distance0;
+  logic [4:0] plus_distance1;
+  logic [4:0] minus_distance1;
+  logic [4:0] residual0;
+  logic [4:0] residual1;
+
+  assign plus_distance0  = distance(plus_at_peak0, peak_bin0);
+  assign minus_distance0 = distance(minus_at_peak0, peak_bin0);
+  assign plus_distance1  = distance(plus_at_peak1, peak_bin1);
+  assign minus_distance1 = distance(minus_at_peak1, peak_bin1);
+  assign residual0       = (plus_distance0 <= minus_distance0) ? plus_distance0 : minus_distance0;
+  assign residual1       = (plus_distance1 <= minus_distance1) ? plus_distance1 : minus_distance1;
+
+  // ==========================================================================
+  // Loop control
+  // ==========================================================================
+
+  logic choose;
+  logic another;
+
+  assign choose  = (phase == IDLE && start) || phase == PEAK;
+  assign another = pending_any && (award_count < 4'(AWARD_LIMIT));
+  assign take    = choose && another;
+
+  assign commit      = phase == RESIDUAL;
+  assign winner      = residual1 < residual0;
+  assign decrement0  = commit && winner;
+  assign decrement1  = commit && !winner;
+  assign row_reload0 = (phase == RELOAD) && !loser;
+  assign row_reload1 = (phase == RELOAD) && loser;
+  assign active      = phase != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase       <= IDLE;
+      award_count <= '0;
+      loser       <= 1'b0;
+      segment_go  <= 1'b0;
+      overflow    <= 1'b0;
+    end else begin
+      segment_go <= choose && !another;
+
+      if (choose && !another) begin
+        overflow <= pending_any;
+      end
+
+      if (choose && !another) begin
+        award_count <= '0;
+      end else if (commit) begin
+        award_count <= award_count + 4'd1;
+      end
+
+      if (commit) begin
+        loser <= !winner;
+      end
+
+      case (phase)
+        IDLE:     phase <= take ? RESIDUAL : IDLE;
+        RESIDUAL: phase <= RELOAD;
+        RELOAD:   phase <= PEAK;
+        PEAK:     phase <= take ? RESIDUAL : IDLE;
+        default:  phase <= IDLE;
+      endcase
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !start || phase == IDLE);
+
+endmodule

@@ -1,0 +1,84 @@
+// ============================================================================
+// road_unit.sv : road addresses, offsets and shared mask
+// ============================================================================
+
+module road_unit (
+  input  logic                  clk,
+  input  logic                  load,
+  input  logic [1:0]            slots,
+  input  logic [1:0][9:0]       pos,
+  input  logic [1:0][7:0]       slope,
+  output logic [1:0][23:0][7:0] address,
+  output logic [1:0][119:0]     dx,
+  output logic [1:0][23:0]      outside,
+  output logic [23:0]           shared_mask
+);
+
+  logic [1:0][23:0][7:0] address_next;
+  logic [1:0][119:0]     dx_next;
+  logic [1:0][23:0]      outside_next;
+  logic [23:0]           shared_next;
+
+  // ==========================================================================
+  // Road position per slot and layer
+  // ==========================================================================
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic signed [12:0] pos_wide;
+    logic signed [12:0] slope_wide;
+
+    assign pos_wide   = {3'b000, pos[s]};
+    assign slope_wide = {{5{slope[s][7]}}, slope[s]};
+
+    for (genvar l = 0; l < 24; l++) begin : g_layer
+      localparam logic signed [12:0] LAYER   = 13'(l);
+      localparam logic signed [12:0] STAGGER = (l % 2 == 1) ? 13'sd8 : 13'sd0;
+      localparam logic [1:0]         ROW     = 2'(l % 4);
+
+      logic signed [12:0] u;
+      logic               below;
+      logic               above;
+      logic [5:0]         tube;
+
+      assign u     = pos_wide + slope_wide * LAYER - STAGGER;
+      assign below = u[12];
+      assign above = !u[12] && (u[11:10] != 2'b00);
+
+      always_comb begin
+        if (below) begin
+          tube = 6'd0;
+        end else if (above) begin
+          tube = 6'd63;
+        end else begin
+          tube = u[9:4];
+        end
+      end
+
+      assign address_next[s][l]       = {ROW, tube};
+      assign outside_next[s][l]       = below || above;
+      assign dx_next[s][5*l +: 5]     = (below || above) ? 5'd0 : 5'd8 - {1'b0, u[3:0]};
+    end
+  end
+
+  // ==========================================================================
+  // Shared addresses
+  // ==========================================================================
+
+  for (genvar l = 0; l < 24; l++) begin : g_shared
+    assign shared_next[l] = (slots == 2'b11) && (address_next[0][l] == address_next[1][l]);
+  end
+
+  // ==========================================================================
+  // Road register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      address     <= address_next;
+      dx          <= dx_next;
+      outside     <= outside_next;
+      shared_mask <= shared_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+# ============================================================================
+# check_floorplan.tcl : placed engine against its floorplan targets
+# ============================================================================
+
+# Run inside the flow's environment (make check-engine). CHECK_ODB names
+# another database to check in place of the placed one.
+
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb_file $::env(CHECK_ODB)
+} else {
+  set odb_file $::env(RESULTS_DIR)/3_place.odb
+}
+read_db $odb_file
+set block [ord::get_db_block]
+
+set failures 0
+proc verdict {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+proc microns {value} { return [ord::dbu_to_microns $value] }
+proc overlap {box x0 y0 x1 y1} {
+  set width  [expr {min([microns [$box xMax]], $x1) - max([microns [$box xMin]], $x0)}]
+  set height [expr {min([microns [$box yMax]], $y1) - max([microns [$box yMin]], $y0)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
+verdict [expr {abs($aspect - 1.6) <= 0.02}] [format "core aspect %.3f (portrait 1.6)" $aspect]
+
+set cell_area  0.0
+set macro_area 0.0
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq "fakeram7_256x32"} { lappend banks $inst }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict [expr {abs($utilization - 52.0) <= 5.0}] \
+  [format "utilization %.1f%% of %.0f um2 (cells %.0f, macros %.0f), target 52 +-5" \
+     $utilization $core_area $cell_area $macro_area]
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+verdict [expr {[llength $banks] == 6}] "[llength $banks] fakeram7_256x32 banks, 6 planned"
+
+set core_middle [expr {($core_x0 + $core_x1) / 2}]
+foreach inst $banks {
+  set box [$inst getBBox]
+  set west [expr {[microns [$box xMax]] < $core_middle}]
+  set orient [$inst getOrient]
+  set pin_box [[$inst findITerm "addr_in\[0\]"] getBBox]
+  set pin_x [expr {([microns [$pin_box xMin]] + [microns [$pin_box xMax]]) / 2}]
+  if {$west} {
+    set flush [expr {abs([microns [$box xMin]] - $core_x0) < 0.1}]
+    set facing [expr {abs($pin_x - [microns [$box xMax]]) < 0.1}]
+    set planned MY
+  } else {
+    set flush [expr {abs([microns [$box xMax]] - $core_x1) < 0.1}]
+    set facing [expr {abs($pin_x - [microns [$box xMin]]) < 0.1}]
+    set planned R0
+  }
+  verdict [expr {$orient eq $planned && $flush && $facing}] \
+    "[$inst getName] $orient ([expr {$west ? "west" : "east"}], $planned planned), flush $flush, pins inward $facing"
+}
+
+# Keep-outs: no row and no cell within the row halo of a bank
+set halo_x [lindex $::env(MACRO_ROWS_HALO_X) 0]
+set halo_y [lindex $::env(MACRO_ROWS_HALO_Y) 0]
+set intruders 0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set x0 [expr {[microns [$box xMin]] - $halo_x + 0.01}]
+  set y0 [expr {[microns [$box yMin]] - $halo_y + 0.01}]
+  set x1 [expr {[microns [$box xMax]] + $halo_x - 0.01}]
+  set y1 [expr {[microns [$box yMax]] + $halo_y - 0.01}]
+  foreach row [$block getRows] {
+    if {[overlap [$row getBBox] $x0 $y0 $x1 $y1] > 0} { incr intruders }
+  }
+}
+verdict [expr {$intruders == 0}] "rows inside the $halo_x x $halo_y um bank keep-outs: $intruders"
+
+# ----------------------------------------------------------------------------
+# Bank strips
+# ----------------------------------------------------------------------------
+
+set strips 0
+foreach blockage [$block getBlockages] {
+  set limit [$blockage getMaxDensity]
+  if {$limit <= 0 || $limit >= 100} continue
+  incr strips
+  set box [$blockage getBBox]
+  set x0 [microns [$box xMin]]
+  set y0 [microns [$box yMin]]
+  set x1 [microns [$box xMax]]
+  set y1 [microns [$box yMax]]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set used [expr {$used + [overlap [$inst getBBox] $x0 $y0 $x1 $y1]}]
+  }
+  set density [expr {100.0 * $used / (($x1 - $x0) * ($y1 - $y0))}]
+  verdict [expr {$limit <= 60 && $density <= 60.0}] \
+    [format "strip %.1f %.1f %.1f %.1f: %.1f%% used, limit %.0f%%, 60%% planned" $x0 $y0 $x1 $y1 $density $limit]
+}
+verdict [expr {$strips == 2}] "$strips bank strips with a density limit, 2 planned"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set south [microns [$die yMin]]
+set astray {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr count
+  set box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} || abs([microns [$box yMin]] - $south) > 0.001} {
+    lappend astray [$bterm getName]
+  }
+}
+verdict [expr {[llength $astray] == 0}] \
+  "$count signal pins, [llength $astray] off the south edge [lrange $astray 0 4]"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq "M6"}] "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), M6 planned"
+
+set top_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[[$wire getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    }
+  }
+}
+verdict [expr {$high == 0}] "supply and pin shapes above M6: $high"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains are stitched in a later stage, so their absence is reported only.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match "SDF*" [[$inst getMaster] getName]]} { incr scan_flops }
+}
+puts "NOTE  $scan_flops scan flops; scan is not inserted yet and is not judged here"
+
+puts "check_floorplan: $failures failed"
+if {$failures > 0} { exit 1 }

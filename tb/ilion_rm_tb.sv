@@ -1,0 +1,1896 @@
+// ============================================================================
+// ilion_rm_tb.sv : self-checking testbench of the ilion_rm top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ilion_rm_tb;
+
+  import ilion_pkg::*;
+  import ilion_model_pkg::*;
+  import ilion_rm_model_pkg::*;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  logic         clk_core = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         rst_core_n;
+  logic         rst_ring_n;
+  logic [15:0]  hit_valid;
+  logic [511:0] hit_data;
+  logic         hit_bcr;
+  logic [1:0]   cand_valid;
+  logic [127:0] cand_data;
+  logic [3:0]   trk_valid;
+  logic [255:0] trk_data;
+  logic         ring_in_valid;
+  logic         ring_in_sof;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_sof;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [36:0]  scan_in;
+  logic [36:0]  scan_out;
+
+  ilion_rm dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .hit_bcr        (hit_bcr),
+    .cand_valid     (cand_valid),
+    .cand_data      (cand_data),
+    .trk_valid      (trk_valid),
+    .trk_data       (trk_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and run control
+  // ==========================================================================
+
+  real   core_period_ns = 1.04;
+  string test_name      = "workload";
+  real   watchdog_ns;
+  int    errors         = 0;
+  longint cycle         = 0;
+  longint ring_cycle    = 0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period_ns = value;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The ring clock starts at an odd offset so that its edges walk across the core cycle.
+  initial begin
+    #7.313;
+    forever #10.0 clk_ring = ~clk_ring;
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_ring)
+    ring_cycle <= ring_cycle + 1;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL [%0s] cycle %0d: %0s", test_name, cycle, text);
+  endfunction
+
+  task automatic watchdog();
+    case (test_name)
+      "orbit":     watchdog_ns = 160000.0;
+      "handshake": watchdog_ns = 200000.0;
+      default:     watchdog_ns = 50000.0;
+    endcase
+    #(watchdog_ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Crossing count mirror
+  // ==========================================================================
+
+  // Follows the top's phase and bx_count once a BCR has aligned it.
+  logic bcr_q = 1'b0;
+  int   phase_m = 0;
+  int   bx_m = 0;
+  bit   mirror_ok = 1'b0;
+  bit   scrub_model = 1'b0;
+
+  engine_model em [8];
+
+  always @(posedge clk_core) begin
+    bcr_q <= hit_bcr;
+    if (bcr_q) begin
+      phase_m <= 0;
+      bx_m <= 0;
+    end else if (phase_m == CYCLES_PER_CROSSING - 1) begin
+      phase_m <= 0;
+      bx_m <= (bx_m == ORBIT_LENGTH - 1) ? 0 : bx_m + 1;
+    end else begin
+      phase_m <= phase_m + 1;
+    end
+  end
+
+  // Scrub wakes every 1,024 crossings, modelled for the long idle run
+  always @(negedge clk_core) begin
+    if (scrub_model && mirror_ok && phase_m == 0 && bx_m[9:0] == 10'd0) begin
+      for (int s = 0; s < 8; s++)
+        em[s].scrub(12'(bx_m));
+    end
+  end
+
+  function automatic logic [6:0] tag_now(input int back);
+    return crossing_back(12'(bx_m), back)[6:0];
+  endfunction
+
+  // ==========================================================================
+  // Configuration in use
+  // ==========================================================================
+
+  typedef struct {
+    logic [4:0]  window;
+    logic [10:0] radius_max;
+    logic [5:0]  min_votes;
+  } config_t;
+
+  config_t cfg_now;
+  config_t cfg_next;
+  bit      cfg_pending = 1'b0;
+
+  function automatic void cfg_defaults();
+    cfg_now.window     = CFG_WINDOW_RESET;
+    cfg_now.radius_max = CFG_RADIUS_MAX_RESET;
+    cfg_now.min_votes  = CFG_MIN_VOTES_RESET;
+    cfg_pending        = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Hit driver
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0] word;
+    bit          gap;
+    bit          model;
+    int          group;
+  } hit_item_t;
+
+  hit_item_t stream_q [16][$];
+  int        group_left [int];
+  longint    group_end [int];
+
+  initial begin
+    hit_valid = '0;
+    hit_data  = '0;
+    hit_bcr   = 1'b0;
+  end
+
+  always @(negedge clk_core) begin
+    for (int i = 0; i < 16; i++) begin
+      hit_item_t item;
+      hit_valid[i] = 1'b0;
+      hit_data[32 * i +: 32] = $urandom;
+      if (stream_q[i].size() > 0) begin
+        item = stream_q[i].pop_front();
+        if (!item.gap) begin
+          hit_valid[i] = 1'b1;
+          hit_data[32 * i +: 32] = item.word;
+          if (item.model && item.word[28:26] < 3'd6)
+            em[item.word[31:29]].write_hit({3'b000, item.word[28:0]}, 12'(bx_m));
+          if (group_left.exists(item.group)) begin
+            group_left[item.group]--;
+            if (group_left[item.group] == 0)
+              group_end[item.group] = cycle;
+          end
+        end
+      end
+    end
+  end
+
+  int next_group = 1;
+
+  function automatic void push_hit(input int stream, input logic [31:0] word, input bit model, input int group);
+    hit_item_t item;
+    item.word  = word;
+    item.gap   = 1'b0;
+    item.model = model;
+    item.group = group;
+    stream_q[stream].push_back(item);
+    if (group != 0) begin
+      if (!group_left.exists(group))
+        group_left[group] = 0;
+      group_left[group]++;
+    end
+  endfunction
+
+  function automatic void push_gap(input int stream, input int count);
+    hit_item_t item;
+    item.word  = '0;
+    item.gap   = 1'b1;
+    item.model = 1'b0;
+    item.group = 0;
+    repeat (count)
+      stream_q[stream].push_back(item);
+  endfunction
+
+  // Spread hits over streams, at most one in three cycles on each
+  function automatic int push_spread(input logic [31:0] words [$], input bit model);
+    int group;
+    int stream;
+    group = next_group++;
+    group_left[group] = 0;
+    foreach (words[i]) begin
+      stream = 0;
+      for (int k = 1; k < 16; k++)
+        if (stream_q[k].size() < stream_q[stream].size())
+          stream = k;
+      push_hit(stream, words[i], model, group);
+      push_gap(stream, 2);
+    end
+    return group;
+  endfunction
+
+  // One stream per lane for a sector, so its hits never wait behind other sectors
+  function automatic int push_sector(input logic [31:0] words [$], input int sector);
+    int group;
+    int stream;
+    group = next_group++;
+    group_left[group] = 0;
+    foreach (words[i]) begin
+      stream = sector + 8 * (i % 2);
+      push_hit(stream, words[i], 1'b1, group);
+      push_gap(stream, 1);
+    end
+    return group;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk_core);
+  endtask
+
+  // Let a hit group reach the banks before any candidate can read them
+  task automatic wait_group(input int group);
+    while (group_left[group] > 0)
+      @(negedge clk_core);
+    while (cycle < group_end[group] + 48)
+      @(negedge clk_core);
+  endtask
+
+  task automatic clear_inputs();
+    foreach (stream_q[i])
+      stream_q[i].delete();
+    cand_q.delete();
+    foreach (group_left[g]) begin
+      group_left[g] = 0;
+      group_end[g] = cycle;
+    end
+  endtask
+
+  task automatic wait_streams_empty();
+    bit busy;
+    do begin
+      @(negedge clk_core);
+      busy = 1'b0;
+      for (int i = 0; i < 16; i++)
+        if (stream_q[i].size() > 0)
+          busy = 1'b1;
+    end while (busy);
+  endtask
+
+  task automatic pulse_bcr();
+    @(negedge clk_core);
+    hit_bcr = 1'b1;
+    @(negedge clk_core);
+    hit_bcr = 1'b0;
+    @(negedge clk_core);
+    mirror_ok = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Candidate driver and expected tracks
+  // ==========================================================================
+
+  typedef struct {
+    bit          valid0;
+    bit          valid1;
+    logic [63:0] word0;
+    logic [63:0] word1;
+  } cand_beat_t;
+
+  cand_beat_t cand_q [$];
+
+  initial begin
+    cand_valid = '0;
+    cand_data  = '0;
+  end
+
+  always @(negedge clk_core) begin
+    cand_beat_t beat;
+    cand_valid = 2'b00;
+    cand_data  = {$urandom, $urandom, $urandom, $urandom};
+    if (cand_q.size() > 0) begin
+      beat = cand_q.pop_front();
+      cand_valid = {beat.valid1, beat.valid0};
+      if (beat.valid0)
+        cand_data[63:0] = beat.word0;
+      if (beat.valid1)
+        cand_data[127:64] = beat.word1;
+    end
+  end
+
+  function automatic void push_beat(input bit valid0, input logic [63:0] word0,
+                                    input bit valid1, input logic [63:0] word1);
+    cand_beat_t beat;
+    beat.valid0 = valid0;
+    beat.valid1 = valid1;
+    beat.word0  = word0;
+    beat.word1  = word1;
+    cand_q.push_back(beat);
+  endfunction
+
+  typedef struct {
+    logic [63:0] word0;
+    logic [63:0] word1;
+    bit          optional;
+    int          pair;
+  } expect_t;
+
+  expect_t expect_q [$];
+  int      pair_need [int];
+  int      pair_seen [int];
+  int      pair_sector [int];
+  longint  pair_done [int];
+  int      next_pair = 1;
+  int      pairs_required = 0;
+  int      overflow_low = 0;
+  int      overflow_high = 0;
+  int      outstanding [8];
+  bit      ignore_tracks = 1'b0;
+  int      tracks_seen = 0;
+
+  function automatic void add_expect(input logic [63:0] word0, input logic [63:0] word1,
+                                     input bit optional, input int pair);
+    expect_t entry;
+    entry.word0    = word0;
+    entry.word1    = word1;
+    entry.optional = optional;
+    entry.pair     = pair;
+    expect_q.push_back(entry);
+  endfunction
+
+  // Fit a pair on the sector model now and register its tracks
+  function automatic int expect_pair(input int sector, input logic [63:0] cand0, input logic [63:0] cand1,
+                                     input bit has_slot1, input bit optional);
+    logic [63:0] track0;
+    logic [63:0] track1;
+    logic [63:0] other0;
+    logic [63:0] other1;
+    bit          overflow;
+    bit          other_overflow;
+    int          pair;
+
+    em[sector].fit_pair(cand0, cand1, has_slot1, 12'(bx_m), cfg_now.window, cfg_now.radius_max,
+                        cfg_now.min_votes, track0, track1, overflow);
+    other0 = track0;
+    other1 = track1;
+    other_overflow = overflow;
+    if (cfg_pending)
+      em[sector].fit_pair(cand0, cand1, has_slot1, 12'(bx_m), cfg_next.window, cfg_next.radius_max,
+                          cfg_next.min_votes, other0, other1, other_overflow);
+    track0[63:61] = 3'(sector);
+    track1[63:61] = 3'(sector);
+    other0[63:61] = 3'(sector);
+    other1[63:61] = 3'(sector);
+
+    pair = next_pair++;
+    pair_need[pair]   = has_slot1 ? 2 : 1;
+    pair_seen[pair]   = 0;
+    pair_sector[pair] = sector;
+    add_expect(track0, other0, optional, pair);
+    if (has_slot1)
+      add_expect(track1, other1, optional, pair);
+    if (!optional) begin
+      pairs_required++;
+      if (overflow && other_overflow)
+        overflow_low++;
+      if (overflow || other_overflow)
+        overflow_high++;
+    end
+    return pair;
+  endfunction
+
+  function automatic int send_pair(input int sector, input logic [63:0] cand0, input logic [63:0] cand1,
+                                   input bit optional);
+    push_beat(1'b1, cand0, 1'b1, cand1);
+    return expect_pair(sector, cand0, cand1, 1'b1, optional);
+  endfunction
+
+  function automatic int send_lone(input int sector, input logic [63:0] cand0, input bit optional);
+    push_beat(1'b1, cand0, 1'b0, '0);
+    return expect_pair(sector, cand0, '0, 1'b0, optional);
+  endfunction
+
+  // ==========================================================================
+  // Track monitor
+  // ==========================================================================
+
+  logic [63:0] burst [$];
+  bit          in_burst = 1'b0;
+  bit          burst_closed = 1'b0;
+  int          burst_phase = -1;
+  int          largest_burst = 0;
+
+  function automatic string track_text(input logic [63:0] track);
+    return $sformatf("%016h (sector %0d slot %0d bx %0d sagitta %0d id %0d)", track, track[63:61],
+                     track[60], track[59:48], $signed(track[47:34]), track[6:0]);
+  endfunction
+
+  function automatic void take_track(input logic [63:0] track);
+    int pair;
+    tracks_seen++;
+    foreach (expect_q[i]) begin
+      if (expect_q[i].word0 == track || expect_q[i].word1 == track) begin
+        pair = expect_q[i].pair;
+        expect_q.delete(i);
+        pair_seen[pair]++;
+        if (pair_seen[pair] == pair_need[pair]) begin
+          pair_done[pair] = cycle;
+          outstanding[pair_sector[pair]]--;
+        end
+        return;
+      end
+    end
+    if (ignore_tracks)
+      return;
+
+    // A wrong track still retires the entry of its sector, slot and id
+    fail($sformatf("unexpected track %0s", track_text(track)));
+    foreach (expect_q[i]) begin
+      if (expect_q[i].word0[63:60] == track[63:60] && expect_q[i].word0[6:0] == track[6:0]) begin
+        $display("  expected %0s", track_text(expect_q[i].word0));
+        pair = expect_q[i].pair;
+        expect_q.delete(i);
+        pair_seen[pair]++;
+        if (pair_seen[pair] == pair_need[pair]) begin
+          pair_done[pair] = cycle;
+          outstanding[pair_sector[pair]]--;
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void close_burst();
+    int key;
+    int last_key;
+    last_key = -1;
+    if (burst.size() > 16)
+      fail($sformatf("%0d tracks sent in one period", burst.size()));
+    if (burst.size() > largest_burst)
+      largest_burst = burst.size();
+    foreach (burst[i]) begin
+      key = track_key(burst[i]);
+      if (key < last_key && !ignore_tracks)
+        fail($sformatf("track order: %0s after a larger key", track_text(burst[i])));
+      last_key = key;
+    end
+    foreach (burst[i])
+      take_track(burst[i]);
+    burst.delete();
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (trk_valid != 4'b0000) begin
+      if (!in_burst) begin
+        in_burst = 1'b1;
+        burst_closed = 1'b0;
+        if (mirror_ok && !ignore_tracks) begin
+          if (burst_phase < 0)
+            burst_phase = phase_m;
+          else if (burst_phase != phase_m)
+            fail($sformatf("track burst starts at phase %0d, earlier bursts at %0d", phase_m, burst_phase));
+        end
+      end
+      if (burst_closed && !ignore_tracks)
+        fail("track lanes not filled from lane 0 within a period");
+      if (!(trk_valid inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}) && !ignore_tracks)
+        fail($sformatf("trk_valid %04b", trk_valid));
+      if (trk_valid != 4'b1111)
+        burst_closed = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (trk_valid[lane])
+          burst.push_back(trk_data[64 * lane +: 64]);
+    end else if (in_burst) begin
+      in_burst = 1'b0;
+      close_burst();
+    end
+  end
+
+  function automatic int required_left();
+    int count;
+    count = 0;
+    foreach (expect_q[i])
+      if (!expect_q[i].optional)
+        count++;
+    return count;
+  endfunction
+
+  // Wait for every required track, then drop the optional ones
+  task automatic drain_tracks(input int limit);
+    int waited;
+    waited = 0;
+    while ((required_left() > 0 || cand_q.size() > 0) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_cycles(80);
+    foreach (expect_q[i])
+      if (!expect_q[i].optional)
+        fail($sformatf("track never sent: %0s", track_text(expect_q[i].word0)));
+    expect_q.delete();
+  endtask
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+
+  ring_frame_t rx_q [$];
+  longint      rx_time_q [$];
+  logic [7:0]  rx_bytes [6];
+  int          rx_count = 0;
+  longint      rx_start = 0;
+  bit          ring_lenient = 1'b0;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_sof   = 1'b0;
+    ring_in_data  = '0;
+  end
+
+  always @(negedge clk_ring) begin
+    if (ring_out_valid) begin
+      if (ring_out_sof) begin
+        if (rx_count != 0 && !ring_lenient)
+          fail("ring output frame cut short by sof");
+        rx_count = 0;
+        rx_start = ring_cycle;
+      end else if (rx_count == 0) begin
+        if (!ring_lenient)
+          fail("ring output byte outside a frame");
+      end
+      if (ring_out_sof || rx_count != 0) begin
+        rx_bytes[rx_count] = ring_out_data;
+        rx_count++;
+        if (rx_count == 6) begin
+          rx_q.push_back(frame_from_bytes(rx_bytes));
+          rx_time_q.push_back(rx_start);
+          rx_count = 0;
+        end
+      end
+    end else if (rx_count != 0) begin
+      if (!ring_lenient)
+        fail("ring output frame with a gap");
+      rx_count = 0;
+    end
+  end
+
+  task automatic ring_drive(input bit valid, input bit sof, input logic [7:0] data);
+    @(negedge clk_ring);
+    ring_in_valid = valid;
+    ring_in_sof   = sof;
+    ring_in_data  = data;
+  endtask
+
+  task automatic ring_idle(input int count);
+    repeat (count)
+      ring_drive(1'b0, 1'b0, 8'($urandom));
+  endtask
+
+  task automatic send_frame(input ring_frame_t frame, output longint start);
+    for (int i = 0; i < 6; i++) begin
+      ring_drive(1'b1, i == 0, frame_byte(frame, i));
+      if (i == 0)
+        start = ring_cycle;
+    end
+  endtask
+
+  task automatic ring_clear();
+    if (rx_q.size() > 0 && !ring_lenient)
+      fail($sformatf("unexpected ring frame op %h address %h", rx_q[0].op, rx_q[0].address));
+    rx_q.delete();
+    rx_time_q.delete();
+  endtask
+
+  task automatic wait_frame(input int limit, output bit got, output ring_frame_t frame, output longint start);
+    int waited;
+    waited = 0;
+    got = 1'b0;
+    while (rx_q.size() == 0 && waited < limit) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (rx_q.size() > 0) begin
+      got   = 1'b1;
+      frame = rx_q.pop_front();
+      start = rx_time_q.pop_front();
+    end
+  endtask
+
+  task automatic ring_access(input logic [3:0] op, input logic [7:0] address, input logic [31:0] data,
+                             output bit got, output ring_frame_t response);
+    ring_frame_t request;
+    longint      start;
+    ring_clear();
+    request.op      = op;
+    request.hop     = 4'h0;
+    request.address = address;
+    request.data    = data;
+    send_frame(request, start);
+    ring_drive(1'b0, 1'b0, 8'($urandom));
+    wait_frame(200, got, response, start);
+  endtask
+
+  task automatic check_response(input ring_frame_t response, input bit got, input logic [3:0] op,
+                                input logic [7:0] address, input string what);
+    if (!got) begin
+      fail($sformatf("%0s: no ring response", what));
+    end else if (response.op != op || response.hop != 4'h0 || response.address != address) begin
+      fail($sformatf("%0s: response op %h hop %h address %h, expected op %h hop 0 address %h", what,
+                     response.op, response.hop, response.address, op, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit          got;
+    ring_frame_t response;
+    ring_access(OP_READ, address, 32'($urandom), got, response);
+    check_response(response, got, OP_READ_RESP, address, $sformatf("read %02h", address));
+    value = response.data;
+    if (got && (value & ~reg_mask(address)) != 0)
+      fail($sformatf("read %02h: unused bits set in %08h", address, value));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    bit          got;
+    ring_frame_t response;
+    ring_access(OP_WRITE, address, data, got, response);
+    check_response(response, got, OP_WRITE_RESP, address, $sformatf("write %02h", address));
+    if (got && response.data !== data)
+      fail($sformatf("write %02h: response data %08h, written %08h", address, response.data, data));
+  endtask
+
+  task automatic reg_error(input logic [3:0] op, input logic [7:0] address);
+    bit          got;
+    ring_frame_t response;
+    ring_access(op, address, 32'($urandom), got, response);
+    check_response(response, got, OP_ERROR, address, $sformatf("op %h to %02h", op, address));
+    if (got && response.data !== 32'h0)
+      fail($sformatf("error response to %02h carries data %08h", address, response.data));
+  endtask
+
+  task automatic write_config(input config_t value);
+    reg_write(REG_CFG_WINDOW, 32'(value.window));
+    reg_write(REG_CFG_RADIUS_MAX, 32'(value.radius_max));
+    reg_write(REG_CFG_MIN_VOTES, 32'(value.min_votes));
+    cfg_now = value;
+  endtask
+
+  task automatic check_counter(input logic [7:0] address, input int low, input int high, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    $display("counter %02h (%0s) = %0d", address, what, value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%0s counter %02h reads %0d, expected %0d..%0d", what, address, value, low, high));
+  endtask
+
+  // Read BX_COUNT and compare with the mirror over the access time
+  task automatic check_bx_count();
+    logic [31:0] value;
+    int          start_count;
+    int          end_count;
+    int          age;
+    start_count = bx_m;
+    reg_read(REG_BX_COUNT, value);
+    end_count = bx_m;
+    age = (end_count - int'(value) + ORBIT_LENGTH) % ORBIT_LENGTH;
+    if (age > (end_count - start_count + ORBIT_LENGTH) % ORBIT_LENGTH)
+      fail($sformatf("BX_COUNT reads %0d, mirror went from %0d to %0d", value, start_count, end_count));
+  endtask
+
+  // ==========================================================================
+  // Resets and start-up
+  // ==========================================================================
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = '0;
+  end
+
+  localparam real RESET_MIN_NS = 100.0;
+
+  task automatic sweep_models();
+    for (int s = 0; s < 8; s++)
+      em[s].sweep();
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    rst_core_n = 1'b0;
+    mirror_ok  = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    sweep_models();
+    cfg_defaults();
+  endtask
+
+  task automatic ring_reset(input real length_ns);
+    ring_lenient = 1'b1;
+    rst_ring_n = 1'b0;
+    ring_in_valid = 1'b0;
+    #(length_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // The engines sweep their banks for 256 cycles after a core reset
+  localparam int SWEEP_WAIT = 320;
+
+  task automatic start_up();
+    for (int s = 0; s < 8; s++)
+      em[s] = new();
+    cfg_defaults();
+    #200.0;
+    rst_ring_n = 1'b1;
+    #13.0;
+    rst_core_n = 1'b1;
+    wait_cycles(SWEEP_WAIT);
+    pulse_bcr();
+    ring_idle(8);
+  endtask
+
+  task automatic finish_run();
+    ring_idle(4);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches in run %0s", errors, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Road and hit functions
+  // ==========================================================================
+
+  int next_id = 1;
+
+  function automatic logic [6:0] take_id();
+    next_id = (next_id + 1) % 128;
+    return 7'(next_id);
+  endfunction
+
+  function automatic logic [28:0] spare_bits();
+    return 29'($urandom);
+  endfunction
+
+  // One hit on every layer of a road, radius at random unless given
+  function automatic void road_words(input int sector, input int pos, input int slope, input logic [6:0] tag,
+                                     input int radius, input logic [23:0] layers, inout logic [31:0] words [$]);
+    int tube;
+    for (int l = 0; l < LAYERS; l++) begin
+      tube = road_tube_at(pos, slope, l);
+      if (tube >= 0 && layers[l])
+        words.push_back(layer_hit(sector, l, tube, (radius < 0) ? int'($urandom_range(0, 2047)) : radius, tag));
+    end
+  endfunction
+
+  // Both roads of a close pair, each shared address once
+  function automatic void pair_words(input int sector, input int pos0, input int pos1, input logic [6:0] tag,
+                                     inout logic [31:0] words [$]);
+    int tube0;
+    int tube1;
+    for (int l = 0; l < LAYERS; l++) begin
+      tube0 = road_tube_at(pos0, 0, l);
+      tube1 = road_tube_at(pos1, 0, l);
+      words.push_back(layer_hit(sector, l, tube0, $urandom_range(0, 2047), tag));
+      if (tube1 != tube0)
+        words.push_back(layer_hit(sector, l, tube1, $urandom_range(0, 2047), tag));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  localparam int WORKLOAD_PAIRS = 26;
+  localparam int WORKLOAD_EXTRA = 8;
+  localparam int OUTSTANDING_LIMIT = 3;
+
+  longint done_cycles [8][$];
+
+  task automatic sector_stream(input int sector, input int total);
+    int          pos [$];
+    int          group [$];
+    logic [6:0]  tag [$];
+    logic [31:0] words [$];
+    logic [63:0] cand0;
+    logic [63:0] cand1;
+    int          pair;
+    int          region;
+
+    for (int n = 0; n < total + 1; n++) begin
+      region = ((n + sector) % 16) * 4 + 2;
+      pos.push_back(region * 16 + 4);
+    end
+
+    words.delete();
+    tag.push_back(tag_now(0));
+    pair_words(sector, pos[0], pos[0] + 8, tag[0], words);
+    group.push_back(push_sector(words, sector));
+
+    for (int n = 0; n < total; n++) begin
+      while (outstanding[sector] >= OUTSTANDING_LIMIT)
+        @(negedge clk_core);
+
+      words.delete();
+      tag.push_back(tag_now(0));
+      pair_words(sector, pos[n + 1], pos[n + 1] + 8, tag[n + 1], words);
+      group.push_back(push_sector(words, sector));
+
+      wait_group(group[n]);
+      cand0 = cand_word(sector, tag[n], take_id(), pos[n], 0, spare_bits());
+      if (n % 4 == 3)
+        cand1 = cand_word(sector, tag[n], take_id(), pos[n], 0, spare_bits());
+      else
+        cand1 = cand_word(sector, tag[n], take_id(), pos[n] + 8, 0, spare_bits());
+      outstanding[sector]++;
+      pair = send_pair(sector, cand0, cand1, 1'b0);
+      if (n < 3)
+        wait_cycles(8);
+    end
+  endtask
+
+  task automatic run_workload();
+    config_t     changed;
+    logic [31:0] value;
+    longint      first;
+    longint      last;
+    int          count;
+    real         mean;
+    real         slowest;
+
+    start_up();
+    for (int s = 0; s < 8; s++)
+      outstanding[s] = 0;
+
+    fork
+      for (int s = 0; s < 8; s++) begin
+        automatic int sector = s;
+        fork
+          sector_stream(sector, WORKLOAD_PAIRS + WORKLOAD_EXTRA);
+        join_none
+      end
+    join_none
+
+    // Configuration write under load, once the interval is measured
+    wait (pairs_required >= 8 * WORKLOAD_PAIRS);
+    changed = cfg_now;
+    changed.radius_max = 11'd1100;
+    cfg_next = changed;
+    cfg_pending = 1'b1;
+    wait_cycles(400);
+    reg_write(REG_CFG_RADIUS_MAX, 32'(changed.radius_max));
+    cfg_now = changed;
+    cfg_pending = 1'b0;
+    reg_expect(REG_CFG_RADIUS_MAX, 32'(changed.radius_max));
+
+    wait (pairs_required == 8 * (WORKLOAD_PAIRS + WORKLOAD_EXTRA));
+    drain_tracks(6000);
+
+    // Interval from the track bursts of each sector
+    slowest = 0.0;
+    foreach (pair_done[pair]) begin
+      done_cycles[pair_sector[pair]].push_back(pair_done[pair]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      done_cycles[s].sort();
+      count = 0;
+      first = 0;
+      last  = 0;
+      foreach (done_cycles[s][i]) begin
+        if (i >= 3 && i < WORKLOAD_PAIRS) begin
+          if (count == 0)
+            first = done_cycles[s][i];
+          last = done_cycles[s][i];
+          count++;
+        end
+      end
+      mean = (count > 1) ? real'(last - first) / real'(count - 1) : 0.0;
+      $display("sector %0d pair interval %0.1f cycles over %0d pairs", s, mean, count);
+      if (mean > slowest)
+        slowest = mean;
+    end
+    $display("FIGURE pair_interval_cycles %0d", int'(slowest + 0.5));
+    if (slowest > 72.0)
+      fail($sformatf("pair interval %0.1f cycles exceeds 72", slowest));
+
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+    check_counter(REG_CNT_SHARED_OVERFLOW, overflow_low, overflow_high, "shared overflow");
+    check_counter(REG_CNT_STREAM_DROP, 0, 0, "stream drop");
+    check_counter(REG_CNT_BANK_DROP, 0, 0, "bank drop");
+    check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");
+    check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
+    check_counter(REG_CNT_SWEEP_DROP, 0, 0, "sweep drop");
+    reg_expect(REG_CFG_WINDOW, 32'(cfg_now.window));
+    reg_expect(REG_CFG_MIN_VOTES, 32'(cfg_now.min_votes));
+    $display("largest track period %0d tracks", largest_burst);
+  endtask
+
+  // ==========================================================================
+  // Run: registers and ring node
+  // ==========================================================================
+
+  task automatic forward_check(input ring_frame_t frame, input ring_frame_t expected, input string what);
+    longint      start;
+    longint      seen;
+    bit          got;
+    ring_frame_t out;
+    ring_clear();
+    send_frame(frame, start);
+    ring_drive(1'b0, 1'b0, 8'($urandom));
+    wait_frame(40, got, out, seen);
+    if (!got)
+      fail($sformatf("%0s: frame not forwarded", what));
+    else if (out != expected)
+      fail($sformatf("%0s: forwarded op %h hop %h address %h data %08h", what, out.op, out.hop,
+                     out.address, out.data));
+    else if (seen - start != 1)
+      fail($sformatf("%0s: forwarded after %0d ring cycles", what, seen - start));
+    else
+      $display("%0s: forwarded after %0d ring cycles", what, seen - start);
+    ring_idle(10);
+    ring_clear();
+  endtask
+
+  task automatic no_response(input string what);
+    bit          got;
+    ring_frame_t out;
+    longint      seen;
+    wait_frame(40, got, out, seen);
+    if (got)
+      fail($sformatf("%0s: answered with op %h address %h", what, out.op, out.address));
+  endtask
+
+  task automatic run_registers();
+    ring_frame_t frame;
+    ring_frame_t expected;
+    logic [7:0]  address;
+    logic [31:0] value;
+    longint      start;
+    bit          got;
+    int          pair;
+    logic [7:0]  unknown [$] = '{8'h02, 8'h03, 8'h0F, 8'h13, 8'h1F, 8'h28, 8'h30, 8'h7F, 8'h80, 8'hFF};
+    logic [7:0]  read_only [$] = '{REG_ID, REG_BX_COUNT, REG_CNT_STREAM_DROP, REG_CNT_SWEEP_DROP,
+                                   REG_CNT_BANK_DROP, REG_CNT_CAND_DROP, REG_CNT_TRACK_DROP,
+                                   REG_CNT_PAIRS, REG_CNT_SHARED_OVERFLOW};
+
+    start_up();
+
+    // Values after power-up
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, STATUS_RELOAD);
+    reg_write(REG_STATUS, STATUS_RELOAD);
+    reg_expect(REG_STATUS, 32'h0);
+    for (int a = 8'h10; a <= 8'h27; a++) begin
+      address = 8'(a);
+      if (reg_exists(address) && address != REG_BX_COUNT)
+        reg_expect(address, reg_reset(address));
+    end
+    check_bx_count();
+
+    // Read and write of every configuration field
+    for (int i = 0; i < 3; i++) begin
+      address = (i == 0) ? REG_CFG_WINDOW : (i == 1) ? REG_CFG_RADIUS_MAX : REG_CFG_MIN_VOTES;
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, reg_mask(address));
+      reg_write(address, 32'h0);
+      reg_expect(address, 32'h0);
+      value = $urandom;
+      reg_write(address, value);
+      reg_expect(address, value & reg_mask(address));
+      reg_write(address, 32'h5555_5555);
+      reg_expect(address, 32'h5555_5555 & reg_mask(address));
+      reg_write(address, reg_reset(address));
+    end
+    reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+    reg_expect(REG_CFG_RADIUS_MAX, 32'(CFG_RADIUS_MAX_RESET));
+    reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+
+    // Errors: unknown addresses and read-only registers
+    foreach (unknown[i]) begin
+      reg_error(OP_READ, unknown[i]);
+      reg_error(OP_WRITE, unknown[i]);
+    end
+    foreach (read_only[i])
+      reg_error(OP_WRITE, read_only[i]);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0);
+
+    // Forwarding
+    frame = '{op: OP_READ, hop: 4'h3, address: REG_ID, data: 32'h1234_5678};
+    expected = frame;
+    expected.hop = 4'h2;
+    forward_check(frame, expected, "read request with hop 3");
+    frame = '{op: OP_WRITE, hop: 4'h1, address: REG_CFG_WINDOW, data: 32'h3};
+    expected = frame;
+    expected.hop = 4'h0;
+    forward_check(frame, expected, "write request with hop 1");
+    reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+    frame = '{op: OP_READ_RESP, hop: 4'h0, address: REG_STATUS, data: 32'hCAFE_0001};
+    forward_check(frame, frame, "read response");
+    frame = '{op: OP_ERROR, hop: 4'h5, address: 8'h44, data: 32'h0};
+    forward_check(frame, frame, "error response");
+    frame = '{op: OP_WRITE_RESP, hop: 4'hF, address: 8'h10, data: 32'h7};
+    forward_check(frame, frame, "write response");
+    frame = '{op: 4'h5, hop: 4'h0, address: REG_ID, data: 32'hA5A5_A5A5};
+    forward_check(frame, frame, "unknown op 5");
+    frame = '{op: 4'h0, hop: 4'h0, address: REG_CFG_WINDOW, data: 32'h1};
+    forward_check(frame, frame, "unknown op 0");
+    reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+
+    // Truncated frames
+    ring_clear();
+    frame = '{op: OP_WRITE, hop: 4'h0, address: REG_CFG_MIN_VOTES, data: 32'h21};
+    for (int i = 0; i < 4; i++)
+      ring_drive(1'b1, i == 0, frame_byte(frame, i));
+    ring_idle(1);
+    for (int i = 4; i < 6; i++)
+      ring_drive(1'b1, 1'b0, frame_byte(frame, i));
+    ring_idle(1);
+    no_response("frame with valid low inside");
+    ring_clear();
+    for (int i = 0; i < 3; i++)
+      ring_drive(1'b1, i == 0, frame_byte(frame, i));
+    frame = '{op: OP_READ, hop: 4'h0, address: REG_ID, data: 32'h0};
+    send_frame(frame, start);
+    ring_idle(1);
+    wait_frame(60, got, expected, start);
+    check_response(expected, got, OP_READ_RESP, REG_ID, "read after a frame cut by sof");
+    if (got && expected.data != ID_VALUE)
+      fail("read after a frame cut by sof returns the wrong data");
+    no_response("frame cut by sof");
+    reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+
+    // Collision while a core-register request is held
+    ring_clear();
+    frame = '{op: OP_READ, hop: 4'h0, address: REG_CFG_RADIUS_MAX, data: 32'h0};
+    send_frame(frame, start);
+    frame = '{op: OP_READ_RESP, hop: 4'h0, address: 8'h66, data: 32'h1111_2222};
+    send_frame(frame, start);
+    ring_idle(1);
+    wait_frame(200, got, expected, start);
+    check_response(expected, got, OP_READ_RESP, REG_CFG_RADIUS_MAX, "read held during a collision");
+    if (got && expected.data != 32'(CFG_RADIUS_MAX_RESET))
+      fail("read held during a collision returns the wrong data");
+    no_response("frame dropped by the collision");
+    ring_clear();
+    reg_expect(REG_STATUS, STATUS_COLLISION);
+    reg_write(REG_STATUS, STATUS_RELOAD);
+    reg_expect(REG_STATUS, STATUS_COLLISION);
+    reg_write(REG_STATUS, STATUS_COLLISION);
+    reg_expect(REG_STATUS, 32'h0);
+
+    // Core registers during a core reset
+    reg_write(REG_CFG_WINDOW, 32'h9);
+    reg_write(REG_CFG_MIN_VOTES, 32'h3);
+    rst_core_n = 1'b0;
+    mirror_ok = 1'b0;
+    ring_idle(12);
+    reg_read(REG_STATUS, value);
+    if (value != STATUS_CORE_RESET && value != (STATUS_CORE_RESET | STATUS_RELOAD))
+      fail($sformatf("STATUS during a core reset reads %08h", value));
+    reg_error(OP_READ, REG_CFG_WINDOW);
+    reg_error(OP_WRITE, REG_CFG_MIN_VOTES);
+    reg_error(OP_READ, REG_BX_COUNT);
+    reg_error(OP_READ, REG_CNT_PAIRS);
+    reg_expect(REG_ID, ID_VALUE);
+    rst_core_n = 1'b1;
+    sweep_models();
+    cfg_defaults();
+    wait_cycles(SWEEP_WAIT);
+    pulse_bcr();
+    reg_expect(REG_STATUS, STATUS_RELOAD);
+    reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+    reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+    reg_write(REG_STATUS, STATUS_RELOAD);
+    reg_expect(REG_STATUS, 32'h0);
+
+    // Counters move with traffic
+    pair = send_lone(2, cand_word(2, tag_now(0), take_id(), 300, 1, spare_bits()), 1'b0);
+    pair = send_pair(5, cand_word(5, tag_now(0), take_id(), 500, 0, spare_bits()),
+                     cand_word(5, tag_now(0), take_id(), 500, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+    check_counter(REG_CNT_PAIRS, 2, 2, "pairs");
+    check_counter(REG_CNT_SHARED_OVERFLOW, 0, 0, "shared overflow");
+    check_bx_count();
+  endtask
+
+  // ==========================================================================
+  // Run: router
+  // ==========================================================================
+
+  task automatic run_router();
+    logic [31:0] words [$];
+    logic [31:0] word;
+    int          group;
+    int          pair;
+    int          pos;
+    int          stream_drops_low;
+    int          stream_drops_high;
+    int          tube;
+
+    start_up();
+
+    // Order within a stream: three hits per address, the last one wins
+    pos = 260;
+    for (int i = 0; i < 16; i++) begin
+      tube = road_tube_at(pos, 1, i);
+      for (int k = 0; k < 3; k++) begin
+        word = layer_hit(2, i, tube, (k == 2) ? 100 * i : 2047 - 60 * k, tag_now(0));
+        push_hit(i, word, 1'b1, 0);
+        push_gap(i, 8);
+      end
+    end
+    wait_streams_empty();
+
+    // A second road while the lanes are shared
+    words.delete();
+    road_words(2, 700, -2, tag_now(0), -1, 24'hFFFFFF, words);
+    void'(push_spread(words, 1'b1));
+    wait_streams_empty();
+    wait_cycles(48);
+    pair = send_pair(2, cand_word(2, tag_now(0), take_id(), pos, 1, spare_bits()),
+                     cand_word(2, tag_now(0), take_id(), 700, -2, spare_bits()), 1'b0);
+    drain_tracks(600);
+
+    // Full stream queues: eight streams of one half repeat one word each
+    for (int i = 0; i < 8; i++) begin
+      word = layer_hit(5, 3 * i, road_tube_at(400, 0, 3 * i), 50 + 200 * i, tag_now(0));
+      repeat (16)
+        push_hit(i, word, 1'b1, 0);
+    end
+    wait_streams_empty();
+    wait_cycles(64);
+    pair = send_lone(5, cand_word(5, tag_now(0), take_id(), 400, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+    stream_drops_low  = 128 - (32 + 16 + 14);
+    stream_drops_high = 128 - (32 + 16 - 14);
+    check_counter(REG_CNT_STREAM_DROP, stream_drops_low, stream_drops_high, "stream drop");
+    check_counter(REG_CNT_BANK_DROP, 0, 0, "bank drop");
+
+    // Banks 6 and 7 are dropped by the engine
+    for (int i = 0; i < 10; i++) begin
+      word = stream_word(1, 6 + (i % 2), i % 4, i, 10, tag_now(0));
+      push_hit(i, word, 1'b0, 0);
+      push_gap(i, 3);
+    end
+    wait_streams_empty();
+    wait_cycles(48);
+    check_counter(REG_CNT_BANK_DROP, 10, 10, "bank drop");
+
+    // Full bank queue: both lanes feed bank 4 of one sector every cycle
+    repeat (24) begin
+      push_hit(0, layer_hit(3, 16, road_tube_at(100, 0, 16), 300, tag_now(0)), 1'b1, 0);
+      push_hit(8, layer_hit(3, 17, road_tube_at(100, 0, 17), 900, tag_now(0)), 1'b1, 0);
+    end
+    wait_streams_empty();
+    wait_cycles(64);
+    pair = send_lone(3, cand_word(3, tag_now(0), take_id(), 100, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+    check_counter(REG_CNT_BANK_DROP, 10 + 10, 10 + 24, "bank drop");
+    check_counter(REG_CNT_SWEEP_DROP, 0, 0, "sweep drop");
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+
+    // Hits during the reset sweep are dropped and counted
+    core_reset(RESET_MIN_NS);
+    wait_cycles(40);
+    for (int i = 0; i < 12; i++)
+      push_hit(i, layer_hit(4, i, road_tube_at(600, 0, i), 20, 7'(0)), 1'b0, 0);
+    for (int i = 0; i < 3; i++)
+      push_hit(15, layer_hit(4, 20 + i, road_tube_at(600, 0, 20 + i), 20, 7'(0)), 1'b0, 0);
+    wait_cycles(SWEEP_WAIT);
+    pulse_bcr();
+    pairs_required = 0;
+    pair = send_lone(4, cand_word(4, tag_now(0), take_id(), 600, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+    check_counter(REG_CNT_SWEEP_DROP, 15, 15, "sweep drop");
+    check_counter(REG_CNT_PAIRS, 1, 1, "pairs");
+    check_counter(REG_CNT_STREAM_DROP, 0, 0, "stream drop");
+    check_counter(REG_CNT_BANK_DROP, 0, 0, "bank drop");
+  endtask
+
+  // ==========================================================================
+  // Run: dispatcher
+  // ==========================================================================
+
+  task automatic run_dispatch();
+    logic [31:0] words [$];
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] third;
+    logic [6:0]  early;
+    logic [6:0]  late;
+    int          pair;
+    int          group;
+
+    start_up();
+    wait_cycles(24 * 4);
+
+    // A lone candidate of an earlier crossing ahead of a close pair
+    early = tag_now(3);
+    late  = tag_now(0);
+    words.delete();
+    road_words(6, 200, 1, early, -1, 24'hFFFFFF, words);
+    pair_words(6, 324, 332, late, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    first  = cand_word(6, early, take_id(), 200, 1, spare_bits());
+    second = cand_word(6, late, take_id(), 324, 0, spare_bits());
+    third  = cand_word(6, late, take_id(), 332, 0, spare_bits());
+    push_beat(1'b1, first, 1'b0, '0);
+    push_beat(1'b1, second, 1'b0, '0);
+    push_beat(1'b0, '0, 1'b1, third);
+    pair = expect_pair(6, first, '0, 1'b0, 1'b0);
+    pair = expect_pair(6, second, third, 1'b1, 1'b0);
+    drain_tracks(600);
+
+    // The head pairs with the first later candidate of its crossing
+    early = tag_now(2);
+    late  = tag_now(0);
+    words.delete();
+    pair_words(6, 580, 588, early, words);
+    road_words(6, 200, 2, late, -1, 24'hFFFFFF, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    first  = cand_word(6, early, take_id(), 580, 0, spare_bits());
+    second = cand_word(6, late, take_id(), 200, 2, spare_bits());
+    third  = cand_word(6, early, take_id(), 588, 0, spare_bits());
+    push_beat(1'b1, first, 1'b1, second);
+    push_beat(1'b1, third, 1'b0, '0);
+    pair = expect_pair(6, first, third, 1'b1, 1'b0);
+    pair = expect_pair(6, second, '0, 1'b0, 1'b0);
+    drain_tracks(600);
+
+    // Partner 14 cycles behind the head is paired
+    late = tag_now(0);
+    words.delete();
+    pair_words(6, 804, 812, late, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    first  = cand_word(6, late, take_id(), 804, 0, spare_bits());
+    second = cand_word(6, late, take_id(), 812, 0, spare_bits());
+    push_beat(1'b1, first, 1'b0, '0);
+    repeat (13)
+      push_beat(1'b0, '0, 1'b0, '0);
+    push_beat(1'b1, second, 1'b0, '0);
+    pair = expect_pair(6, first, second, 1'b1, 1'b0);
+    drain_tracks(600);
+
+    // Partner 36 cycles behind: the head times out and both run alone
+    late = tag_now(0);
+    words.delete();
+    pair_words(6, 132, 140, late, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    first  = cand_word(6, late, take_id(), 132, 0, spare_bits());
+    second = cand_word(6, late, take_id(), 140, 0, spare_bits());
+    push_beat(1'b1, first, 1'b0, '0);
+    repeat (35)
+      push_beat(1'b0, '0, 1'b0, '0);
+    push_beat(1'b1, second, 1'b0, '0);
+    pair = expect_pair(6, first, '0, 1'b0, 1'b0);
+    pair = expect_pair(6, second, '0, 1'b0, 1'b0);
+    drain_tracks(600);
+
+    // Same crossing, different sectors, never paired
+    late = tag_now(0);
+    first  = cand_word(0, late, take_id(), 500, 0, spare_bits());
+    second = cand_word(1, late, take_id(), 500, 0, spare_bits());
+    push_beat(1'b1, first, 1'b1, second);
+    pair = expect_pair(0, first, '0, 1'b0, 1'b0);
+    pair = expect_pair(1, second, '0, 1'b0, 1'b0);
+    drain_tracks(400);
+    check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");
+
+    // Full sector queue: six candidates of different crossings in three cycles
+    for (int i = 0; i < 3; i++) begin
+      first  = cand_word(7, tag_now(2 * i), take_id(), 100 + 40 * i, 0, spare_bits());
+      second = cand_word(7, tag_now(2 * i + 1), take_id(), 120 + 40 * i, 0, spare_bits());
+      push_beat(1'b1, first, 1'b1, second);
+      if (i < 2) begin
+        pair = expect_pair(7, first, '0, 1'b0, 1'b0);
+        pair = expect_pair(7, second, '0, 1'b0, 1'b0);
+      end
+    end
+    drain_tracks(800);
+    check_counter(REG_CNT_CAND_DROP, 2, 2, "candidate drop");
+    first = cand_word(7, tag_now(0), take_id(), 900, -3, spare_bits());
+    pair = send_lone(7, first, 1'b0);
+    drain_tracks(400);
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+  endtask
+
+  // ==========================================================================
+  // Run: sorter
+  // ==========================================================================
+
+  task automatic run_sorter();
+    logic [31:0] words [$];
+    logic [31:0] pattern [$];
+    int          group;
+    int          pair;
+    int          pos;
+    config_t     wide;
+
+    start_up();
+    wide = cfg_now;
+    wide.window = 5'd31;
+    write_config(wide);
+
+    // Empty roads: every sagitta is 0 and the order is by sector and slot.
+    // Three groups at phases eight apart, so one fits in a single period.
+    for (int g = 0; g < 3; g++) begin
+      while (phase_m != 8 * g)
+        @(negedge clk_core);
+      for (int s = 0; s < 8; s++)
+        pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 900, 0, spare_bits()),
+                         cand_word(s, tag_now(0), take_id(), 908, 0, spare_bits()), 1'b0);
+      drain_tracks(600);
+    end
+    if (largest_burst < 16)
+      fail($sformatf("no period held 16 tracks (largest %0d)", largest_burst));
+
+    // Hits on both roads, the same pattern in sectors 0 and 1
+    words.delete();
+    road_words(0, 520, 0, tag_now(0), -1, 24'($urandom), pattern);
+    road_words(0, 528, 0, tag_now(0), -1, 24'h555555 & 24'($urandom), pattern);
+    foreach (pattern[i]) begin
+      words.push_back(pattern[i]);
+      words.push_back({3'd1, pattern[i][28:0]});
+    end
+    for (int s = 2; s < 8; s++) begin
+      road_words(s, 520, 0, tag_now(0), -1, 24'($urandom), words);
+      road_words(s, 528, 0, tag_now(0), -1, 24'h555555 & 24'($urandom), words);
+    end
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    for (int g = 0; g < 3; g++) begin
+      while (phase_m != 8 * g)
+        @(negedge clk_core);
+      for (int s = 0; s < 8; s++)
+        pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 520, 0, spare_bits()),
+                         cand_word(s, tag_now(0), take_id(), 528, 0, spare_bits()), 1'b0);
+      drain_tracks(600);
+    end
+
+    // Lone candidates in all sectors at once
+    for (int s = 0; s < 8; s += 2) begin
+      logic [63:0] first;
+      logic [63:0] second;
+      first  = cand_word(s, tag_now(0), take_id(), 520, 0, spare_bits());
+      second = cand_word(s + 1, tag_now(0), take_id(), 520, 0, spare_bits());
+      push_beat(1'b1, first, 1'b1, second);
+      pair = expect_pair(s, first, '0, 1'b0, 1'b0);
+      pair = expect_pair(s + 1, second, '0, 1'b0, 1'b0);
+    end
+    drain_tracks(600);
+
+    // Back-to-back pairs in every sector for the largest periods
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 8; s++)
+        for (int k = 0; k < 2; k++)
+          pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 520 + 8 * k, 0, spare_bits()),
+                           cand_word(s, tag_now(0), take_id(), 528 + 8 * k, 0, spare_bits()), 1'b0);
+      wait_cycles(140);
+    end
+    drain_tracks(1200);
+    $display("largest track period %0d tracks", largest_burst);
+    check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
+    check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+  endtask
+
+  // ==========================================================================
+  // Run: sector clock gates
+  // ==========================================================================
+
+  task automatic run_gating();
+    logic [31:0] words [$];
+    logic [6:0]  tag;
+    int          pair;
+    int          group;
+    int          tube;
+
+    start_up();
+    wait_cycles(400);
+
+    // One hit into a sleeping sector must reach its candidate
+    tag = tag_now(0);
+    tube = road_tube_at(456, 0, 0);
+    push_hit(3, layer_hit(3, 0, tube, 640, tag), 1'b1, 0);
+    wait_cycles(300);
+    pair = send_lone(3, cand_word(3, tag, take_id(), 456, 0, spare_bits()), 1'b0);
+
+    // The lone candidate is the last traffic: its track leaves exactly once
+    drain_tracks(400);
+    wait_cycles(600);
+    check_counter(REG_CNT_PAIRS, 1, 1, "pairs");
+
+    // A hit left in a closed engine would be extended 130 crossings late
+    tag = tag_now(0);
+    tube = road_tube_at(712, 0, 5);
+    push_hit(12, layer_hit(3, 5, tube, 300, tag), 1'b1, 0);
+    wait_cycles(130 * 24);
+    pair = send_lone(3, cand_word(3, tag_now(0), take_id(), 712, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+
+    // Full roads into sleeping sectors, woken by the candidate alone
+    words.delete();
+    road_words(1, 333, 1, tag_now(0), -1, 24'hFFFFFF, words);
+    pair_words(6, 612, 620, tag_now(0), words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    wait_cycles(200);
+    pair = send_lone(1, cand_word(1, tag_now(0), take_id(), 333, 1, spare_bits()), 1'b0);
+    wait_cycles(150);
+    pair = send_pair(6, cand_word(6, tag_now(0), take_id(), 612, 0, spare_bits()),
+                     cand_word(6, tag_now(0), take_id(), 620, 0, spare_bits()), 1'b0);
+    drain_tracks(400);
+    wait_cycles(600);
+    check_counter(REG_CNT_PAIRS, 4, 4, "pairs");
+    check_counter(REG_CNT_SHARED_OVERFLOW, overflow_low, overflow_high, "shared overflow");
+  endtask
+
+  // ==========================================================================
+  // Run: long idle over an orbit with scrub wakes
+  // ==========================================================================
+
+  task automatic wait_crossing(input int target);
+    while (!(bx_m == target && phase_m == 2))
+      @(negedge clk_core);
+  endtask
+
+  task automatic run_orbit();
+    logic [31:0] words [$];
+    int          group;
+    int          pair;
+
+    start_up();
+    scrub_model = 1'b1;
+
+    // Hits that only a missing scrub would keep until the next orbit
+    wait_crossing(60);
+    words.delete();
+    road_words(2, 450, 0, tag_now(0), -1, 24'hFFFFFF, words);
+    road_words(5, 230, 1, tag_now(1), -1, 24'hFFFFFF, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    pair = send_lone(5, cand_word(5, tag_now(0), take_id(), 230, 1, spare_bits()), 1'b0);
+    drain_tracks(400);
+    check_bx_count();
+
+    // Hits just before the orbit boundary, with the BCR at the boundary
+    wait_crossing(3558);
+    words.delete();
+    road_words(4, 610, -1, tag_now(0), -1, 24'hFFFFFF, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    while (!(bx_m == ORBIT_LENGTH - 1 && phase_m == 22))
+      @(negedge clk_core);
+    hit_bcr = 1'b1;
+    @(negedge clk_core);
+    hit_bcr = 1'b0;
+
+    // Candidates after the boundary
+    wait_crossing(2);
+    pair = send_lone(4, cand_word(4, tag_now(0), take_id(), 610, -1, spare_bits()), 1'b0);
+    drain_tracks(400);
+    wait_crossing(62);
+    pair = send_lone(2, cand_word(2, tag_now(0), take_id(), 450, 0, spare_bits()), 1'b0);
+    pair = send_lone(5, cand_word(5, tag_now(0), take_id(), 230, 1, spare_bits()), 1'b0);
+    drain_tracks(400);
+    check_bx_count();
+    check_counter(REG_CNT_PAIRS, 4, 4, "pairs");
+  endtask
+
+  // ==========================================================================
+  // Run: bunch-counter reset
+  // ==========================================================================
+
+  task automatic fit_check(input int sector, input int pos);
+    logic [31:0] words [$];
+    int          group;
+    int          pair;
+    words.delete();
+    road_words(sector, pos, 1, tag_now(1), -1, 24'hFFFFFF, words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    pair = send_lone(sector, cand_word(sector, tag_now(0), take_id(), pos, 1, spare_bits()), 1'b0);
+    drain_tracks(400);
+  endtask
+
+  task automatic run_bcr();
+    int phases [$] = '{5, 17, 23, 0, 11};
+    int front_end;
+
+    start_up();
+    fit_check(0, 100);
+
+    // BCR at several phases of the count
+    foreach (phases[i]) begin
+      wait_cycles(24 * (3 + i));
+      while (phase_m != (phases[i] + 23) % 24)
+        @(negedge clk_core);
+      pulse_bcr();
+      check_bx_count();
+      fit_check(i, 200 + 60 * i);
+    end
+
+    // Core reset released at several front-end crossings, aligned by the BCR afterwards
+    for (int r = 0; r < 3; r++) begin
+      core_reset(RESET_MIN_NS + 7.7 * r);
+      front_end = 40 + 30 * r;
+      wait_cycles(SWEEP_WAIT + 24 * front_end + 5 * r);
+      pulse_bcr();
+      reg_write(REG_STATUS, STATUS_RELOAD);
+      fit_check(5 + r, 300 + 50 * r);
+      check_bx_count();
+    end
+    check_counter(REG_CNT_PAIRS, 1, 1, "pairs");
+  endtask
+
+  // ==========================================================================
+  // Run: resets in mid-traffic
+  // ==========================================================================
+
+  bit traffic_on = 1'b0;
+  bit traffic_optional = 1'b0;
+
+  // Light background traffic on sectors 0..3
+  int round [4];
+
+  task automatic background();
+    logic [31:0] words [$];
+    int          group;
+    int          pair;
+    int          sector;
+    int          pos;
+    while (traffic_on) begin
+      sector = $urandom_range(0, 3);
+      pos = 64 + 128 * (round[sector] % 7);
+      round[sector]++;
+      words.delete();
+      pair_words(sector, pos, pos + 8, tag_now(0), words);
+      group = push_spread(words, 1'b1);
+      wait_group(group);
+      if (!traffic_on)
+        break;
+      pair = send_pair(sector, cand_word(sector, tag_now(0), take_id(), pos, 0, spare_bits()),
+                       cand_word(sector, tag_now(0), take_id(), pos + 8, 0, spare_bits()), traffic_optional);
+      wait_cycles($urandom_range(10, 60));
+    end
+  endtask
+
+  task automatic random_traffic(input int length);
+    logic [31:0] word;
+    ring_frame_t frame;
+    longint      start;
+    ignore_tracks = 1'b1;
+    ring_lenient = 1'b1;
+    fork
+      repeat (length) begin
+        for (int i = 0; i < 16; i++)
+          if ($urandom_range(0, 3) == 0)
+            push_hit(i, $urandom, 1'b0, 0);
+        if ($urandom_range(0, 5) == 0)
+          push_beat(1'b1, {$urandom, $urandom}, $urandom_range(0, 1), {$urandom, $urandom});
+        @(negedge clk_core);
+      end
+      repeat (length / 200) begin
+        frame = ring_frame_t'(48'({$urandom, $urandom}));
+        send_frame(frame, start);
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit          got;
+    ring_frame_t response;
+    int          pair;
+    logic [63:0] cand;
+    config_t     changed;
+
+    start_up();
+    changed = cfg_now;
+    changed.window = 5'd12;
+    changed.min_votes = 6'd20;
+    write_config(changed);
+
+    traffic_on = 1'b1;
+    fork
+      background();
+    join_none
+    wait_cycles(400);
+
+    // Ring reset alone during a core-register read
+    fork
+      begin
+        ring_access(OP_READ, REG_CFG_WINDOW, 32'h0, got, response);
+      end
+      begin
+        ring_idle(8);
+        ring_reset(RESET_MIN_NS);
+      end
+    join
+    // A ring access in the first cycle after the reset ends
+    ring_clear();
+    ring_access(OP_READ, REG_ID, 32'h0, got, response);
+    if (got && (response.op != OP_READ_RESP || response.data != ID_VALUE))
+      fail("first ring access after the ring reset returns a wrong frame");
+    $display("first ring access after the ring reset: %0s", got ? "answered" : "not answered");
+    ring_idle(20);
+    ring_lenient = 1'b0;
+    ring_clear();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h0);
+    reg_expect(REG_CFG_WINDOW, 32'(changed.window));
+    reg_expect(REG_CFG_MIN_VOTES, 32'(changed.min_votes));
+    wait_cycles(300);
+
+    // Core reset alone in mid-traffic: tracks already in flight may or may not leave
+    foreach (expect_q[i])
+      expect_q[i].optional = 1'b1;
+    traffic_optional = 1'b1;
+    wait_cycles(100);
+    rst_core_n = 1'b0;
+    mirror_ok = 1'b0;
+    traffic_on = 1'b0;
+    clear_inputs();
+
+    // Transfers offered during the reset must not be taken
+    for (int i = 0; i < 4; i++) begin
+      push_hit(i, layer_hit(5, i, road_tube_at(444, 0, i), 10, 7'(0)), 1'b0, 0);
+      push_beat(1'b1, cand_word(5, 7'(1), take_id(), 444, 0, spare_bits()), 1'b1,
+                cand_word(5, 7'(1), take_id(), 452, 0, spare_bits()));
+    end
+    #(RESET_MIN_NS);
+
+    // A hit and a candidate in the first cycle after the reset ends
+    @(negedge clk_core);
+    push_hit(6, layer_hit(6, 0, road_tube_at(800, 0, 0), 10, 7'(0)), 1'b0, 0);
+    cand = cand_word(6, 7'(0), take_id(), 800, 0, spare_bits());
+    push_beat(1'b1, cand, 1'b0, '0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    sweep_models();
+    cfg_defaults();
+    pairs_required = 0;
+    bx_m = 10;
+    pair = expect_pair(6, cand, '0, 1'b0, 1'b1);
+    ring_access(OP_READ, REG_CFG_MIN_VOTES, 32'h0, got, response);
+    if (!got)
+      fail("no ring response to the first access after the core reset");
+    else if (!(response.op == OP_ERROR ||
+               (response.op == OP_READ_RESP && response.data == 32'(CFG_MIN_VOTES_RESET))))
+      fail($sformatf("first access after the core reset: op %h data %08h", response.op, response.data));
+    wait_cycles(SWEEP_WAIT + 100);
+    pulse_bcr();
+    drain_tracks(600);
+    reg_expect(REG_STATUS, STATUS_RELOAD);
+    reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+    reg_expect(REG_CFG_RADIUS_MAX, 32'(CFG_RADIUS_MAX_RESET));
+    reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+    check_counter(REG_CNT_PAIRS, 0, 1, "pairs");
+    check_counter(REG_CNT_SWEEP_DROP, 0, 1, "sweep drop");
+    check_counter(REG_CNT_STREAM_DROP, 0, 0, "stream drop");
+    check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");
+    reg_write(REG_STATUS, STATUS_RELOAD);
+    wait_cycles(100);
+
+    // Traffic again after the reset, exact
+    pairs_required = 0;
+    traffic_optional = 1'b0;
+    traffic_on = 1'b1;
+    fork
+      background();
+    join_none
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    wait_cycles(200);
+    wait_streams_empty();
+    drain_tracks(800);
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required + 1, "pairs");
+
+    // Both resets together from a random state, twice
+    for (int r = 0; r < 2; r++) begin
+      random_traffic(300 + 250 * r);
+      #(0.37 * r);
+      rst_core_n = 1'b0;
+      rst_ring_n = 1'b0;
+      mirror_ok = 1'b0;
+      #(RESET_MIN_NS);
+      rst_core_n = 1'b1;
+      rst_ring_n = 1'b1;
+      sweep_models();
+      cfg_defaults();
+      clear_inputs();
+      expect_q.delete();
+      wait_cycles(60);
+      ignore_tracks = 1'b0;
+      wait_cycles(SWEEP_WAIT);
+      pulse_bcr();
+      ring_idle(4);
+      ring_lenient = 1'b0;
+      rx_q.delete();
+      reg_expect(REG_STATUS, STATUS_RELOAD);
+      reg_expect(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+      reg_expect(REG_CFG_RADIUS_MAX, 32'(CFG_RADIUS_MAX_RESET));
+      reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+      for (int a = 8'h21; a <= 8'h27; a++)
+        reg_expect(8'(a), 32'h0);
+      reg_write(REG_STATUS, STATUS_RELOAD);
+      pairs_required = 0;
+      fit_check(r + 2, 350);
+      check_counter(REG_CNT_PAIRS, 1, 1, "pairs");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets across a ring-to-core transfer
+  // ==========================================================================
+
+  task automatic run_handshake();
+    ring_frame_t request;
+    ring_frame_t response;
+    longint      start;
+    bit          got;
+    logic [31:0] value;
+    real         offset_ns;
+    realtime     frame_end;
+    realtime     reset_start;
+    realtime     reset_end;
+    logic [4:0]  old_value;
+    logic [4:0]  new_value;
+    int          answered;
+
+    start_up();
+    old_value = 5'b01010;
+    new_value = 5'b10101;
+
+    for (int which = 0; which < 2; which++) begin
+      answered = 0;
+      for (int step = 0; step < 19; step++) begin
+        if (which == 0)
+          reg_write(REG_CFG_WINDOW, 32'(old_value));
+        ring_clear();
+        request = '{op: OP_WRITE, hop: 4'h0, address: REG_CFG_WINDOW, data: 32'(new_value)};
+        offset_ns = 20.0 * step + 3.1 * (step % 7);
+        fork
+          begin
+            send_frame(request, start);
+            frame_end = $realtime;
+            ring_drive(1'b0, 1'b0, 8'h00);
+            wait_frame(120, got, response, start);
+          end
+          begin
+            #(offset_ns);
+            reset_start = $realtime;
+            if (which == 0)
+              ring_reset(RESET_MIN_NS);
+            else
+              core_reset(RESET_MIN_NS);
+            reset_end = $realtime;
+          end
+        join
+        answered += got;
+
+        if (which == 0) begin
+          // The write lands whole or not at all
+          ring_idle(8);
+          ring_lenient = 1'b0;
+          ring_clear();
+          reg_read(REG_CFG_WINDOW, value);
+          if (value != 32'(old_value) && value != 32'(new_value))
+            fail($sformatf("ring reset at %0.1f ns: CFG_WINDOW reads %08h", offset_ns, value));
+          if (step % 4 == 0) begin
+            reg_expect(REG_CFG_RADIUS_MAX, 32'(CFG_RADIUS_MAX_RESET));
+            reg_expect(REG_CFG_MIN_VOTES, 32'(CFG_MIN_VOTES_RESET));
+          end
+          reg_expect(REG_STATUS, 32'h0);
+        end else begin
+          // Core reset: an answer always comes. An error leaves the defaults, and a
+          // completed write stands only when its frame ended after the reset.
+          if (!got)
+            fail($sformatf("core reset at %0.1f ns: write never answered", offset_ns));
+          else if (!(response.op inside {OP_WRITE_RESP, OP_ERROR}) || response.address != REG_CFG_WINDOW)
+            fail($sformatf("core reset at %0.1f ns: response op %h", offset_ns, response.op));
+          ring_clear();
+          ring_access(OP_READ, REG_CFG_WINDOW, 32'h0, got, response);
+          if (!got || !(response.op inside {OP_ERROR, OP_READ_RESP}))
+            fail($sformatf("core reset at %0.1f ns: first read after it gives op %h", offset_ns, response.op));
+          wait_cycles(SWEEP_WAIT);
+          reg_read(REG_CFG_WINDOW, value);
+          if (value != 32'(CFG_WINDOW_RESET) && !(value == 32'(new_value) && frame_end > reset_start))
+            fail($sformatf("core reset at %0.1f ns: CFG_WINDOW reads %08h", offset_ns, value));
+          reg_expect(REG_STATUS, STATUS_RELOAD);
+          reg_write(REG_STATUS, STATUS_RELOAD);
+          if (value != 32'(CFG_WINDOW_RESET))
+            reg_write(REG_CFG_WINDOW, 32'(CFG_WINDOW_RESET));
+        end
+      end
+      $display("%0s reset across a write: %0d of 19 writes answered", (which == 0) ? "ring" : "core", answered);
+    end
+
+    pulse_bcr();
+    fit_check(3, 400);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    fork
+      watchdog();
+    join_none
+    case (test_name)
+      "workload":  run_workload();
+      "registers": run_registers();
+      "router":    run_router();
+      "dispatch":  run_dispatch();
+      "sorter":    run_sorter();
+      "gating":    run_gating();
+      "orbit":     run_orbit();
+      "bcr":       run_bcr();
+      "resets":    run_resets();
+      "handshake": run_handshake();
+      default:     fail($sformatf("unknown run %0s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
