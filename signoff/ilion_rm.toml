@@ -10,7 +10,7 @@ design  = "designs/ilion_rm.json"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/ilion_rm/results/asap7/ilion_rm/base/1_synth.v"
+synth = "build/ilion_rm/synth.v"
 odb   = "build/ilion_rm/results/asap7/ilion_rm/base/6_final.odb"
 gds   = "build/ilion_rm/results/asap7/ilion_rm/base/6_final.gds"
 
@@ -32,6 +32,25 @@ sdc  = ["constraints/ilion_rm_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# Hardened engine. Its LEF, Liberty and GDS are written once the engine is
+# routed; until then it stands in the top's netlist with its RTL's ports.
+[[macro]]
+name = "sector_engine"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no data in functional mode. They keep the shift budget,
+# 40% of the period, against clk_core.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
 
 # ----------------------------------------------------------------------------
 # Crossings
