@@ -451,10 +451,18 @@ module fit_array #(
   );
 
   // Row maxima are recomputed for one loser at a time, so both slots share
-  // one set of trees.
+  // one maximum unit. The loser is registered from the decrement, which
+  // comes the cycle before the reload, so the wide select starts at a flop.
+  logic                       reload_loser;
   logic [ANGLE_BINS*32*6-1:0] loser_counts;
 
-  assign loser_counts = row_reload1 ? counts1 : counts0;
+  always_ff @(posedge clk) begin
+    reload_loser <= decrement1;
+  end
+
+  assign loser_counts = reload_loser ? counts1 : counts0;
+
+  assert property (@(posedge clk) disable iff (rst) !(row_reload0 || row_reload1) || (row_reload1 == reload_loser));
 
   fit_row_max #(
     .ANGLE_BINS (ANGLE_BINS)

@@ -220,70 +220,52 @@ module fit_slot #(
   end
 
   // ==========================================================================
-  // Histogram
+  // Histogram and row maxima
   // ==========================================================================
 
-  logic                 vote;
-  logic [5:0]           count      [ANGLE_BINS][BINS];
-  logic [BINS-1:0]      hit_plus   [ANGLE_BINS];
-  logic [BINS-1:0]      hit_minus  [ANGLE_BINS];
+  // A vote or a decrement touches two bins per row, so each row reads them
+  // out, forms both new counts once, and writes them back. The running
+  // maxima use the incremented counts.
+  logic                  vote;
+  logic                  award_step;
+  logic [5:0]            count     [ANGLE_BINS][BINS];
+  logic [BINS-1:0]       hit_plus  [ANGLE_BINS];
+  logic [BINS-1:0]       hit_minus [ANGLE_BINS];
   logic [ANGLE_BINS-1:0] row_underflow;
+  logic [5:0]            row_value [ANGLE_BINS];
+  logic [4:0]            row_bin   [ANGLE_BINS];
 
   assign vote = touch_valid & touch_accept;
 
-  for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_row
-    logic [BINS-1:0] bin_underflow;
-
-    assign hit_plus[row]  = BINS'(1) << touch_plus[5*row +: 5];
-    assign hit_minus[row] = BINS'(1) << touch_minus[5*row +: 5];
-
-    for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-      logic       touched;
-      logic       double;
-      logic [5:0] step;
-      logic [5:0] adjusted;
-
-      assign touched            = hit_plus[row][bin] | hit_minus[row][bin];
-      assign double             = hit_plus[row][bin] & hit_minus[row][bin];
-      assign step               = decrement ? (double ? 6'h3e : 6'h3f) : (double ? 6'h02 : 6'h01);
-      assign adjusted           = count[row][bin] + step;
-      assign bin_underflow[bin] = decrement && touched && (count[row][bin] == 6'd0 || (double && count[row][bin] == 6'd1));
-
-      always_ff @(posedge clk) begin
-        if (rst || clear || bin_underflow[bin]) begin
-          count[row][bin] <= '0;
-        end else if ((vote || decrement) && touched) begin
-          count[row][bin] <= adjusted;
-        end
-      end
-
-      assign counts[(row*BINS+bin)*6 +: 6] = count[row][bin];
+  // The touched bins are rewritten in every award step, unchanged for the
+  // winner, so the late winner decision reaches only the row adders and not
+  // the bin enables.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      award_step <= 1'b0;
+    end else begin
+      award_step <= award_load;
     end
-
-    assign row_underflow[row] = |bin_underflow;
   end
 
-  // A loser only ever gives back votes it cast, so no bin may go below zero
-  assert property (@(posedge clk) disable iff (rst) row_underflow == '0);
-
-  // ==========================================================================
-  // Row maxima
-  // ==========================================================================
-
-  logic [5:0] row_value [ANGLE_BINS];
-  logic [4:0] row_bin   [ANGLE_BINS];
-
-  for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_row_max
-    // Running update from the two touched bins
+  for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_row
     logic [5:0] plus_count;
     logic [5:0] minus_count;
     logic [5:0] step;
+    logic       plus_short;
+    logic       minus_short;
+    logic [5:0] plus_up;
+    logic [5:0] minus_up;
     logic [5:0] plus_new;
     logic [5:0] minus_new;
     logic [5:0] touched_value;
     logic [4:0] touched_bin;
     logic       touched_wins;
 
+    assign hit_plus[row]  = BINS'(1) << touch_plus[5*row +: 5];
+    assign hit_minus[row] = BINS'(1) << touch_minus[5*row +: 5];
+
+    // Touched counts
     always_comb begin
       plus_count  = '0;
       minus_count = '0;
@@ -293,13 +275,48 @@ module fit_slot #(
       end
     end
 
-    assign step      = (touch_plus[5*row +: 5] == touch_minus[5*row +: 5]) ? 6'd2 : 6'd1;
-    assign plus_new  = plus_count + step;
-    assign minus_new = minus_count + step;
+    // New counts, a decrement saturating at zero
+    assign step        = (touch_plus[5*row +: 5] == touch_minus[5*row +: 5]) ? 6'd2 : 6'd1;
+    assign plus_short  = plus_count < step;
+    assign minus_short = minus_count < step;
 
-    // bin- never lies above bin+, so it takes the tie
-    assign touched_value = (minus_new >= plus_new) ? minus_new : plus_new;
-    assign touched_bin   = (minus_new >= plus_new) ? touch_minus[5*row +: 5] : touch_plus[5*row +: 5];
+    assign plus_up  = plus_count + step;
+    assign minus_up = minus_count + step;
+
+    always_comb begin
+      if (decrement) begin
+        plus_new  = plus_short ? 6'd0 : plus_count - step;
+        minus_new = minus_short ? 6'd0 : minus_count - step;
+      end else if (award_step) begin
+        plus_new  = plus_count;
+        minus_new = minus_count;
+      end else begin
+        plus_new  = plus_up;
+        minus_new = minus_up;
+      end
+    end
+
+    assign row_underflow[row] = decrement && (plus_short || minus_short);
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+      logic take_plus;
+      logic take_minus;
+      logic keep;
+
+      assign take_plus  = !(rst || clear) && (vote || award_step) && hit_plus[row][bin];
+      assign take_minus = !(rst || clear) && (vote || award_step) && hit_minus[row][bin] && !hit_plus[row][bin];
+      assign keep       = !(rst || clear) && !((vote || award_step) && (hit_plus[row][bin] || hit_minus[row][bin]));
+
+      always_ff @(posedge clk) begin
+        count[row][bin] <= (plus_new & {6{take_plus}}) | (minus_new & {6{take_minus}}) | (count[row][bin] & {6{keep}});
+      end
+
+      assign counts[(row*BINS+bin)*6 +: 6] = count[row][bin];
+    end
+
+    // Running maximum; bin- never lies above bin+, so it takes the tie
+    assign touched_value = (minus_up >= plus_up) ? minus_up : plus_up;
+    assign touched_bin   = (minus_up >= plus_up) ? touch_minus[5*row +: 5] : touch_plus[5*row +: 5];
     assign touched_wins  = (touched_value > row_value[row]) || ((touched_value == row_value[row]) && (touched_bin < row_bin[row]));
 
     always_ff @(posedge clk) begin
@@ -315,6 +332,13 @@ module fit_slot #(
       end
     end
   end
+
+  // A loser only ever gives back votes it cast, so no bin may go below zero
+  assert property (@(posedge clk) disable iff (rst) row_underflow == '0);
+
+  // Votes and award steps never overlap
+  assert property (@(posedge clk) disable iff (rst) !(vote && (decrement || award_step)));
+  assert property (@(posedge clk) disable iff (rst) !decrement || award_step);
 
   // ==========================================================================
   // Peak over rows

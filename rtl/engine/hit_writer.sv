@@ -99,9 +99,26 @@ module hit_writer (
     end
   end
 
+  // The first hit of a cycle goes to the tail and the second to the entry
+  // after it, which always has the other parity. Each entry therefore
+  // takes its word from one per-parity bus, and only the enables decode
+  // the tail.
   for (genvar b = 0; b < 6; b++) begin : g_queue
+    logic [30:0]      first_word;
+    logic [30:0]      even_word;
+    logic [30:0]      odd_word;
+    logic [DEPTH-1:0] first_select;
+    logic [DEPTH-1:0] second_select;
+
     assign write_request[b] = count[b] != 4'd0;
     assign write_word[b]    = entry[b][head[b]];
+
+    assign first_word = accepted[b][0] ? lane_entry[0] : lane_entry[1];
+    assign even_word  = tail[b][0] ? lane_entry[1] : first_word;
+    assign odd_word   = tail[b][0] ? first_word : lane_entry[1];
+
+    assign first_select  = (|accepted[b]) ? DEPTH'(1) << tail[b] : '0;
+    assign second_select = (&accepted[b]) ? DEPTH'(1) << 3'(tail[b] + 3'd1) : '0;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -117,12 +134,11 @@ module hit_writer (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (accepted[b][0]) begin
-        entry[b][tail[b]] <= lane_entry[0];
-      end
-      if (accepted[b][1]) begin
-        entry[b][tail[b] + 3'(accepted[b][0])] <= lane_entry[1];
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (first_select[e] || second_select[e]) begin
+          entry[b][e] <= (e % 2 == 1) ? odd_word : even_word;
+        end
       end
     end
   end

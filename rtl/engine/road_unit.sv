@@ -24,23 +24,39 @@ module road_unit (
   // ==========================================================================
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic signed [12:0] pos_wide;
     logic signed [12:0] slope_wide;
+    logic signed [12:0] slope_three;
+    logic signed [12:0] slope_five;
+    logic signed [12:0] group_base [6];
+    logic signed [12:0] step       [4];
 
-    assign pos_wide   = {3'b000, pos[s]};
-    assign slope_wide = {{5{slope[s][7]}}, slope[s]};
+    assign slope_wide  = {{5{slope[s][7]}}, slope[s]};
+    assign slope_three = (slope_wide <<< 1) + slope_wide;
+    assign slope_five  = (slope_wide <<< 2) + slope_wide;
+
+    // Road position at layers 0, 4, 8, 12, 16 and 20
+    assign group_base[0] = {3'b000, pos[s]};
+    assign group_base[1] = group_base[0] + (slope_wide <<< 2);
+    assign group_base[2] = group_base[0] + (slope_wide <<< 3);
+    assign group_base[3] = group_base[0] + (slope_three <<< 2);
+    assign group_base[4] = group_base[0] + (slope_wide <<< 4);
+    assign group_base[5] = group_base[0] + (slope_five <<< 2);
+
+    // Offsets within a group, with the half-tube stagger of odd layers
+    assign step[0] = '0;
+    assign step[1] = slope_wide - 13'sd8;
+    assign step[2] = slope_wide <<< 1;
+    assign step[3] = slope_three - 13'sd8;
 
     for (genvar l = 0; l < 24; l++) begin : g_layer
-      localparam logic signed [12:0] LAYER   = 13'(l);
-      localparam logic signed [12:0] STAGGER = (l % 2 == 1) ? 13'sd8 : 13'sd0;
-      localparam logic [1:0]         ROW     = 2'(l % 4);
+      localparam logic [1:0] ROW = 2'(l % 4);
 
       logic signed [12:0] u;
       logic               below;
       logic               above;
       logic [5:0]         tube;
 
-      assign u     = pos_wide + slope_wide * LAYER - STAGGER;
+      assign u     = group_base[l / 4] + step[l % 4];
       assign below = u[12];
       assign above = !u[12] && (u[11:10] != 2'b00);
 

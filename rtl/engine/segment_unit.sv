@@ -72,34 +72,43 @@ module segment_unit #(
   assign won_in[0]           = won0;
   assign won_in[1]           = won1;
 
+  // The stage registers run without enables under the gated clock. Each
+  // stage is read only in the cycle after it was loaded, and the engine
+  // output register takes the track word only with track_valid.
+
   // ==========================================================================
-  // Stage 1: offsets at the final peak row, hit counts
+  // Stage 1: residuals at the final peak
   // ==========================================================================
 
-  logic        stage1_valid;
-  logic        stage1_overflow;
-  logic [4:0]  bin_plus       [2][LAYERS];
-  logic [4:0]  bin_minus      [2][LAYERS];
-  logic [23:0] stage1_owned   [2];
-  logic [3:0]  station_hits   [2][STATIONS];
-  logic [4:0]  owned_count    [2];
-  logic [3:0]  won_count      [2];
-  logic [5:0]  stage1_value   [2];
-  logic [3:0]  stage1_row     [2];
-  logic [4:0]  stage1_bin     [2];
+  logic              stage1_valid;
+  logic              stage1_overflow;
+  logic signed [5:0] residual     [2][LAYERS];
+  logic [3:0]        station_hits [2][STATIONS];
+  logic [3:0]        stage1_won   [2];
+  logic [5:0]        stage1_value [2];
+  logic [3:0]        stage1_row   [2];
+  logic [4:0]        stage1_bin   [2];
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_stage1
-    logic [4:0] plus_next  [LAYERS];
-    logic [4:0] minus_next [LAYERS];
-    logic [3:0] hits_next  [STATIONS];
-    logic [4:0] owned_next;
-    logic [3:0] won_next;
+    logic signed [5:0] residual_next [LAYERS];
+    logic [3:0]        hits_next     [STATIONS];
+    logic [3:0]        won_next;
+    logic signed [5:0] peak_offset;
 
+    assign peak_offset = 6'sd16 - 6'(signed'({1'b0, peak_bin_in[slot]}));
+
+    // The nearer bin is picked by the sign of centre = base + 32 - 2 b*,
+    // which is bin+ + bin- - 2 b* before the halving, so no absolute values
+    // are formed. The residual is half + step with half = centre >>> 1.
     always_comb begin
       for (int layer = 0; layer < LAYERS; layer++) begin
-        logic [5:0] term;
-        logic [5:0] base;
-        logic [2:0] radius;
+        logic signed [5:0] term;
+        logic signed [5:0] base;
+        logic signed [5:0] half;
+        logic [2:0]        radius;
+        logic              odd;
+        logic              take_plus;
+        logic signed [3:0] step;
 
         term = '0;
         for (int row = 0; row < ANGLE_BINS; row++) begin
@@ -108,10 +117,19 @@ module segment_unit #(
           end
         end
 
-        base   = {stored_dx_in[slot][5*layer+4], stored_dx_in[slot][5*layer +: 5]} - term;
+        base   = 6'(signed'(stored_dx_in[slot][5*layer +: 5])) - term;
+        half   = (base >>> 1) + peak_offset;
+        odd    = base[0];
         radius = stored_radius_in[slot][3*layer +: 3];
-        plus_next[layer]  = 5'(({base[5], base} + {4'b0, radius} + 7'd32) >> 1);
-        minus_next[layer] = 5'(({base[5], base} - {4'b0, radius} + 7'd32) >> 1);
+
+        // centre <= 0, or centre = 1 with an even radius
+        take_plus = half[5] || ((half == 6'sd0) && !(odd && radius[0]));
+        if (take_plus) begin
+          step = 4'(({1'b0, radius} + {3'b0, odd}) >> 1);
+        end else begin
+          step = 4'sd0 - 4'(({1'b0, radius} - {3'b0, odd} + 4'd1) >> 1);
+        end
+        residual_next[layer] = owned_in[slot][layer] ? half + 6'(step) : 6'sd0;
       end
 
       for (int station = 0; station < STATIONS; station++) begin
@@ -121,37 +139,28 @@ module segment_unit #(
         end
       end
 
-      owned_next = '0;
-      won_next   = '0;
+      won_next = '0;
       for (int layer = 0; layer < LAYERS; layer++) begin
-        owned_next = owned_next + {4'b0, owned_in[slot][layer]};
-        won_next   = won_next + {3'b0, won_in[slot][layer]};
+        won_next = won_next + {3'b0, won_in[slot][layer]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (go) begin
-        bin_plus[slot]     <= plus_next;
-        bin_minus[slot]    <= minus_next;
-        stage1_owned[slot] <= owned_in[slot];
-        station_hits[slot] <= hits_next;
-        owned_count[slot]  <= owned_next;
-        won_count[slot]    <= won_next;
-        stage1_value[slot] <= peak_value_in[slot];
-        stage1_row[slot]   <= peak_row_in[slot];
-        stage1_bin[slot]   <= peak_bin_in[slot];
-      end
+      residual[slot]     <= residual_next;
+      station_hits[slot] <= hits_next;
+      stage1_won[slot]   <= won_next;
+      stage1_value[slot] <= peak_value_in[slot];
+      stage1_row[slot]   <= peak_row_in[slot];
+      stage1_bin[slot]   <= peak_bin_in[slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go) begin
-      stage1_overflow <= overflow;
-    end
+    stage1_overflow <= overflow;
   end
 
   // ==========================================================================
-  // Stage 2: residuals and station sums
+  // Stage 2: station sums
   // ==========================================================================
 
   logic              stage2_valid;
@@ -172,66 +181,75 @@ module segment_unit #(
     always_comb begin
       missing_next = 1'b0;
       for (int station = 0; station < STATIONS; station++) begin
-        sum_next[station] = '0;
-        for (int layer = 8 * station; layer < 8 * station + 8; layer++) begin
-          logic signed [5:0] plus_offset;
-          logic signed [5:0] minus_offset;
-          logic [5:0]        plus_size;
-          logic [5:0]        minus_size;
-          logic signed [5:0] residual;
+        logic signed [6:0] pair_sum [4];
+        logic signed [7:0] quad_sum [2];
 
-          plus_offset  = {1'b0, bin_plus[slot][layer]} - {1'b0, stage1_bin[slot]};
-          minus_offset = {1'b0, bin_minus[slot][layer]} - {1'b0, stage1_bin[slot]};
-          plus_size    = plus_offset[5] ? -plus_offset : plus_offset;
-          minus_size   = minus_offset[5] ? -minus_offset : minus_offset;
-          residual     = (plus_size <= minus_size) ? plus_offset : minus_offset;
-          if (stage1_owned[slot][layer]) begin
-            sum_next[station] = sum_next[station] + 9'(residual);
-          end
+        for (int pair = 0; pair < 4; pair++) begin
+          pair_sum[pair] = 7'(residual[slot][8*station + 2*pair]) + 7'(residual[slot][8*station + 2*pair + 1]);
         end
+        quad_sum[0] = 8'(pair_sum[0]) + 8'(pair_sum[1]);
+        quad_sum[1] = 8'(pair_sum[2]) + 8'(pair_sum[3]);
+        sum_next[station] = 9'(quad_sum[0]) + 9'(quad_sum[1]);
         missing_next = missing_next | (station_hits[slot][station] == 4'd0);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stage1_valid) begin
-        station_sum[slot]    <= sum_next;
-        stage2_hits[slot]    <= station_hits[slot];
-        stage2_missing[slot] <= missing_next;
-        stage2_owned[slot]   <= owned_count[slot];
-        stage2_won[slot]     <= won_count[slot];
-        stage2_value[slot]   <= stage1_value[slot];
-        stage2_row[slot]     <= stage1_row[slot];
-        stage2_bin[slot]     <= stage1_bin[slot];
-      end
+      station_sum[slot]    <= sum_next;
+      stage2_hits[slot]    <= station_hits[slot];
+      stage2_missing[slot] <= missing_next;
+      stage2_owned[slot]   <= 5'(station_hits[slot][0]) + 5'(station_hits[slot][1]) + 5'(station_hits[slot][2]);
+      stage2_won[slot]     <= stage1_won[slot];
+      stage2_value[slot]   <= stage1_value[slot];
+      stage2_row[slot]     <= stage1_row[slot];
+      stage2_bin[slot]     <= stage1_bin[slot];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_overflow <= stage1_overflow;
-    end
+    stage2_overflow <= stage1_overflow;
   end
 
   // ==========================================================================
   // Stage 3: sagitta and track words
   // ==========================================================================
 
-  // Mean of a station: sum times RECIP(hits) = {0, 256, 128, 85, 64, 51, 43, 37, 32}
-  function automatic logic signed [17:0] scaled_sum(input logic signed [8:0] sum, input logic [3:0] hits);
-    logic signed [17:0] wide;
-    wide = 18'(sum);
+  // RECIP = {0, 256, 128, 85, 64, 51, 43, 37, 32} as up to four shifted
+  // terms. A station sum is at most 31 n in size, so every product fits in
+  // 15 bits and every mean in 11.
+  function automatic logic signed [14:0] scaled_sum(input logic signed [8:0] sum, input logic [3:0] hits);
+    logic signed [14:0] wide;
+    logic signed [14:0] lead;
+    logic signed [14:0] second;
+    logic signed [14:0] third;
+    logic signed [14:0] fourth;
+
+    wide = 15'(sum);
     case (hits)
-      4'd1:    return wide <<< 8;
-      4'd2:    return wide <<< 7;
-      4'd3:    return (wide <<< 6) + (wide <<< 4) + (wide <<< 2) + wide;
-      4'd4:    return wide <<< 6;
-      4'd5:    return (wide <<< 5) + (wide <<< 4) + (wide <<< 1) + wide;
-      4'd6:    return (wide <<< 5) + (wide <<< 3) + (wide <<< 1) + wide;
-      4'd7:    return (wide <<< 5) + (wide <<< 2) + wide;
-      4'd8:    return wide <<< 5;
-      default: return '0;
+      4'd1:          lead = wide <<< 8;
+      4'd2:          lead = wide <<< 7;
+      4'd3, 4'd4:    lead = wide <<< 6;
+      4'd5, 4'd6,
+      4'd7, 4'd8:    lead = wide <<< 5;
+      default:       lead = '0;
     endcase
+    case (hits)
+      4'd3, 4'd5:    second = wide <<< 4;
+      4'd6:          second = wide <<< 3;
+      4'd7:          second = wide <<< 2;
+      default:       second = '0;
+    endcase
+    case (hits)
+      4'd3:          third = wide <<< 2;
+      4'd5, 4'd6:    third = wide <<< 1;
+      default:       third = '0;
+    endcase
+    case (hits)
+      4'd3, 4'd5,
+      4'd6, 4'd7:    fourth = wide;
+      default:       fourth = '0;
+    endcase
+    return (lead + second) + (third + fourth);
   endfunction
 
   logic [11:0] bx_in [2];
@@ -244,27 +262,27 @@ module segment_unit #(
   assign id_in[1] = pair_id1;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_stage3
-    logic signed [13:0] mean [STATIONS];
-    logic signed [13:0] outer;
-    logic signed [13:0] sagitta;
+    logic signed [10:0] mean [STATIONS];
+    logic signed [11:0] outer;
+    logic signed [11:0] sagitta;
     logic               fit_valid;
 
     always_comb begin
       for (int station = 0; station < STATIONS; station++) begin
-        logic signed [17:0] scaled;
+        logic signed [14:0] scaled;
         scaled = scaled_sum(station_sum[slot][station], stage2_hits[slot][station]);
-        mean[station] = 14'(scaled >>> 4);
+        mean[station] = scaled[14:4];
       end
     end
 
-    assign outer     = (mean[0] + mean[2]) >>> 1;
-    assign sagitta   = mean[1] - outer;
+    assign outer     = (12'(mean[0]) + 12'(mean[2])) >>> 1;
+    assign sagitta   = 12'(mean[1]) - outer;
     assign fit_valid = stage2_value[slot] >= min_votes;
 
     assign word[slot] = {3'b000,
                          1'(slot),
                          bx_in[slot],
-                         sagitta,
+                         14'(sagitta),
                          stage2_value[slot],
                          stage2_row[slot],
                          stage2_bin[slot],
@@ -291,9 +309,7 @@ module segment_unit #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      track_data <= {word[1], word[0]};
-    end
+    track_data <= {word[1], word[0]};
   end
 
   assign active = stage1_valid | stage2_valid | (|track_valid);
