@@ -39,7 +39,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ilion_model_pkg.sv",
-  "macros": ["fakeram7_256x32"],
+  "macros": ["fakeram7_256x32", "sector_engine"],
   "platform": "asap7",
   "flow": {"config": "flow/ilion_rm/config.mk", "sdc": ["constraints/ilion_rm_func.sdc"]},
   "goal": null,

@@ -8,7 +8,8 @@ Ilion-RM Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. A second review of the changed plan added six cases, numbered S1
 to S6. The table gives each failing case, its severity, the fix now in the
-specification, and the test or run that covers it.
+specification, and the testbench run that covers it. Runs are named as in
+the benches, and a case without a run is marked as not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +26,13 @@ specification, and the test or run that covers it.
      - Serious
      - The top sends ``bx_count`` to every engine and wakes each sector for
        a scrub pass every 1,024 crossings.
-     - Engine testbench, run scrub. Top testbench, run gating.
+     - Engine testbench, run ``stale``. Top testbench, run ``orbit``.
    * - R2
      - A bank word with bank number needs 34 bits on a 32-bit lane.
      - Moderate
      - The lane carries the 7-bit tag (29 bits used), and the hit writer
        extends it.
-     - Engine testbench, run workload.
+     - Engine testbench, runs ``workload`` and ``crossings``.
    * - R3
      - ``busy`` falls with the last track. The gate closes and
        ``trk_valid`` stays high, so the top takes the track again in every
@@ -39,7 +40,7 @@ specification, and the test or run that covers it.
      - Serious
      - ``busy`` covers the output registers and status pulses, and the gate
        closes after 2 cycles of low enable.
-     - Top testbench, run gating.
+     - Engine testbench, run ``stale``. Top testbench, run ``gating``.
    * - R4
      - A lone candidate queued ahead of a close pair is paired by arrival
        with the first half of that pair, so the shared hits are never
@@ -47,7 +48,7 @@ specification, and the test or run that covers it.
      - Serious
      - Only candidates of one sector and one tag pair. The head waits 24
        cycles, then runs alone.
-     - Top testbench, run dispatcher.
+     - Top testbench, run ``dispatch``.
    * - R5
      - Under load ``busy`` never falls, so a configuration change waiting
        for idle never applies. After a ring reset a readback shows defaults
@@ -55,7 +56,8 @@ specification, and the test or run that covers it.
      - Moderate
      - Each pair samples ``cfg_*`` at its transfer. The only copy lives in
        the core domain, and a core reset sets ``STATUS.RELOAD``.
-     - Engine testbench, run config. Top testbench, runs ring and resets.
+     - Engine testbench, run ``config``. Top testbench, runs ``resets`` and
+       ``handshake``.
    * - R6
      - Slots read a shared word in different cycles, or only one filter
        accepts it. An award then withdraws votes never cast, and a bin wraps
@@ -63,27 +65,29 @@ specification, and the test or run that covers it.
      - Serious
      - Shared words are read once for both slots. A hit is shared only when
        both filters accept it. Bins saturate at 0 under an assertion.
-     - Engine testbench, run review.
+     - Engine testbench, runs ``worst`` and ``crossings``.
    * - R7
      - Hit writes that take the port during read phase push the last read
        to cycle 34 (latency 82).
      - Serious
      - Reads always go first. A hit for a full queue is dropped and counted,
        and the no-drop rate is stated.
-     - Engine testbench, run latency, both revisions.
+     - Engine testbench, runs ``bank_rate`` and ``queue_full``, base rule.
+       The ECO rule is not covered yet.
    * - R8
      - Sector-lane queues loaded from 16 streams per cycle need about 29,000
        top cells.
      - Serious
      - A queue of 4 per stream and an 8-to-1 round-robin per sector lane.
-     - First synthesis cell count.
+     - Run r04: the router has 13,593 cells, but the top as a whole is still
+       over its estimate (*Ilion-RM Specification*, section 8).
    * - R9
      - About 7,300 flops and six macros leave 0.055 um2 per logic cell in
        83 x 133 um at 52%.
      - Serious
-     - The outline is set from the first synthesis (estimate 92 x 147 um,
-       top 425 x 335 um).
-     - First placement utilization report.
+     - The outline is set from the first synthesis, in the engine's flow
+       configuration.
+     - Not covered yet (no placement run).
    * - R10
      - The count starts at an arbitrary crossing after reset. A candidate
        60 crossings after its hits gets a tag 128 above theirs and matches
@@ -91,7 +95,7 @@ specification, and the test or run that covers it.
      - Serious
      - ``hit_bcr`` aligns the count, and one extension rule serves hits
        and candidates.
-     - Top testbench, run resets. Engine testbench, run review.
+     - Engine testbench, run ``crossings``. Top testbench, run ``bcr``.
    * - S1
      - A single hit wakes a sleeping sector. In the cycle it sits in the
        engine's input register ``busy`` is still low, the gate closes, and
@@ -99,14 +103,15 @@ specification, and the test or run that covers it.
      - Serious
      - The gate stays open for 8 cycles after every transfer, and ``busy``
        covers the input registers.
-     - Top testbench, run gating.
+     - Top testbench, run ``gating``.
    * - S2
      - With banks 1, 3 and 5 holding only shared addresses, the old read
        rule takes 36 cycles (latency 84, interval about 78).
      - Serious
      - Shared addresses are read first, then the most-reads-left rule. The
        worst case is 28 cycles under both conflict rules.
-     - Engine testbench, run latency, both revisions.
+     - Engine testbench, run ``worst``, base rule. The 28-cycle pattern and
+       the ECO rule are not covered yet.
    * - S3
      - The top's IR check counts only the top's own cells, without the
        current of the eight engines.
@@ -114,7 +119,7 @@ specification, and the test or run that covers it.
      - None needed. At the top, sign-off counts each hardened engine's power
        from its own run unless a ``macro_mw`` is given, so the engines'
        current is in the top's IR check.
-     - Top ir run (still to be run).
+     - Not covered yet (the top's IR run).
    * - S4
      - The limit of 12 was applied to shared tubes before any read. Valid
        shared hits beyond 12 tubes were never read.
@@ -122,26 +127,135 @@ specification, and the test or run that covers it.
      - Every shared tube is read. The limit applies to shared hits after
        both filters, and hits beyond 12 stay with both slots with the
        overflow flag.
-     - Engine testbench, run review.
+     - Engine testbench, run ``worst``.
    * - S5
      - A hit written between a scrub's read and its invalidating write of
        the same word is erased without a drop count.
      - Serious
      - The invalidating write is cancelled when a hit write to that address
        was granted after the scrub read.
-     - Engine testbench, run scrub.
+     - Engine testbench, run ``scrub_race``.
    * - S6
      - An asynchronously asserted ring reset reaches some request flops and
        not others, and a corrupted write reaches the configuration.
      - Serious
      - Two plain flops follow each reset synchronizer, so assertion is
        synchronous. They are counted in the minimum reset length.
-     - Top testbench, run resets.
+     - Top testbench, run ``handshake``.
 
-2 Checked and Found Sound
+2 Review of the Changed Plan
+============================
+
+A third review read only the requirements and the list of changes to the
+plan. Its seven cases are given below with their disposition. Each case is
+wrong for this design, already handled, or accepted with the change named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Case raised
+     - Severity
+     - Disposition
+     - Covered by
+   * - C1
+     - At 8 hits per 16 cycles a bank of 256 entries holds only 21
+       crossings of hits, less than the window needs.
+     - Serious
+     - Wrong for this design. A bank is not a FIFO. Each word belongs to one
+       tube and is replaced by the next hit of that tube (*Ilion-RM
+       Interface*, section 9.1).
+     - Top testbench, run ``router``.
+   * - C2
+     - Hits at full rate right after reset overflow the write queues during
+       the 256-cycle sweep.
+     - Serious
+     - Already handled. The top drops and counts a sector's hits while its
+       ``hit_ready`` is low, and ``busy`` covers the sweep.
+     - Engine testbench, run ``reset``. Top testbench, runs ``router`` and
+       ``resets``.
+   * - C3
+     - A pair is sent to a gated engine one cycle after its gate enable
+       rises.
+     - Serious
+     - Already handled. The dispatcher sends only while the sector is awake,
+       with the enable high for at least 2 cycles.
+     - Top testbench, run ``gating``.
+   * - C4
+     - The two plain flops delay the reset by 2 to 3 edges, and a transfer
+       taken in that time is cleared.
+     - Moderate
+     - Accepted. The specification now states that the reset takes effect
+       at edge 3 after the fall, that a transfer taken before the clearing
+       at edge 4 is discarded, and that no port takes a transfer from edge 4
+       on (section 5.1).
+     - Top testbench, run ``resets``.
+   * - C5
+     - The running peak is wrong after an award withdraws votes.
+     - Moderate
+     - Already handled. Award steps 2 and 3 recompute the loser's row maxima
+       over all bins and the maximum over the rows. The running peak is used
+       only while votes come in.
+     - Engine testbench, run ``worst``.
+   * - C6
+     - The stored 7-bit tag is too short to tell crossings apart.
+     - Minor
+     - Already handled. The bank stores the 12-bit extended crossing.
+     - Engine testbench, runs ``crossings`` and ``stale``.
+   * - C7
+     - With the round trip of ``cand_ready`` the pair interval is 69
+       cycles, not 66.
+     - Minor
+     - Accepted. The specification gives 67 cycles at the engine and 69 at
+       the top as the worst case, against the limit of 72 (section 2.11).
+     - Mean intervals from the ``workload`` runs of both benches. The
+       69-cycle case is not covered yet.
+
+3 Checked and Found Sound
 =========================
 
-The following were checked and needed no change: the award loop depth at 10
-angle bins with incremental row maxima, the SRAM read path across the
-floorplan, the north candidate path (about 90 ps of 465 ps), the pin and
-channel track counts, and the split of the IR-drop limit between the levels.
+The following were checked and needed no change. The table gives the method
+and the result of each check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Method
+     - Result
+   * - Read phase length, both conflict rules
+     - Exhaustive search over all 2^24 sets of shared layers
+     - Worst case 28 cycles under both rules. Read phases of 24 cycles for
+       8,386,946 sets, 25 for 8,388,464, 26 for 1,656, 27 for 144 and 28 for
+       6.
+   * - Bin range for ``ANGLE_BINS`` 6 to 10
+     - Bound on *a+* and *a-*
+     - *a* lies in -21 to 23 at 6 rows and in -26 to 28 at 10 rows, so both
+       bins stay in 0 to 31.
+   * - Tag extension
+     - Exhaustive over every count and tag
+     - Exact for ages 0 to 107 crossings.
+   * - Write queue at the no-drop rate
+     - Largest backlog over the read patterns
+     - At most 8 entries, with no spare entry.
+   * - ``cand_ready`` round trip
+     - Cycle count
+     - The hold-off of 4 cycles is needed, with no spare cycle.
+   * - Sector gate for a single hit
+     - Cycle count
+     - The gate closes no earlier than 10 cycles after the hit is at the
+       engine pins.
+   * - Minimum reset length
+     - Cycle count
+     - 100 ns covers 5 ring periods and 96 core periods.
+   * - Split of the IR-drop limit between the levels
+     - Addition of the two shares
+     - 0.75% and 1.75% add to the 2.5% per rail of the chip.
+
+The following were estimated during the reviews and are not measured yet.
+They are measured in the placement runs: the award loop's timing at the slow
+corner (its depth at 10 angle rows with incremental row maxima), the SRAM
+read path across the floorplan, the north candidate path (about 90 ps of
+465 ps) and the pin and channel track counts.

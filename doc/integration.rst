@@ -5,8 +5,9 @@ Ilion-RM Integration Notes
 1 Block
 =======
 
-``ilion_rm`` is a hard block of about 425 x 335 um (estimate, see runs) on
-the ASAP7 PDK. It contains eight hardened ``sector_engine`` partitions with
+``ilion_rm`` is a hard block on the ASAP7 PDK. Its outline follows from the
+engine outline, which is set from synthesis in the engine's flow
+configuration, and is not fixed yet. It contains eight hardened ``sector_engine`` partitions with
 six ``fakeram7_256x32`` SRAMs each. Hits enter on the west edge, candidates
 on the north edge, tracks leave on the east edge, and clocks, resets, the
 register ring and scan use the south edge. The block routes signals on M1 to
@@ -38,12 +39,14 @@ Both resets are asynchronous and active low, and each domain can be reset
 alone. Each must be held low for at least 100 ns with both clocks running.
 At power-on the following order is recommended:
 
-1. Start both clocks and hold ``rst_core_n`` and ``rst_ring_n`` low.
-2. Release ``rst_ring_n`` after at least 100 ns.
-3. Release ``rst_core_n`` at least 100 ns later, so that the ring side
-   records the core reset in ``STATUS.RELOAD``.
-4. Wait for the engines' reset sweep (256 ``clk_core`` cycles) before the
-   first fill. Hits sent earlier are dropped and counted.
+1. Start both clocks and hold ``rst_core_n`` and ``rst_ring_n`` low for at
+   least 100 ns.
+2. Release both, in either order. ``STATUS.RELOAD`` is set after every core
+   reset whatever the order.
+3. Wait for the engines' reset sweep before the first fill. Hits are kept
+   from 263 ``clk_core`` cycles after ``rst_core_n`` rises, and hits sent
+   earlier are dropped and counted in ``CNT_SWEEP_DROP``.
+4. Send ``hit_bcr`` to align the crossing count (section 7).
 5. Write the configuration over the ring and clear ``STATUS.RELOAD``.
 
 A core reset at any later time sets ``STATUS.RELOAD`` again. The ring master

@@ -269,8 +269,9 @@ one of three places:
 --------------------
 
 A lane hit is transferred in every cycle in which ``hit_valid[n]`` is high
-and ``hit_ready`` is high. No hit may be sent while ``hit_ready`` is low, and
-the engine ignores it without a pulse. Each dropped lane hit gives one pulse
+and ``hit_ready`` is high. No hit may be sent while ``hit_ready`` is low. The
+engine does not check this: a hit sent during the reset sweep is queued and
+written when the sweep ends. Each dropped lane hit gives one pulse
 on ``sts_hit_drop[n]``. No hit is dropped while each bank receives at most 8
 hits in any 16 consecutive cycles and at most one per cycle (*Ilion-RM
 Specification*, section 2.12).
@@ -323,14 +324,16 @@ in a cycle in which ``hit_ready`` or ``cand_ready`` is high is taken.
 ---------------------
 
 The top collects the tracks of each crossing period (phases 0 to 23). A
-track belongs to the period in which it enters the top's input register. At
-most 16 tracks are taken per period, in order of arrival and, within a
-cycle, by sector and then slot. Further tracks are dropped and counted in
-``CNT_TRACK_DROP``.
+track belongs to the period in which it enters the top's input register. The
+collection holds one entry for each engine and slot, 16 in all. A second
+pair from the same engine in one period is dropped and counted in
+``CNT_TRACK_DROP``. Two track outputs of one engine are at least 27 cycles
+apart, so an engine delivers at most one pair per period and no track is
+dropped in operation.
 
 At the end of the period the tracks are sorted by \|sagitta\|, smallest
 first, ties by sector and then slot. They leave during the next period, 4 per
-cycle in consecutive cycles, starting at the same phase in every period.
+cycle in consecutive cycles from phase 19 (phases 19 to 22 for 16 tracks).
 Lanes are filled from lane 0, and word 0 of the first cycle is the smallest.
 The top fills in bits 63:61 with the sector number. A period with no track
 gives no output cycle.
@@ -408,8 +411,9 @@ Addr     Name                      Access           Domain  Reset        Functio
                                                                          ``sts_hit_drop``
 0x24     ``CNT_CAND_DROP``         RO [15:0]        core    0            Candidate
                                                                          queue full
-0x25     ``CNT_TRACK_DROP``        RO [15:0]        core    0            Over 16 tracks
-                                                                         per period
+0x25     ``CNT_TRACK_DROP``        RO [15:0]        core    0            Second pair of
+                                                                         an engine in
+                                                                         one period
 0x26     ``CNT_PAIRS``             RO [15:0]        core    0            Sum of
                                                                          ``sts_pair_done``
 0x27     ``CNT_SHARED_OVERFLOW``   RO [15:0]        core    0            Sum of
@@ -504,11 +508,13 @@ accept both for that window.
 -----------------------
 
 A hit is seen by a pair when its bank write comes before the pair's read of
-its address. At the engine pins, a hit that arrives at least 24 cycles before
-the pair's transfer is seen, provided its bank stays within the no-drop rate
-and the hit is not replaced. At the top pins, the same holds for a hit that
-enters at least 96 cycles before the candidate, with no stream queue full.
-For later hits the outcome is free, and a testbench must accept both.
+its address. A hit is in its bank at most 40 cycles after it was at the
+engine pins, provided its bank stays within the no-drop rate (*Ilion-RM
+Specification*, section 2.12). A hit that arrives at the engine pins at
+least 40 cycles before the pair's transfer is therefore seen, unless it is
+replaced. At the top pins, the same holds for a hit that enters at least 96
+cycles before the candidate, with no stream queue full. For later hits the
+outcome is free, and a testbench must accept both.
 
 10 Resets
 =========
@@ -518,13 +524,17 @@ For later hits the outcome is free, and a testbench must accept both.
 
 ``rst_core_n`` and ``rst_ring_n`` assert asynchronously, are active low, and
 must stay low for at least 100 ns with both clocks running. Each domain can
-be reset alone or both together. Counting the first rising edge of the
-domain's clock after the reset input rises as edge 1, the domain's logic is
-in reset up to edge 5. A hit, candidate or frame present at the pins at edge
-6 or later is taken, or one edge later when the rise falls inside the setup
-and hold window of edge 1. While a domain is in reset no port behind it
-accepts a transfer. Hits and candidates are ignored and not counted, and
-``trk_valid`` and ``ring_out_valid`` are low.
+be reset alone or both together. Edges are counted in the domain's own
+clock, edge 1 being the first rising edge after the input changes, or one
+edge later when the change falls inside the setup and hold window of edge 1.
+
+The reset takes effect at edge 3 after the fall, and the domain's logic is
+cleared at edge 4. A hit, candidate or frame taken at edges 1 to 3 is
+discarded by that clearing, and from edge 4 on no port behind the domain
+takes a transfer. Hits and candidates are then ignored and not counted, and
+``trk_valid`` and ``ring_out_valid`` are low. After the rise the logic is in
+reset up to edge 5, and a hit, candidate or frame present at the pins at
+edge 6 or later is taken.
 
 10.2 Core Reset Alone
 ---------------------
@@ -547,15 +557,18 @@ hit, candidate and track traffic goes on.
 10.4 Both Together
 ------------------
 
-Both domains return to their reset state. When both inputs rise together,
-``STATUS.RELOAD`` reads 0 or 1, since the ring side may not see the end of
-the core reset. When ``rst_ring_n`` rises at least 100 ns before
-``rst_core_n``, ``RELOAD`` reads 1.
+Both domains return to their reset state. ``STATUS.RELOAD`` reads 1 once
+both domains have left reset, whatever the order of release, because the
+core side holds a reload notice from every core reset until the ring side
+has taken it.
 
 10.5 Engine Reset
 -----------------
 
 ``rst_core`` at the engine is synchronous and must be high for at least 4
-cycles. While it is high the engine's outputs are low except ``busy``, which
-is high. The sweep starts when ``rst_core`` falls, and ``hit_ready`` and
-``cand_ready`` stay low until it ends 256 cycles later.
+cycles. The engine registers it once more inside. ``cand_ready`` and
+``hit_ready`` fall at the first edge at which ``rst_core`` is high, and from
+the next edge the other outputs are low except ``busy``, which is high. The
+sweep starts when the internal reset falls, and ``hit_ready`` and
+``cand_ready`` rise together at the 257th edge after the first edge at
+which ``rst_core`` is low.

@@ -43,8 +43,11 @@ Unit (module)               Function
 ``read_crossbar``           6-to-2 crossbar and crossbar register
 ``fit_slot`` (two)          Filter, tangent offsets, histogram, row maxima,
                             running peak
-``ownership_scoreboard``    Owner and stored offsets of every hit of the pair
+``ownership_scoreboard``    Owner, *dx* and *R* of every layer of the pair,
+                            list of shared hits
 ``award_unit``              Three-cycle award loop over the shared hits
+``fit_row_max``             Row maxima of the award loser, one set of trees
+                            shared by both slots
 ``segment_unit``            Station means and sagitta from the final peak
 ``engine_control``          Pair sequencing, configuration capture,
                             ``cand_ready``, ``busy``, status pulses
@@ -175,6 +178,18 @@ At *A* = 10 the term lies in -13 to 12, so \|\ *a*\ \| <= 28 and both bins lie
 in 2 to 30. Every accepted hit therefore adds exactly 2 *A* counts for every
 *A* from 6 to 10.
 
+``ANGLE_BINS`` is a parameter of ``sector_engine`` and may be set from 6 to
+10. It is set to 6 (``ANGLE_BINS_DEFAULT`` in ``ilion_pkg``), the lowest
+allowed value, because the histograms and the row-maximum trees grow with it
+and the first synthesis at 8 was far over the cell estimate (run record
+*r01 to r03: first synthesis of the sector engine*). The benches size their
+model from the same package value.
+
+The slot keeps only *dx* and *R* of each voted layer, in the ownership
+scoreboard. The award loop and the segment unit recompute *bin+* and *bin-*
+from them through the same offset logic, so a stored hit gives exactly the
+bins it voted with.
+
 2.7 Histogram and Peak
 ----------------------
 
@@ -207,12 +222,12 @@ one must see the peak moved by the one before.
 
 1. For each slot with peak (*k\*_s*, *b\*_s*), the residual is the smaller of
    \|\ *bin+_s(k\*_s)* - *b\*_s*\ \| and \|\ *bin-_s(k\*_s)* - *b\*_s*\ \|,
-   using that slot's own offsets stored at vote time. Slot 0 wins when its
-   residual is less than or equal to that of slot 1.
-2. The loser's bins at its stored offsets are decremented in every row (by 2
-   where *bin+* = *bin-*), saturating at 0, and its row maxima are
-   recomputed. A decrement below zero is a design error and is caught by an
-   assertion.
+   with each slot's bins recomputed from its own *dx* and *R* of that layer.
+   Slot 0 wins when its residual is less than or equal to that of slot 1.
+2. The loser's bins of that hit are decremented in every row (by 2 where
+   *bin+* = *bin-*), saturating at 0, and its row maxima are recomputed from
+   all its bins. A decrement below zero is a design error and is caught by
+   an assertion.
 3. The maximum over the rows gives the loser's new peak, with the tie rule of
    section 2.7.
 
@@ -228,6 +243,9 @@ layer *l* gives the residual *r_l*:
 
 * *d+* = *bin+(k\*)* - *b\** and *d-* = *bin-(k\*)* - *b\** (signed).
 * *r_l* = *d+* when \|\ *d+*\ \| <= \|\ *d-*\ \|, otherwise *d-*.
+
+The bins at row *k\** are recomputed from the stored *dx* and *R* of each
+layer (section 2.6).
 
 Station *s* = 0, 1, 2 covers layers 8 *s* to 8 *s* + 7 (banks 2 *s* and
 2 *s* + 1). With *S_s* the sum of *r_l* over the owned hits of station *s* and
@@ -268,46 +286,59 @@ Output register                                 1         77
 **Total (limit 80)**                            **77**
 ==============================================  ========  ============
 
-A pair with *n* awards takes 3 *n* award cycles, so the latency is at most
-41 + 3 *n*. The limit of 80 cycles leaves a margin of 3.
+A pair with *n* awards takes 3 *n* award cycles, so the latency is exactly
+*I* + 13 + 3 *n* for read phase *I*, and at most 41 + 3 *n*. The limit of 80
+cycles leaves a margin of 3.
+
+The engine testbench checks every pair against *I* + 13 + 3 *n*. The
+longest latency seen in its runs is 74 cycles. The directed patterns of its
+``worst`` run do not include a 28-cycle read phase, so the 77-cycle case
+rests on the count above.
 
 2.11 Pair Interval
 ------------------
 
 The pair interval is the mean number of cycles between transfers under
-sustained load, with a limit of 72. The histograms are the resource that one
-pair holds longest. The next pair may start its read phase while the previous
-pair is still in its awards, as long as its first vote comes after the
-histograms are cleared and the segment unit has taken the previous pair.
-From a pair's first read to its first vote takes 6 cycles (3 to the crossbar
-register, 2 in the filter, 1 to vote), and this part overlaps the previous
-pair. The interval between the first reads of consecutive pairs is built up
-per stage as follows.
+sustained load, with a limit of 72. The next pair may start its reads while
+the previous pair is still in its awards. Two resources set the earliest
+start. The award loop borrows the offset logic of the fit slots, and the
+histograms may be cleared only after the segment unit has taken the pair.
+The engine therefore starts the next pair's reads so that its first word
+reaches the slots in the cycle after the award loop ends, which is also the
+cycle in which the segment unit takes the pair. The first vote then comes
+two cycles later, after the clear. The interval between the first reads of
+consecutive pairs is built up per stage as follows.
 
 =====================================================  ========
 Stage held by the pair                                 Cycles
 =====================================================  ========
 Read phase, worst case                                 28
-Last read to crossbar register                         3
-Filter and tangent offsets                             2
-Histogram update                                       1
+Last read to crossbar register (port register, SRAM,   4
+bank output register, crossbar register)
+Filter, tangent offsets and histogram update           2
 Running peak                                           1
 Awards, 12 at 3 cycles                                 36
-Histogram clear, segment unit takes the pair           1
-Next pair's first read to first vote, overlapped       -6
-**Engine, worst case**                                 **66**
-Top's reaction to ``cand_ready`` (registered copy and  up to 2
-dispatcher output)
-**Worst case at the top (limit 72)**                   **68**
+Next pair's first read to its first word, overlapped   -4
+**Engine, worst case**                                 **67**
+Top's reaction to ``cand_ready`` (registered copy and  2
+dispatcher pin register)
+**Worst case at the top (limit 72)**                   **69**
 =====================================================  ========
 
-In general the interval is *I* + 3 *n* + 2 cycles for read phase *I* and *n*
-awards. The largest *I* (28) needs 20 shared addresses, so 12 awards can
-occur together with it, and the engine bound of 66 is reached. The stages do
-not depend on ``ANGLE_BINS``, and *I* has the same bound under both conflict
-rules, so the figures hold for *A* = 6 to 10 and both revisions. A pair
-never takes less than 26 cycles, so read phases of consecutive pairs never
-overlap.
+``cand_ready`` can rise only after the pair's last word has passed the
+filter, so the interval at the engine pins is *I* + max(8, 3 *n* + 3) cycles
+for read phase *I* and *n* awards, when the sender transfers in the first
+cycle of ``cand_ready``. The largest *I* (28) needs 20 shared addresses, so
+12 awards can occur together with it, and the engine bound of 67 is reached.
+The stages do not depend on ``ANGLE_BINS``, and *I* has the same bound under
+both conflict rules, so the figures hold for *A* = 6 to 10 and both
+revisions. A pair never takes less than 32 cycles, so the read phases of
+consecutive pairs are at least 8 cycles apart.
+
+The engine testbench measured a mean interval of 38 cycles in its
+``workload`` run, and the top testbench 66 cycles for its slowest sector in
+its ``workload`` run. Both are means over the runs' own traffic. The 69-cycle
+case is not measured.
 
 2.12 Write Queues and Hit Rate
 ------------------------------
@@ -341,7 +372,24 @@ pairs 2 to 6 cycles apart
 The backlog of 9 needs a bank that serves 8 reads of one pair in a row and
 then the 4 shared reads that open the next pair, 12 reads within 20 cycles,
 with two bursts of 8 hits at two per cycle placed around them. The rate is
-therefore stated with at most one hit per cycle per bank.
+therefore stated with at most one hit per cycle per bank. The built engine
+keeps consecutive read phases at least 8 cycles apart (section 2.11), so the
+cases with pairs 2 to 6 cycles apart do not occur and the limit of one hit
+per cycle is kept as margin. The engine testbench holds one bank at 8 hits
+in 16 cycles, both as one hit every two cycles and as bursts of 8, while
+pairs run (run ``bank_rate``).
+
+The room of a queue is taken from its count at the start of the cycle, so a
+write in the same cycle does not free an entry for a hit that arrives in it.
+Lane 0 is given the first free entry.
+
+A hit is in its bank at most 40 cycles after it was at the engine pins,
+provided its bank stays within the no-drop rate. A hit at the pins in cycle
+0 is in its lane register in cycle 1 and in its queue in cycle 2. At most 7
+hits are ahead of it, and the reads of at most two pairs (16 port cycles)
+fall into the next 24 cycles, because read phases start at least 32 cycles
+apart. Its write is therefore issued by cycle 25 and reaches the SRAM at the
+end of cycle 26, well within the 40 cycles stated.
 
 2.13 Reset Sweep and Scrub
 --------------------------
@@ -387,8 +435,9 @@ Hit router              A queue of 4 per stream, and per sector two lanes,
                         each an 8-to-1 round-robin over half of the streams
 Candidate dispatcher    8 sector queues of 4, pairing by crossing, send
                         control per engine
-Track sorter            Collection of up to 16 tracks per crossing period,
-                        sort by \|sagitta\|, 4 words per cycle out
+Track sorter            One collection entry per engine and slot (16) for
+                        each crossing period, sort by \|sagitta\|, 4 words
+                        per cycle out from phase 19
 Register ring           Byte-wide ring node on ``clk_ring``, handshake to
                         the core registers, configuration and counters
 Root clock control      Sector clock gates, scrub wake timer, reset
@@ -439,13 +488,16 @@ cycles. The sector is awake when the enable has been high for at least 2
 cycles, and the router and dispatcher grant a sector only while it is awake,
 so the gate is open 2 cycles before a hit or pair reaches the engine pins.
 
-The end of an engine's ``rst_core`` counts as a transfer for this hold, so
-the gate stays open until ``busy`` reports the reset sweep.
+The hold is restarted in every cycle in which the engine's ``rst_core`` is
+high, so it runs for 8 cycles after the reset is released and the gate stays
+open until ``busy`` reports the reset sweep.
 
-The hold of 8 cycles covers the path from a transfer to the gate. A transfer
-at the pins in cycle 0 is in the input register in cycle 1, ``busy`` is high
-at the engine pins in cycle 2 and in the top's register in cycle 3. The hold
-therefore ends well after ``busy`` has taken over.
+The hold of 8 cycles covers the path from a transfer to the gate. It starts
+when the top grants the transfer, one cycle before it reaches the engine
+pins. A transfer at the pins in cycle 0 is in the input register in cycle 1,
+``busy`` is high at the engine pins in cycle 2 and in the top's register in
+cycle 3. The hold therefore ends well after ``busy`` has taken over, and a
+single hit keeps the gate open until cycle 10 at the earliest.
 
 4.3 Scrub Wake
 --------------
@@ -476,9 +528,30 @@ Each domain has one asynchronous active-low reset input (``rst_core_n``,
 ``rst_ring_n``). Each is asserted asynchronously into a two-flop
 synchronizer and released synchronously, then passes two plain flops in its
 own domain so that assertion is also synchronous at the logic, and then one
-distribution register. The units therefore leave reset on the fifth rising
-edge after the input rises. The engines get ``rst_core`` from a top register.
-Both clocks must run during reset.
+distribution register. The engines get ``rst_core`` from a top register in
+parallel with the distribution register. Both clocks must run during reset.
+
+Edges are counted in the domain's own clock, edge 1 being the first rising
+edge after the input changes (one edge later when the change falls inside
+the setup and hold window of edge 1). The timing is given below.
+
+=========================================  ==============  ================
+Event                                      After the fall  After the rise
+=========================================  ==============  ================
+Distributed reset and ``rst_core`` change  edge 3          edge 5
+Units cleared, or first running edge       edge 4          edge 6
+Engine's internal reset register changes   edge 4          edge 6
+=========================================  ==============  ================
+
+A sector whose gate was closed at the fall sees ``rst_core`` one edge later,
+because the reset first opens its gate.
+
+A transfer taken at edges 1 to 3 after the fall is discarded when the units
+are cleared at edge 4, and from edge 4 until the release no port takes a
+transfer. A track or frame that has left the pins before edge 4 is not
+recalled. After the release the units run from edge 6, and an engine's reset
+sweep ends so that its ``hit_ready`` rises at edge 263 and the top's copy at
+edge 264.
 
 5.2 Minimum Length
 ------------------
@@ -497,7 +570,9 @@ Ring side's two-flop copy of the core reset            2
 =====================================================  ===========
 
 The ring's copy of the core reset must see every core reset, to end an open
-handshake with an error response and to set ``STATUS.RELOAD``. The core side
+handshake with an error response. ``STATUS.RELOAD`` does not depend on it,
+because the core side holds a reload notice from every core reset until the
+ring side has taken it. The core side
 needs only a few of the more than 96 ``clk_core`` periods that 100 ns
 contains to clear its synchronizer, its distribution flops and the engines'
 pipelines.
@@ -532,8 +607,8 @@ one clock. The engine has four chains and the top five, four on
 ``clk_core`` and one on ``clk_ring``, so the chip has 8 x 4 + 5 = 37 chains.
 ``scan_mode`` drives the test enable of every clock gate, the sector gates
 included, so every gate is open in scan. In ``shift`` both clocks run at
-10 ns. The engine's ``scan_out`` is tied low in the RTL and the chains are
-added at layout.
+10 ns. The ``scan_out`` pins of the engine and of the top's own chains are
+tied low in the RTL, and the chains are added at layout.
 
 7 Floorplan
 ===========
@@ -572,35 +647,52 @@ M9 over the engines.
 The engine outline is set from the cell area of the first synthesis. With
 standard-cell area *C* and macro area *M* = 6 x 8.36 x 42.0 um = 2,107 um2,
 the core area is (*C* + *M*) / 0.52 and the width is the square root of that
-area divided by 1.6. The current estimate rests on about 7,300 flops at
-``ANGLE_BINS`` = 8 (2,667 um2 as scan flops) and gives *C* of about
+area divided by 1.6. The planning estimate rested on about 7,300 flops at
+``ANGLE_BINS`` = 8 (2,667 um2 as scan flops) and gave *C* of about
 4,930 um2. The top follows from the engine: four engine widths, three
 channels of 12 um and two edge strips of 10 um across, two engine heights and
-the band of 40 um up. The table gives the estimate next to the figures that
-the runs will fill in.
+the band of 40 um up. The table gives the estimate next to the figures
+measured so far.
 
-=====================================  ========================  ============
+=====================================  ========================  ==================
 Size                                   Estimate                  Measured
-=====================================  ========================  ============
-Engine standard-cell area *C*          4,930 um2                 see runs
-Engine core area (*C* + *M*) / 0.52    13,530 um2                see runs
-Engine outline, set from the first     92 x 147 um               see runs
-synthesis
+=====================================  ========================  ==================
+Engine standard-cell area *C*          4,930 um2                 11,619 um2 at
+                                                                 ``ANGLE_BINS`` = 6
+                                                                 (run r02)
+Engine core area (*C* + *M*) / 0.52    13,530 um2                set from synthesis
+                                                                 in the engine's
+                                                                 flow configuration
+Engine outline                         92 x 147 um               set from synthesis
+                                                                 in the engine's
+                                                                 flow configuration
 Bank stack height                      3 x 42.0 = 126 um         126 um
-Top width, 4 x 92 + 3 x 12 + 2 x 10    424, about 425 um         see runs
-Top height, 2 x 147 + 40               334, about 335 um         see runs
-=====================================  ========================  ============
+Top width, 4 x 92 + 3 x 12 + 2 x 10    424, about 425 um         follows the engine
+                                                                 outline, not set
+Top height, 2 x 147 + 40               334, about 335 um         follows the engine
+                                                                 outline, not set
+=====================================  ========================  ==================
+
+The engine's flow configuration is ``flow/sector_engine/config.mk``. The
+measured *C* is the synthesis cell area less the Liberty area of the six
+SRAMs (2,064 um2).
 
 8 Budgets
 =========
 
 The budgets of the two levels are listed below. The cell ceilings and the
-IR-drop shares are limits of the sign-off, the cell counts are estimates.
+IR-drop shares are limits of the sign-off. The size check of the sign-off
+allows 1.5 times the planned ceiling.
 
 ===================================  ========================  ==================
 Budget                               Sector engine             Top
 ===================================  ========================  ==================
-Cells, estimate (ceiling)            25,000 (50,000)           16,000 (32,000)
+Cells, planning estimate             25,000                    16,000
+Cells, planned ceiling               50,000                    32,000
+Cells, size check ceiling            75,000                    48,000
+Cells, first synthesis               100,445 (92,766 logic     37,715, engines as
+                                     cells), ``ANGLE_BINS``    black boxes
+                                     = 6
 Static IR drop per rail, typical     0.75%, from its M6 pins   1.75%, from M9
                                                                points at 30 um
                                                                pitch
@@ -613,6 +705,19 @@ Latency, candidate to track          80 cycles                 not budgeted
 Pair interval                        72 cycles                 72 cycles, slowest
                                                                sector
 ===================================  ========================  ==================
+
+Both levels are over their estimates. The engine has 3.7 times the estimated
+logic cells and is 24% over the size check's ceiling, so that check fails.
+The two fit slots with their histograms and row-maximum trees, the segment
+unit (20,028 cells), the hit writer and the road unit make up most of it.
+Setting ``ANGLE_BINS`` to 6 instead of 8 removed about 12,600 cells, and
+mapping for area gave more cells, not fewer. An area pass on the segment
+unit, the hit writer and the road unit is still to come (run record *r01 to
+r03: first synthesis of the sector engine*). The top has 2.4 times its
+estimate and is 18% over its planned ceiling, within the size check's
+48,000. Most of the excess is in the router's 16 lane multiplexers and the
+dispatcher's queue close-up (run record *r04: first synthesis of the top
+level*).
 
 The two IR shares add to the 2.5% per rail of the chip, since the drops of the
 levels add. The top's IR check carries the current of the eight engines,
@@ -630,4 +735,6 @@ macros, the partition pins and the top stay frozen. The ECO is a script on
 the routed database of the sector engine, checked for equivalence with the
 changed RTL and signed off again to the same targets. The read phase stays
 within 28 cycles under the new rule, so the 80-cycle bound holds. Both
-revisions are delivered.
+revisions are delivered. The ECO revision is not built yet. The RTL's bank
+arbiter implements the base rule and already receives the reads-left counts
+of both slots.
