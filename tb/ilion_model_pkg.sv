@@ -103,6 +103,9 @@ package ilion_model_pkg;
     int          peak_b    [2];
     int          peak_count[2];
 
+    // Awards of the last fitted pair
+    int          awards;
+
     function new();
       sweep();
     endfunction
@@ -200,6 +203,71 @@ package ilion_model_pkg;
         return d_plus;
       end
       return d_minus;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Read phase
+    // ------------------------------------------------------------------------
+
+    // Bank with most reads left other than skip, ties to the lowest, or -1
+    function int choose_bank(input int left [BANKS], input int skip);
+      int best;
+      best = -1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != skip && left[b] > 0 && (best < 0 || left[b] > left[best])) begin
+          best = b;
+        end
+      end
+      return best;
+    endfunction
+
+    // Cycles of read issue under the base conflict rule
+    function int read_phase(input logic [63:0] cand0, input logic [63:0] cand1, input bit has_slot1);
+      int left [2][BANKS];
+      int remaining;
+      int cycles;
+      cycles = 0;
+      remaining = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        left[0][b] = 0;
+        left[1][b] = 0;
+      end
+
+      // shared words first, one per cycle
+      for (int l = 0; l < LAYERS; l++) begin
+        if (has_slot1 && road_address(cand0, l) == road_address(cand1, l)) begin
+          cycles++;
+        end else begin
+          left[0][l / 4]++;
+          remaining++;
+          if (has_slot1) begin
+            left[1][l / 4]++;
+            remaining++;
+          end
+        end
+      end
+
+      // own words, slot 0 served on a conflict
+      while (remaining > 0) begin
+        int first [2];
+        int second;
+        first[0] = choose_bank(left[0], -1);
+        first[1] = choose_bank(left[1], -1);
+        second = choose_bank(left[1], first[1]);
+        if (first[0] >= 0) begin
+          left[0][first[0]]--;
+          remaining--;
+        end
+        if (first[1] >= 0 && first[1] != first[0]) begin
+          left[1][first[1]]--;
+          remaining--;
+        end else if (first[1] >= 0 && second >= 0) begin
+          left[1][second]--;
+          remaining--;
+        end
+        cycles++;
+      end
+      return cycles;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -303,6 +371,7 @@ package ilion_model_pkg;
         end
       end
       overflow = shared_count > SHARED_AWARD_LIMIT;
+      awards = awards_done;
 
       // Segment and sagitta
       for (int s = 0; s < 2; s++) begin

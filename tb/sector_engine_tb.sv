@@ -21,6 +21,9 @@ module sector_engine_tb;
   localparam int DROP_DELAY_MAX = 8;
   localparam int PAIR_GAP       = 4;
 
+  // Latency is the read phase, 3 cycles per award and this fixed part
+  localparam int FIXED_LATENCY  = 13;
+
   // A hit reaches its bank within SETTLE_CYCLES of the pins, and a pair has
   // issued all its reads READ_CYCLES after its transfer. The driver keeps
   // every hit out of that window around each pair that reads the same word,
@@ -138,6 +141,8 @@ module sector_engine_tb;
     logic [63:0] track0;
     logic [63:0] track1;
     bit          overflow;
+    int          read_cycles;
+    int          awards;
   } pair_record_t;
 
   typedef struct {
@@ -181,6 +186,7 @@ module sector_engine_tb;
   int            overflow_pulses = 0;
   int            drop_pulses[2] = '{0, 0};
   int            drops_expected_total = 0;
+  int            drop_delay = -1;
   int            worst_latency = 0;
   logic [63:0]   last_track0 = '0;
   int            hits_at_pins = 0;
@@ -193,6 +199,7 @@ module sector_engine_tb;
   int            bank_recent_hits [BANKS][16];
   int            bank_peak_window [BANKS];
   bit            defer_expectation = 1'b0;
+  longint        queue_empty_edge [BANKS];
 
   // driver view
   pair_request_t pair_queue[$];
@@ -275,6 +282,10 @@ module sector_engine_tb;
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("latency %0d for the pair taken at cycle %0d", latency, pair.transfer));
         end
+        if (latency != pair.read_cycles + FIXED_LATENCY + 3 * pair.awards) begin
+          fail($sformatf("latency %0d for the pair taken at cycle %0d, expected %0d reads, %0d awards and %0d",
+                         latency, pair.transfer, pair.read_cycles, pair.awards, FIXED_LATENCY));
+        end
         if (trk_valid != (pair.has_slot1 ? 2'b11 : 2'b01)) begin
           fail($sformatf("trk_valid %b for a pair with slot 1 %0d", trk_valid, pair.has_slot1));
         end
@@ -309,6 +320,12 @@ module sector_engine_tb;
         busy_need.push_back('{cycle, cycle + 2});
         if (!count_drops_only) begin
           if (expected_drop[lane].size() > 0 && cycle - expected_drop[lane][0] <= DROP_DELAY_MAX) begin
+            if (drop_delay < 0) begin
+              drop_delay = int'(cycle - expected_drop[lane][0]);
+            end else if (cycle - expected_drop[lane][0] != drop_delay) begin
+              fail($sformatf("sts_hit_drop[%0d] %0d cycles after its hit, earlier pulses %0d", lane,
+                             cycle - expected_drop[lane][0], drop_delay));
+            end
             void'(expected_drop[lane].pop_front());
           end else begin
             fail($sformatf("unexpected sts_hit_drop[%0d]", lane));
@@ -383,8 +400,19 @@ module sector_engine_tb;
     end
   endfunction
 
+  // First edge at which a bank queue can be empty again. A hit sampled now is
+  // queued at the next edge and the queue gives up one entry a cycle at most.
+  // A dropped hit found at least 7 entries, which bounds the estimate when the
+  // bench cannot tell drops from accepted hits.
+  function automatic longint queue_bound(input longint empty_edge);
+    longint bound;
+    bound = (empty_edge > cycle + 1 ? empty_edge : cycle + 1) + 1;
+    return bound < cycle + 8 ? bound : cycle + 8;
+  endfunction
+
   function automatic void take_inputs();
     if (rst_core) begin
+      queue_empty_edge = '{default: 0};
       outstanding.delete();
       expected_drop[0].delete();
       expected_drop[1].delete();
@@ -419,6 +447,10 @@ module sector_engine_tb;
           fail("bench sent a hit while hit_ready was low");
         end
         busy_need.push_back('{cycle + 2, cycle + 3});
+        if (bank < BANKS) begin
+          queue_empty_edge[bank] = queue_bound(queue_empty_edge[bank]);
+          busy_need.push_back('{cycle + 2, queue_empty_edge[bank] + 2});
+        end
         if (bank >= BANKS) begin
           expected_drop[lane].push_back(cycle);
           drops_expected_total++;
@@ -460,9 +492,12 @@ module sector_engine_tb;
           read_lock_until[layer / 4][address] = cycle + READ_CYCLES;
         end
       end
+      pair.read_cycles = model.read_phase(pair.cand0, pair.cand1, pair.has_slot1);
+      pair.awards = 0;
       if (!defer_expectation) begin
         model.fit_pair(pair.cand0, pair.cand1, pair.has_slot1, pair.bx, pair.window, pair.radius_max,
                        pair.min_votes, pair.track0, pair.track1, pair.overflow);
+        pair.awards = model.awards;
       end
       outstanding.push_back(pair);
       transfers++;
@@ -510,6 +545,7 @@ module sector_engine_tb;
     end
     model.fit_pair(pair.cand0, pair.cand1, pair.has_slot1, pair.bx, pair.window, pair.radius_max,
                    pair.min_votes, pair.track0, pair.track1, pair.overflow);
+    pair.awards = model.awards;
   endfunction
 
   // ==========================================================================
@@ -1020,6 +1056,166 @@ module sector_engine_tb;
     end
   endtask
 
+  // Radius whose upper or lower bin of one hit falls on a chosen row and bin,
+  // or -1 when no radius reaches it
+  function automatic int aim_radius(input logic [63:0] cand, input int layer, input int row, input int bin,
+                                    input bit upper);
+    int base;
+    base = road_dx(cand, layer) - (((2 * row - (ANGLE_BINS_DEFAULT - 1)) * (2 * layer - 23)) >>> 4);
+    for (int r = 0; r < 8; r++) begin
+      if ((((upper ? base + r : base - r) + 32) >>> 1) == bin) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A road whose hits put the lone peak on (row, bin) with at least 3 votes,
+  // judged on a copy of the model so that words already stored count too
+  function automatic bit aim_road(input int row, input int bin, input bit first_upper, input int crossing,
+                                  input int id, output logic [63:0] cand, ref logic [31:0] words[$]);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      engine_model trial;
+      bit          upper;
+      logic [63:0] track0;
+      logic [63:0] track1;
+      bit          overflow;
+      upper = first_upper ^ attempt[0];
+      cand = make_cand(crossing, id, rand_range(40, 980), rand_range(-6, 6));
+      words.delete();
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        int radius;
+        int address;
+        radius = aim_radius(cand, layer, row, bin, upper);
+        if (road_outside(cand, layer) || radius < 0 || !chance(80)) begin
+          continue;
+        end
+        address = road_address(cand, layer);
+        words.push_back(make_hit(layer / 4, address / 64, address % 64, 256 * radius + rand_range(0, 255), crossing));
+      end
+      trial = new model;
+      foreach (words[i]) begin
+        trial.write_hit(words[i], bx_count);
+      end
+      trial.fit_pair(cand, '0, 1'b0, bx_count, cfg_window, cfg_radius_max, cfg_min_votes, track0, track1, overflow);
+      if (int'(track0[27:24]) == row && int'(track0[23:19]) == bin && track0[33:28] >= 6'd3) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit roads_apart(input logic [63:0] cand0, input logic [63:0] cand1);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (road_address(cand0, layer) == road_address(cand1, layer)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Peaks placed on every reachable bin of every row, in both slots. A lone
+  // hit has its peak in row 0, so a peak elsewhere needs hits aimed at it.
+  task automatic run_peaks();
+    int aimed;
+    aimed = 0;
+    cfg_window = 5'd15;
+    cfg_radius_max = 11'd2047;
+    cfg_min_votes = 6'd3;
+    for (int row = 0; row < ANGLE_BINS_DEFAULT; row++) begin
+      for (int bin = 0; bin < 32; bin++) begin
+        logic [31:0] words0[$];
+        logic [31:0] words1[$];
+        logic [63:0] cand0;
+        logic [63:0] cand1;
+        int          crossing;
+        bit          upper;
+        crossing = recent_crossing();
+        upper = bin % 2 == 1;
+        if (!aim_road(row, bin, upper, crossing, next_id, cand0, words0)) begin
+          continue;
+        end
+        for (int attempt = 0; attempt < 8; attempt++) begin
+          if (aim_road(row, bin, !upper, crossing, next_id + 1, cand1, words1) && roads_apart(cand0, cand1)) begin
+            foreach (words0[i]) begin
+              push_hit(words0[i]);
+            end
+            foreach (words1[i]) begin
+              push_hit(words1[i]);
+            end
+            push_pair(cand0, cand1, 1'b1);
+            drain(3000);
+            aimed++;
+            break;
+          end
+        end
+        next_id = (next_id + 2) % 128;
+      end
+    end
+    $display("INFO %0d pairs with both peaks placed", aimed);
+    if (aimed < 90) begin
+      fail("too few placed peaks");
+    end
+
+    // One placed road in both slots. Every hit is shared and slot 0 wins
+    // every tie, so slot 1 gives back votes at its own peak in each award.
+    aimed = 0;
+    for (int row = 0; row < ANGLE_BINS_DEFAULT; row++) begin
+      for (int bin = 0; bin < 32; bin++) begin
+        logic [31:0] words[$];
+        logic [63:0] cand;
+        logic [63:0] partner;
+        if (!aim_road(row, bin, bin % 2 == 0, recent_crossing(), next_id, cand, words)) begin
+          continue;
+        end
+        partner = cand;
+        partner[53:47] = 7'(next_id + 1);
+        foreach (words[i]) begin
+          push_hit(words[i]);
+        end
+        push_pair(cand, partner, 1'b1);
+        drain(3000);
+        next_id = (next_id + 2) % 128;
+        aimed++;
+      end
+    end
+    $display("INFO %0d shared roads with placed peaks", aimed);
+    if (aimed < 90) begin
+      fail("too few placed peaks on shared roads");
+    end
+  endtask
+
+  // Shared hits spread over many bins, so that awards take votes from bins
+  // well away from the peak, with slot 1 losing every tie
+  task automatic run_award_spread();
+    for (int i = 0; i < 48; i++) begin
+      int          crossing;
+      int          pos;
+      int          slope;
+      logic [63:0] cand0;
+      logic [63:0] cand1;
+      crossing = recent_crossing();
+      pos = rand_range(60, 960);
+      slope = rand_range(-6, 6);
+      cand0 = make_cand(crossing, next_id, pos, slope);
+      cand1 = make_cand(crossing, next_id + 1, (i % 2 == 0) ? pos : pos + rand_range(1, 12), slope);
+      next_id = (next_id + 2) % 128;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        int address;
+        address = road_address(cand0, layer);
+        if (chance(45)) begin
+          push_hit(make_hit(layer / 4, address / 64, address % 64, rand_range(0, 2047), crossing));
+        end
+        if (road_address(cand1, layer) != address && chance(45)) begin
+          address = road_address(cand1, layer);
+          push_hit(make_hit(layer / 4, address / 64, address % 64, rand_range(0, 2047), crossing));
+        end
+      end
+      push_pair(cand0, cand1, 1'b1);
+      drain(3000);
+    end
+  endtask
+
   // Idle until the count has passed the orbit end a number of times and
   // reached a crossing, with a scrub request every 1,024 crossings
   task automatic idle_until(input int crossing, input int orbits);
@@ -1226,11 +1422,13 @@ module sector_engine_tb;
     foreach (spacing[pass]) begin
       longint scrub_cycle;
       int     next_address;
+      int     bank;
 
-      // every word of bank 3 old
+      // every word of one bank old, banks 3 and 2 in turn
+      bank = 3 - pass % 2;
       old_crossing = recent_crossing();
       for (int address = 0; address < 256; address++) begin
-        push_hit(make_hit(3, address / 64, address % 64, 200 + address, old_crossing));
+        push_hit(make_hit(bank, address / 64, address % 64, 200 + address, old_crossing));
       end
       drain(3000);
       bx_count = 12'(wrap_crossing(int'(bx_count) + 2100));
@@ -1246,14 +1444,14 @@ module sector_engine_tb;
         if ((cycle - scrub_cycle) % spacing[pass] == 0) begin
           if (burst_step[pass] == 1) begin
             if ((next_address + pass) % 3 != 0) begin
-              push_hit(make_hit(3, next_address / 64, next_address % 64, 100, new_crossing));
+              push_hit(make_hit(bank, next_address / 64, next_address % 64, 100, new_crossing));
             end
           end else begin
             for (int k = -4; k < 4; k++) begin
               int address;
               address = next_address + k;
               if (address >= 0 && address < 256 && (address + pass) % 5 != 0) begin
-                push_hit(make_hit(3, address / 64, address % 64, 100 + k, new_crossing));
+                push_hit(make_hit(bank, address / 64, address % 64, 100 + k, new_crossing));
               end
             end
           end
@@ -1263,19 +1461,54 @@ module sector_engine_tb;
       end
       drain(3000);
 
-      // probe every tube of bank 3
+      // probe every word of every bank
       for (int tube = 0; tube < 64; tube += 2) begin
         push_pair(make_cand(new_crossing, tube, 16 * tube + 8, 0), make_cand(new_crossing, tube + 1, 16 * tube + 24, 0), 1'b1);
       end
       drain(6000);
     end
+    scrub_beside_pairs();
+  endtask
+
+  // A pass over old words in every bank while pairs read every bank. The
+  // count is then set back by the rest of an orbit, so that an old word the
+  // pass failed to invalidate would vote again in the probes.
+  task automatic scrub_beside_pairs();
+    int old_crossing;
+    int probe_crossing;
+    old_crossing = recent_crossing();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int address = 0; address < 256; address++) begin
+        push_hit(make_hit(bank, address / 64, address % 64, 300 + address, old_crossing));
+      end
+    end
+    drain(6000);
+    bx_count = 12'(wrap_crossing(int'(bx_count) + 2100));
+    wait_cycles(4);
+
+    scrub_pending = 1'b1;
+    wait_cycles(1);
+    for (int i = 0; i < 12; i++) begin
+      push_pair(make_cand(recent_crossing(), 2 * i, rand_range(0, 1023), rand_range(-20, 20)),
+                make_cand(recent_crossing(), 2 * i + 1, rand_range(0, 1023), rand_range(-20, 20)), 1'b1);
+    end
+    drain(6000);
+
+    bx_count = 12'(wrap_crossing(old_crossing + 4));
+    bx_phase = 0;
+    wait_cycles(4);
+    probe_crossing = recent_crossing();
+    for (int tube = 0; tube < 64; tube += 2) begin
+      push_pair(make_cand(probe_crossing, tube, 16 * tube + 8, 0), make_cand(probe_crossing, tube + 1, 16 * tube + 24, 0), 1'b1);
+    end
+    drain(6000);
   endtask
 
   // Write queue overflow on one bank, survivors found by probes
   task automatic run_queue_full();
     int crossing;
-    int burst_cycles [3];
-    burst_cycles = '{16, 24, 9};
+    int burst_cycles [4];
+    burst_cycles = '{16, 24, 9, 24};
     start(2500);
     cfg_window = 5'd15;
     cfg_min_votes = 6'd1;
@@ -1286,6 +1519,12 @@ module sector_engine_tb;
       crossing = recent_crossing();
       drops_before = drop_pulses;
       lost_before = probe_lost;
+
+      // The last burst runs beside a pair that reads tubes clear of it. Its
+      // bank 2 reads stop the queue, so that a full queue drops lane 0 too.
+      if (burst == 3) begin
+        push_pair(make_cand(crossing, 124, 16 * 56 + 8, 0), make_cand(crossing, 125, 16 * 60 + 8, 0), 1'b1);
+      end
 
       // two hits a cycle into bank 2, one word per tube, one layer per burst
       rate_limit = 1'b0;
@@ -1322,6 +1561,9 @@ module sector_engine_tb;
       end
       if (lost[0] > lost[1]) begin
         fail("lane 0 dropped more hits than lane 1");
+      end
+      if (burst == 3 && lost[0] == 0) begin
+        fail("no lane 0 drop while pair reads held the queue");
       end
     end
   endtask
@@ -1479,7 +1721,11 @@ module sector_engine_tb;
     case (test_name)
       "workload":   run_workload(80, 12, 1'b1);
       "mixed":      run_workload(60, 40, 1'b0);
-      "worst":      run_worst();
+      "worst":      begin
+        run_worst();
+        run_peaks();
+        run_award_spread();
+      end
       "stale":      run_stale();
       "crossings":  run_crossings();
       "bank_rate":  run_bank_rate();
