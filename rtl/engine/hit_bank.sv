@@ -113,14 +113,13 @@ module hit_bank (
   end
 
   // ==========================================================================
-  // SRAM and bank output register
+  // SRAM and scrub stamp register
   // ==========================================================================
 
-  logic [31:0] ram_word;
-  logic        ram_read;
+  logic [12:0] scrub_stamp;
 
   fakeram7_256x32 u_ram (
-    .rd_out  (ram_word),
+    .rd_out  (bank_word),
     .addr_in (port_address),
     .we_in   (port_write),
     .wd_in   (port_data),
@@ -129,16 +128,8 @@ module hit_bank (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ram_read <= 1'b0;
-    end else begin
-      ram_read <= port_enable && !port_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ram_read) begin
-      bank_word <= ram_word;
+    if (stage_valid[2]) begin
+      scrub_stamp <= bank_word[31:19];
     end
   end
 
@@ -151,8 +142,8 @@ module hit_bank (
 
   // Age is C - Xh modulo 3564, so a negative difference is old when it is at
   // least 2048 - 3564 = -1516.
-  assign age_difference = $signed({1'b0, bx_now}) - $signed({1'b0, bank_word[30:19]});
-  assign stale = bank_word[31]
+  assign age_difference = $signed({1'b0, bx_now}) - $signed({1'b0, scrub_stamp[11:0]});
+  assign stale = scrub_stamp[12]
               && (age_difference[12] ? (age_difference >= -13'sd1516)
                                      : (age_difference >= 13'sd2048));
 

@@ -18,13 +18,13 @@ module read_crossbar (
 );
 
   // ==========================================================================
-  // Read tags: port register, SRAM output, bank output register
+  // Read tags: port register, SRAM output
   // ==========================================================================
 
-  logic [3:1][1:0]      tag_valid;
-  logic [3:1][1:0][2:0] tag_bank;
-  logic [3:1][1:0][4:0] tag_layer;
-  logic [3:1]           tag_shared;
+  logic [2:1][1:0]      tag_valid;
+  logic [2:1][1:0][2:0] tag_bank;
+  logic [2:1][1:0][4:0] tag_layer;
+  logic [2:1]           tag_shared;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -32,7 +32,6 @@ module read_crossbar (
     end else begin
       tag_valid[1] <= slot_issue;
       tag_valid[2] <= tag_valid[1];
-      tag_valid[3] <= tag_valid[2];
     end
   end
 
@@ -43,34 +42,33 @@ module read_crossbar (
     tag_bank[2]   <= tag_bank[1];
     tag_layer[2]  <= tag_layer[1];
     tag_shared[2] <= tag_shared[1];
-    tag_bank[3]   <= tag_bank[2];
-    tag_layer[3]  <= tag_layer[2];
-    tag_shared[3] <= tag_shared[2];
   end
 
   // ==========================================================================
   // Crossbar register
   // ==========================================================================
 
+  // The SRAM outputs feed this register directly, so the issue register
+  // ahead of the bank ports adds no cycle to the read path.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid  <= '0;
       word_shared <= 1'b0;
     end else begin
-      word_valid  <= tag_valid[3];
-      word_shared <= tag_shared[3] && (tag_valid[3] == 2'b11);
+      word_valid  <= tag_valid[2];
+      word_shared <= tag_shared[2] && (tag_valid[2] == 2'b11);
     end
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (tag_valid[3][s]) begin
-        word_layer[s] <= tag_layer[3][s];
-        word_data[s]  <= bank_word[tag_bank[3][s]];
+      if (tag_valid[2][s]) begin
+        word_layer[s] <= tag_layer[2][s];
+        word_data[s]  <= bank_word[tag_bank[2][s]];
       end
     end
   end
 
-  assign active = (|tag_valid) || (|word_valid);
+  assign active = (|slot_issue) || (|tag_valid) || (|word_valid);
 
 endmodule

@@ -8,7 +8,6 @@ module read_scheduler (
   input  logic                  load,
   input  logic [1:0]            load_slots,
   input  logic                  issue_enable,
-  input  logic [1:0]            slots,
   input  logic [1:0][23:0][7:0] address,
   input  logic [23:0]           shared_mask,
   output logic [5:0]            bank_read,
@@ -21,6 +20,7 @@ module read_scheduler (
   output logic                  nearly_done
 );
 
+  logic [1:0]       slots;
   logic [1:0][23:0] done;
   logic [1:0][4:0]  reads_left;
 
@@ -140,14 +140,20 @@ module read_scheduler (
   // ==========================================================================
 
   logic [1:0][23:0] picked;
+  logic [5:0]       next_read;
+  logic [5:0][7:0]  next_address;
+  logic [1:0]       next_issue;
+  logic [1:0][2:0]  next_bank;
+  logic [1:0][4:0]  next_layer;
+  logic             next_shared;
 
   always_comb begin
-    bank_read    = '0;
-    bank_address = '0;
-    slot_issue   = '0;
-    slot_bank    = '0;
-    slot_layer   = '0;
-    issue_shared = 1'b0;
+    next_read    = '0;
+    next_address = '0;
+    next_issue   = '0;
+    next_bank    = '0;
+    next_layer   = '0;
+    next_shared  = 1'b0;
     picked       = '0;
 
     if (shared_phase) begin
@@ -155,28 +161,28 @@ module read_scheduler (
       picked[1] = shared_pick;
       for (int l = 0; l < 24; l++) begin
         if (shared_pick[l]) begin
-          bank_read[l / 4]    = 1'b1;
-          bank_address[l / 4] = address[0][l];
-          slot_bank[0]        = 3'(l / 4);
-          slot_bank[1]        = 3'(l / 4);
-          slot_layer[0]       = 5'(l);
-          slot_layer[1]       = 5'(l);
+          next_read[l / 4]    = 1'b1;
+          next_address[l / 4] = address[0][l];
+          next_bank[0]        = 3'(l / 4);
+          next_bank[1]        = 3'(l / 4);
+          next_layer[0]       = 5'(l);
+          next_layer[1]       = 5'(l);
         end
       end
-      slot_issue   = 2'b11;
-      issue_shared = 1'b1;
+      next_issue  = 2'b11;
+      next_shared = 1'b1;
     end else begin
       for (int s = 0; s < 2; s++) begin
         for (int b = 0; b < 6; b++) begin
           if (final_bank[s][b]) begin
-            slot_issue[s]  = 1'b1;
-            slot_bank[s]   = 3'(b);
-            bank_read[b]   = 1'b1;
+            next_issue[s]       = 1'b1;
+            next_bank[s]        = 3'(b);
+            next_read[b]        = 1'b1;
             picked[s][4*b +: 4] = lowest[s][b];
             for (int j = 0; j < 4; j++) begin
               if (lowest[s][b][j]) begin
-                bank_address[b] = address[s][4*b + j];
-                slot_layer[s]   = 5'(4*b + j);
+                next_address[b] = address[s][4*b + j];
+                next_layer[s]   = 5'(4*b + j);
               end
             end
           end
@@ -185,10 +191,10 @@ module read_scheduler (
     end
 
     if (!issue_enable) begin
-      bank_read    = '0;
-      slot_issue   = '0;
-      issue_shared = 1'b0;
-      picked       = '0;
+      next_read   = '0;
+      next_issue  = '0;
+      next_shared = 1'b0;
+      picked      = '0;
     end
   end
 
@@ -198,20 +204,46 @@ module read_scheduler (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      slots      <= '0;
       done       <= '0;
       reads_left <= '0;
     end else if (load) begin
+      slots         <= load_slots;
       done          <= '0;
       reads_left[0] <= load_slots[0] ? 5'd24 : 5'd0;
       reads_left[1] <= load_slots[1] ? 5'd24 : 5'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         done[s] <= done[s] | picked[s];
-        if (slot_issue[s]) begin
+        if (next_issue[s]) begin
           reads_left[s] <= reads_left[s] - 5'd1;
         end
       end
     end
+  end
+
+  // ==========================================================================
+  // Issue register
+  // ==========================================================================
+
+  // The decision is registered ahead of the bank ports, so the hit write and
+  // scrub grants see a settled read request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_read    <= '0;
+      slot_issue   <= '0;
+      issue_shared <= 1'b0;
+    end else begin
+      bank_read    <= next_read;
+      slot_issue   <= next_issue;
+      issue_shared <= next_shared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_address <= next_address;
+    slot_bank    <= next_bank;
+    slot_layer   <= next_layer;
   end
 
 endmodule

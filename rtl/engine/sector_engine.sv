@@ -197,7 +197,6 @@ module sector_engine #(
     .load          (road_load),
     .load_slots    (load_slots),
     .issue_enable  (issue_enable),
-    .slots         (pair_slots),
     .address       (road_address),
     .shared_mask   (shared_mask),
     .bank_read     (bank_read),
