@@ -34,7 +34,7 @@ Unit (module)               Function
 ==========================  ===================================================
 ``hit_writer``              Two lane input registers, tag extension, six write
                             queues of 8 entries
-``hit_bank`` (six)          SRAM wrapper with output register, reset sweep and
+``hit_bank`` (six)          SRAM wrapper with port register, reset sweep and
                             scrub pass
 ``road_unit``               24 addresses per candidate, tangent offset ``dx``,
                             outside flags, shared-address mask
@@ -275,7 +275,7 @@ Stage                                           Cycles    Ends in cycle
 Candidate input register and tag extension      1         1
 Road addresses and shared mask                  1         2
 Read phase, worst case                          28        30
-SRAM access and bank output register            2         32
+Issue register and SRAM access                  2         32
 Crossbar register                               1         33
 Filter and tangent offsets                      2         35
 Histogram update                                1         36
@@ -313,8 +313,8 @@ consecutive pairs is built up per stage as follows.
 Stage held by the pair                                 Cycles
 =====================================================  ========
 Read phase, worst case                                 28
-Last read to crossbar register (port register, SRAM,   4
-bank output register, crossbar register)
+Last read to crossbar register (issue register,        4
+port register, SRAM, crossbar register)
 Filter, tangent offsets and histogram update           2
 Running peak                                           1
 Awards, 12 at 3 cycles                                 36
@@ -621,7 +621,7 @@ routed on M1 to M6 with its power grid up to M6. Its six banks stand in two
 stacks of three, flush with the west and east edges, with their pin edges
 facing inward. The ``fakeram7_256x32`` has its pins on its west edge, so the
 east stack is unrotated and the west stack mirrored (MY). The strip beside
-each stack holds that stack's write queues, bank arbiters and output
+each stack holds that stack's write queues, bank arbiters and port
 registers, and is placed at no more than 60% density so that the ECO's cells
 can be legalized there. The crossbar lies between the stacks near the pin
 edge. The two fit slots lie side by side in the middle with the award unit
