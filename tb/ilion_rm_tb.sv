@@ -253,6 +253,12 @@ module ilion_rm_tb;
     return group;
   endfunction
 
+  // Layer order across sectors, so that the stream heads of one row name
+  // different sectors and no stream queue fills while its sector wakes
+  function automatic void interleave(inout logic [31:0] words [$]);
+    words.sort(w) with (w[28:24]);
+  endfunction
+
   // One stream per lane for a sector, so its hits never wait behind other sectors
   function automatic int push_sector(input logic [31:0] words [$], input int sector);
     int group;
@@ -442,6 +448,7 @@ module ilion_rm_tb;
   bit          in_burst = 1'b0;
   bit          burst_closed = 1'b0;
   int          burst_phase = -1;
+  longint      burst_start = 0;
   int          largest_burst = 0;
 
   function automatic string track_text(input logic [63:0] track);
@@ -508,6 +515,7 @@ module ilion_rm_tb;
       if (!in_burst) begin
         in_burst = 1'b1;
         burst_closed = 1'b0;
+        burst_start = cycle;
         if (mirror_ok && !ignore_tracks) begin
           if (burst_phase < 0)
             burst_phase = phase_m;
@@ -1350,6 +1358,7 @@ module ilion_rm_tb;
     pair = send_lone(7, first, 1'b0);
     drain_tracks(400);
     check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+    sector_rules();
   endtask
 
   // ==========================================================================
@@ -1436,6 +1445,10 @@ module ilion_rm_tb;
   // Run: sector clock gates
   // ==========================================================================
 
+  localparam int WAKE_PHASE        = 3;
+  localparam int WAKE_LATENCY_LAST = 64;
+  localparam int WAKE_LATENCY_NEXT = 87;
+
   task automatic run_gating();
     logic [31:0] words [$];
     logic [6:0]  tag;
@@ -1481,6 +1494,206 @@ module ilion_rm_tb;
     wait_cycles(600);
     check_counter(REG_CNT_PAIRS, 4, 4, "pairs");
     check_counter(REG_CNT_SHARED_OVERFLOW, overflow_low, overflow_high, "shared overflow");
+
+    // Wake of a sleeping sector, exact to the cycle. A pair sent at phase 3
+    // reaches the sorter in the last cycle of a period and one sent at phase 4
+    // in the first cycle of the next, so one cycle more or less in the wake
+    // moves its tracks by a whole period.
+    for (int s = 0; s < 8; s++) begin
+      for (int phase = WAKE_PHASE; phase <= WAKE_PHASE + 1; phase++) begin
+        int latency;
+        int expected;
+        wait_cycles(40);
+        timed_pair(s, phase, latency);
+        expected = (phase == WAKE_PHASE) ? WAKE_LATENCY_LAST : WAKE_LATENCY_NEXT;
+        if (latency != expected)
+          fail($sformatf("sector %0d woken at phase %0d: tracks after %0d cycles, expected %0d",
+                         s, phase, latency, expected));
+      end
+    end
+    check_counter(REG_CNT_PAIRS, 4 + 16, 4 + 16, "pairs");
+  endtask
+
+  // Cycles from a pair of empty roads at the pins to its first track
+  task automatic timed_pair(input int sector, input int phase, output int latency);
+    logic [63:0] first;
+    logic [63:0] second;
+    longint      sent;
+    int          pair;
+    do
+      @(posedge clk_core);
+    while (phase_m != phase);
+    first  = cand_word(sector, tag_now(0), take_id(), 100, 0, spare_bits());
+    second = cand_word(sector, tag_now(0), take_id(), 600, 0, spare_bits());
+    pair = send_pair(sector, first, second, 1'b0);
+    sent = cycle;
+    while (burst_start <= sent && cycle < sent + 400)
+      @(negedge clk_core);
+    latency = int'(burst_start - sent);
+    drain_tracks(200);
+  endtask
+
+  // ==========================================================================
+  // Lane order, pairing and filter rules per sector
+  // ==========================================================================
+
+  // Lane grants of one sector in exact round-robin order. Every stream of a
+  // half sends two hits. The first hit of stream j + 1 and the second hit of
+  // stream j write one word, the first rejected by its age, so the word holds
+  // the good hit only when stream j + 1 was granted between the two hits of
+  // stream j.
+  task automatic round_robin_check(input int sector, input int pos);
+    logic [31:0] first_hit [16];
+    logic [31:0] second_hit [16];
+    logic [6:0]  tag;
+    logic [6:0]  old_tag;
+
+    tag = tag_now(0);
+    old_tag = tag_now(40);
+
+    // Last grant on stream 7 of each half
+    for (int h = 0; h < 2; h++)
+      push_hit(8 * h + 7, layer_hit(sector, 20 + h, road_tube_at(pos, 0, 20 + h), $urandom_range(0, 2047), tag),
+               1'b1, 0);
+    wait_streams_empty();
+    wait_cycles(8);
+
+    for (int i = 0; i < 16; i++) begin
+      if (i % 8 == 0)
+        first_hit[i] = layer_hit(sector, 16 + i / 8, road_tube_at(pos, 0, 16 + i / 8), $urandom_range(0, 2047), tag);
+      else
+        first_hit[i] = layer_hit(sector, i - 1, road_tube_at(pos, 0, i - 1), $urandom_range(0, 2047), old_tag);
+      second_hit[i] = layer_hit(sector, i, road_tube_at(pos, 0, i), $urandom_range(0, 2047), tag);
+    end
+
+    for (int i = 0; i < 16; i++)
+      push_hit(i, first_hit[i], 1'b0, 0);
+    for (int i = 0; i < 16; i++)
+      push_hit(i, second_hit[i], 1'b0, 0);
+
+    // The model takes the words that must be left in the banks
+    for (int i = 0; i < 16; i++) begin
+      if (i % 8 == 0)
+        em[sector].write_hit({3'b000, first_hit[i][28:0]}, 12'(bx_m));
+      em[sector].write_hit({3'b000, second_hit[i][28:0]}, 12'(bx_m));
+    end
+    wait_streams_empty();
+    wait_cycles(48);
+  endtask
+
+  // Outside layers read the clamped tube, where a hit in time must be rejected.
+  // Layer 0 lies at pos itself and is never outside.
+  function automatic void edge_words(input int sector, input int pos, input int slope, input logic [6:0] tag,
+                                     inout logic [31:0] words [$]);
+    for (int l = 0; l < LAYERS; l++) begin
+      if (road_tube_at(pos, slope, l) < 0)
+        words.push_back(layer_hit(sector, l, (pos + slope * l < 512) ? 0 : 63, $urandom_range(0, 2047), tag));
+      else
+        words.push_back(layer_hit(sector, l, road_tube_at(pos, slope, l), $urandom_range(0, 2047), tag));
+    end
+  endfunction
+
+  // Hits whose minus offset falls in bin 16 of one angle row, with the radius
+  // chosen per layer, so that one bin climbs past 8 counts
+  function automatic void focused_words(input int sector, input int pos, input int row, input logic [6:0] tag,
+                                        inout logic [31:0] words [$]);
+    int u;
+    int dx;
+    int term;
+    int radius;
+    for (int l = 0; l < LAYERS; l++) begin
+      u = pos - ((l % 2 == 1) ? 8 : 0);
+      dx = 8 - u % 16;
+      term = ((2 * row - (ANGLE_BINS_DEFAULT - 1)) * (2 * l - 23)) >>> 4;
+      radius = dx - term;
+      if (radius >= 0 && radius <= 7)
+        words.push_back(layer_hit(sector, l, u / 16, 256 * radius + $urandom_range(0, 255), tag));
+    end
+  endfunction
+
+  task automatic sector_rules();
+    logic [31:0] words [$];
+    logic [63:0] cand [4];
+    logic [6:0]  tags [3];
+    int          group;
+    int          pair;
+
+    // Round-robin order on both lanes of every sector
+    for (int s = 0; s < 8; s++)
+      round_robin_check(s, 72);
+    for (int s = 0; s < 8; s += 2) begin
+      cand[0] = cand_word(s, tag_now(0), take_id(), 72, 0, spare_bits());
+      cand[1] = cand_word(s + 1, tag_now(0), take_id(), 72, 0, spare_bits());
+      push_beat(1'b1, cand[0], 1'b1, cand[1]);
+      pair = expect_pair(s, cand[0], '0, 1'b0, 1'b0);
+      pair = expect_pair(s + 1, cand[1], '0, 1'b0, 1'b0);
+    end
+    drain_tracks(800);
+
+    // Alternate layers: slot 0 on even layers, slot 1 on odd ones
+    for (int s = 0; s < 8; s++) begin
+      tags[0] = tag_now(0);
+      tags[1] = tag_now(1);
+      tags[2] = tag_now(2);
+      words.delete();
+      road_words(s, 324, 0, tags[0], -1, 24'h555555, words);
+      road_words(s, 332, 0, tags[0], -1, 24'hAAAAAA, words);
+      road_words(s, 600, 1, tags[1], -1, 24'hAAAAAA, words);
+      road_words(s, 850, -1, tags[2], -1, 24'h555555, words);
+      group = push_sector(words, s);
+      wait_group(group);
+
+      // Only the fourth candidate carries the head's tag
+      cand[0] = cand_word(s, tags[0], take_id(), 324, 0, spare_bits());
+      cand[1] = cand_word(s, tags[1], take_id(), 600, 1, spare_bits());
+      cand[2] = cand_word(s, tags[2], take_id(), 850, -1, spare_bits());
+      cand[3] = cand_word(s, tags[0], take_id(), 332, 0, spare_bits());
+      push_beat(1'b1, cand[0], 1'b1, cand[1]);
+      push_beat(1'b1, cand[2], 1'b1, cand[3]);
+      pair = expect_pair(s, cand[0], cand[3], 1'b1, 1'b0);
+      pair = expect_pair(s, cand[1], '0, 1'b0, 1'b0);
+      pair = expect_pair(s, cand[2], '0, 1'b0, 1'b0);
+      drain_tracks(600);
+    end
+
+    // Focused roads, one per slot
+    words.delete();
+    for (int s = 0; s < 8; s++) begin
+      focused_words(s, 640, 4, tag_now(0), words);
+      focused_words(s, 320, 1, tag_now(0), words);
+    end
+    interleave(words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    for (int s = 0; s < 8; s++) begin
+      pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 640, 0, spare_bits()),
+                       cand_word(s, tag_now(0), take_id(), 320, 0, spare_bits()), 1'b0);
+      pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 320, 0, spare_bits()),
+                       cand_word(s, tag_now(0), take_id(), 640, 0, spare_bits()), 1'b0);
+    end
+    drain_tracks(1200);
+
+    // Roads leaving the chamber in both slots: odd layers 1 to 23 below the
+    // lower edge, even layers 2 to 22 above the upper edge
+    words.delete();
+    for (int s = 0; s < 8; s++) begin
+      edge_words(s, 1020, 2, tag_now(0), words);
+      edge_words(s, 3, 0, tag_now(0), words);
+    end
+    interleave(words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    for (int s = 0; s < 8; s++) begin
+      pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 1020, 2, spare_bits()),
+                       cand_word(s, tag_now(0), take_id(), 3, 0, spare_bits()), 1'b0);
+      pair = send_pair(s, cand_word(s, tag_now(0), take_id(), 3, 0, spare_bits()),
+                       cand_word(s, tag_now(0), take_id(), 1020, 2, spare_bits()), 1'b0);
+    end
+    drain_tracks(1200);
+
+    check_counter(REG_CNT_CAND_DROP, 2, 2, "candidate drop");
+    check_counter(REG_CNT_STREAM_DROP, 0, 0, "stream drop");
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
   endtask
 
   // ==========================================================================
@@ -1503,8 +1716,11 @@ module ilion_rm_tb;
     // Hits that only a missing scrub would keep until the next orbit
     wait_crossing(60);
     words.delete();
-    road_words(2, 450, 0, tag_now(0), -1, 24'hFFFFFF, words);
+    for (int s = 0; s < 8; s++)
+      if (s != 5)
+        road_words(s, 450, 0, tag_now(0), -1, 24'hFFFFFF, words);
     road_words(5, 230, 1, tag_now(1), -1, 24'hFFFFFF, words);
+    interleave(words);
     group = push_spread(words, 1'b1);
     wait_group(group);
     pair = send_lone(5, cand_word(5, tag_now(0), take_id(), 230, 1, spare_bits()), 1'b0);
@@ -1528,11 +1744,13 @@ module ilion_rm_tb;
     pair = send_lone(4, cand_word(4, tag_now(0), take_id(), 610, -1, spare_bits()), 1'b0);
     drain_tracks(400);
     wait_crossing(62);
-    pair = send_lone(2, cand_word(2, tag_now(0), take_id(), 450, 0, spare_bits()), 1'b0);
+    for (int s = 0; s < 8; s++)
+      if (s != 5)
+        pair = send_lone(s, cand_word(s, tag_now(0), take_id(), 450, 0, spare_bits()), 1'b0);
     pair = send_lone(5, cand_word(5, tag_now(0), take_id(), 230, 1, spare_bits()), 1'b0);
-    drain_tracks(400);
+    drain_tracks(600);
     check_bx_count();
-    check_counter(REG_CNT_PAIRS, 4, 4, "pairs");
+    check_counter(REG_CNT_PAIRS, 10, 10, "pairs");
   endtask
 
   // ==========================================================================
