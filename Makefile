@@ -47,7 +47,8 @@ ENGINE_FLOORPLAN_INPUTS := $(ENGINE_CONFIG) \
                            flow/scripts/sector_engine_strips.tcl \
                            flow/scripts/sector_engine_pdn.tcl
 
-ENGINE_PLACE_INPUTS := $(ENGINE_CONFIG)
+ENGINE_PLACE_INPUTS := $(ENGINE_CONFIG) \
+                       flow/scripts/sector_engine_legalize.tcl
 
 ENGINE_REPORT_INPUTS := flow/scripts/sector_engine_timing.tcl \
                         flow/scripts/sector_engine_image.tcl \
@@ -109,3 +110,10 @@ check-engine: $(ENGINE_STAMPS)/place.done
 cts-engine route-engine gds-engine views-engine:
 	@echo "$@: not implemented yet"
 	@false
+
+# ----------------------------------------------------------------------------
+# Top level and continuous integration
+# ----------------------------------------------------------------------------
+
+include flow/ilion_rm/stages.mk
+include flow/ci.mk

@@ -3,6 +3,7 @@
 # ============================================================================
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/scripts
 
 export DESIGN_NAME     = ilion_rm
 export DESIGN_NICKNAME = ilion_rm
@@ -23,7 +24,11 @@ export SYNTH_BLACKBOXES   = sector_engine
 export SDC_FILE = $(TOP_ROOT)/constraints/ilion_rm_func.sdc
 
 # The banks sit inside the engines; their views are needed to read the RTL.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+# The engine is placed from an abstract written from its own floorplan, so
+# it has no Liberty yet and paths into it are not timed.
+ENGINE_LEF := $(TOP_ROOT)/build/ilion_rm/views/sector_engine.lef
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # ----------------------------------------------------------------------------
@@ -45,6 +50,78 @@ export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Eight engines stand in two rows of four. The top row keeps R0 and the
+# bottom row is mirrored (MX), so all engine pins face the band between the
+# rows. Columns start on a 0.432 um grid (8 sites, 9 M5 tracks), which keeps
+# the engines' M5 pins on track.
+#
+#   core width  = strip + 4 engine widths + 3 channels + strip, each column
+#                 start rounded up to the grid, then rounded up to a site
+#   core height = 2 engine heights + band, the top row rounded up to a row
+#   die         = core + 1.08 um margin on every side
+#
+# The engine outline is read from its abstract, so the die follows the
+# engine whenever the abstract is rewritten. An engine of 115.884 x
+# 184.140 um places the columns at x = 11.232, 138.240, 265.248 and
+# 392.256 um, with channels of 11.124 um, strips of 10.152 and 10.044 um
+# and a band of 40.230 um, in a die of 519.264 x 410.670 um.
+export TOP_CORE_MARGIN   = 1.08
+export TOP_STRIP_WIDTH   = 10.0
+export TOP_CHANNEL_WIDTH = 11.0
+export TOP_BAND_HEIGHT   = 40.0
+export TOP_COLUMN_GRID   = 0.432
+export TOP_SITE_WIDTH    = 0.054
+export TOP_ROW_HEIGHT    = 0.27
+
+TOP_OUTLINE := $(shell awk -v m=$(TOP_CORE_MARGIN) -v s=$(TOP_STRIP_WIDTH) \
+  -v c=$(TOP_CHANNEL_WIDTH) -v b=$(TOP_BAND_HEIGHT) -v g=$(TOP_COLUMN_GRID) \
+  -v site=$(TOP_SITE_WIDTH) -v row=$(TOP_ROW_HEIGHT) ' \
+  function up(v, q,  n) { n = int(v / q + 1e-6); if (n * q < v - 1e-6) n++; return n * q } \
+  $$1 == "SIZE" { \
+    w = $$2; h = $$4; \
+    x = up(m + s, g); \
+    for (k = 1; k < 4; k++) x = up(x + w + c, g); \
+    right = m + up(x + w + s - m, site); \
+    top = up(m + h + b, row) + h; \
+    top = m + up(top - m, row); \
+    printf "%.3f %.3f", right, top; exit }' $(ENGINE_LEF) 2>/dev/null)
+
+ifneq ($(words $(TOP_OUTLINE)),2)
+  TOP_OUTLINE := 0 0
+endif
+
+export CORE_AREA := $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) $(TOP_OUTLINE)
+export DIE_AREA := 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(word 1,$(TOP_OUTLINE)) + $(TOP_CORE_MARGIN), $(word 2,$(TOP_OUTLINE)) + $(TOP_CORE_MARGIN) }')
+
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/ilion_rm_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+export PDN_TCL = $(TOP_FLOW)/ilion_rm_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# North and south pins share the middle channel, so both vertical layers
+# carry pins there.
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/ilion_rm_pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+# The top's cells fill about a quarter of the band's rows, so the target
+# leaves the band room for the repair buffers. No fence holds them there,
+# because the placer keeps every cell that joins no group, port and repair
+# buffers included, out of a region of either type.
+export PLACE_DENSITY = 0.50
+
+export TOP_SDC_FUNC = $(TOP_ROOT)/constraints/ilion_rm_func.sdc
 
 # ----------------------------------------------------------------------------
 # Routing

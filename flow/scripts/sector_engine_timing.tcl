@@ -44,7 +44,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
   foreach pin [[$path_end path] pins] {
     if {![$pin is_top_level_port] && [$pin is_driver]} { incr depth }
   }
-  set start [get_full_name [[$path_end path] start_pin]]
+  set start [get_full_name [[[$path_end path] start_path] pin]]
   set end   [get_full_name [$path_end pin]]
   puts $out [format "%-8.1f %-6d %-60s %s" [sta::time_sta_ui [$path_end slack]] $depth $start $end]
 }

@@ -53,9 +53,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ----------------------------------------------------------------------------
 
 # Portrait 1.6:1 core at 52% utilization of the synthesised cells and banks
-# (15,090 um2): 2,494 sites by 798 rows.
-export DIE_AREA  = 0 0 136.836 217.620
-export CORE_AREA = 1.080 1.080 135.756 216.540
+# (10,762 um2): 2,106 sites by 674 rows.
+export DIE_AREA  = 0 0 115.884 184.140
+export CORE_AREA = 1.080 1.080 114.804 183.060
 
 export MACRO_PLACEMENT_TCL  = $(ENGINE_FLOW)/sector_engine_macros.tcl
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_strips.tcl
@@ -73,9 +73,11 @@ export PDN_TCL = $(ENGINE_FLOW)/sector_engine_pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# Cells fill about 50% of the rows left beside the banks and their halos.
+# Cells fill about 49% of the rows left beside the banks and their halos.
 # The target leaves 10 points over that for repair buffers.
 export PLACE_DENSITY = 0.60
+
+export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_legalize.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,50 @@
+# ============================================================================
+# ci.mk : continuous integration targets
+# ============================================================================
+
+# make -j3 ci runs the function checks of both levels beside the engine's
+# flow through placement and the top's synthesis. Each signoff run writes to
+# its own folder, because a run empties its folder first.
+
+CI_RESULTS := $(CURDIR)/build/ci
+
+.PHONY: ci ci-function-engine ci-function-top ci-flow-engine ci-flow-top
+
+ci:
+	@rm -rf $(CI_RESULTS)
+	@mkdir -p $(CI_RESULTS)
+	$(MAKE) --no-print-directory -j3 -k ci-function-engine ci-function-top ci-flow-engine ci-flow-top ; \
+	  status=$$? ; \
+	  passed=$$(ls $(CI_RESULTS) | grep -c '\.pass$$') ; \
+	  failed=$$(ls $(CI_RESULTS) | grep -c '\.fail$$') ; \
+	  missing=$$((6 - passed - failed)) ; \
+	  echo "ci: $$passed passed, $$((failed + missing)) failed" ; \
+	  test $$status -eq 0 -a $$passed -eq 6
+
+# Record one step's verdict as build/ci/NAME.pass or NAME.fail
+ci_step = ( $(2) ) > $(CI_RESULTS)/$(1).log 2>&1 \
+          && touch $(CI_RESULTS)/$(1).pass \
+          || { touch $(CI_RESULTS)/$(1).fail ; tail -40 $(CI_RESULTS)/$(1).log ; false ; }
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, testbench and mutants at each level
+# ----------------------------------------------------------------------------
+
+ci-function-engine:
+	@$(call ci_step,function_engine,signoff run signoff/sector_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_function_engine)
+
+ci-function-top:
+	@$(call ci_step,function_top,signoff run signoff/ilion_rm.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top)
+
+# ----------------------------------------------------------------------------
+# Flow: the engine through placement, then its early checks and floorplan
+# check; the top through synthesis, then its early checks
+# ----------------------------------------------------------------------------
+
+ci-flow-engine:
+	@$(call ci_step,flow_engine,$(MAKE) --no-print-directory place-engine)
+	@$(call ci_step,early_engine,signoff run signoff/sector_engine.toml --early build/sector_engine/placed.odb --out build/signoff/ci_early_engine)
+	@$(call ci_step,floorplan_engine,$(MAKE) --no-print-directory check-engine)
+
+ci-flow-top:
+	@$(call ci_step,early_top,$(MAKE) --no-print-directory synth-top && signoff run signoff/ilion_rm.toml --early build/ilion_rm/synth.v --out build/signoff/ci_early_top)

@@ -1,0 +1,138 @@
+# ============================================================================
+# stages.mk : top level flow stages
+# ============================================================================
+
+TOP_WORK   := $(CURDIR)/build/ilion_rm
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_RESULT := $(TOP_WORK)/results/asap7/ilion_rm/base
+TOP_VIEWS  := $(TOP_WORK)/views
+TOP_CONFIG := flow/ilion_rm/config.mk
+
+TOP_ENGINE_FLOORPLAN := $(CURDIR)/build/sector_engine/results/asap7/sector_engine/base/2_floorplan.odb
+TOP_ENGINE_LEF       := $(TOP_VIEWS)/sector_engine.lef
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line, as for the engine.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+           WORK_HOME=$(TOP_WORK) \
+           NUM_CORES=4 \
+           OR_SEED=42 \
+           DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# As for the engine, a stage reruns when the hash of its inputs changes.
+top_hash_of = $(shell { echo '$(TOP_ORFS)' $(1); cat $(1); $(if $(2),$(2);) } | sha256sum | cut -c1-32)
+
+TOP_SYNTH_SETTINGS := grep -E '^export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL_LIBS|ASAP7|CORNER|ADDER|ABC|SLOW|FAST)' $(TOP_CONFIG)
+
+TOP_SYNTH_INPUTS := constraints/ilion_rm_func.sdc \
+                    scripts/strip_block_parameters.py \
+                    $(sort $(wildcard rtl/common/*.sv)) \
+                    $(sort $(wildcard rtl/engine/*.sv)) \
+                    $(sort $(wildcard rtl/top/*.sv))
+
+TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) \
+                        flow/scripts/ilion_rm_macros.tcl \
+                        flow/scripts/ilion_rm_pdn.tcl
+
+TOP_PLACE_INPUTS := $(TOP_CONFIG) \
+                    flow/scripts/ilion_rm_pins.tcl
+
+TOP_REPORT_INPUTS := flow/scripts/ilion_rm_timing.tcl \
+                     flow/scripts/ilion_rm_image.tcl \
+                     flow/scripts/ilion_rm_layout.tcl \
+                     constraints/ilion_rm_func.sdc
+
+$(TOP_STAMPS)/synth.hash:     HASH = $(call top_hash_of,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_SETTINGS))
+$(TOP_STAMPS)/floorplan.hash: HASH = $(call top_hash_of,$(TOP_FLOORPLAN_INPUTS))
+$(TOP_STAMPS)/place.hash:     HASH = $(call top_hash_of,$(TOP_PLACE_INPUTS))
+$(TOP_STAMPS)/report.hash:    HASH = $(call top_hash_of,$(TOP_REPORT_INPUTS))
+
+$(TOP_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@echo $(HASH) | cmp -s - $@ || echo $(HASH) > $@
+
+# ----------------------------------------------------------------------------
+# Engine abstract from its floorplan
+# ----------------------------------------------------------------------------
+
+.PHONY: lef-engine-floorplan synth-top floorplan-top place-top early-top
+
+lef-engine-floorplan: $(TOP_ENGINE_LEF)
+
+# The engine's floorplan is hashed by content, so a rerun of its flow that
+# leaves the database unchanged does not rewrite the abstract. While its
+# flow has removed the database for a rerun, the last abstract stands.
+TOP_ENGINE_SETTINGS := grep -E '^export IO_PLACER' flow/sector_engine/config.mk
+
+$(TOP_STAMPS)/engine.hash: FORCE
+	@mkdir -p $(@D)
+	@if test -f $(TOP_ENGINE_FLOORPLAN); then \
+	  hash=$$({ cat flow/scripts/ilion_rm_abstract.tcl $(TOP_ENGINE_FLOORPLAN); $(TOP_ENGINE_SETTINGS); } | sha256sum | cut -c1-32); \
+	  echo $$hash | cmp -s - $@ || echo $$hash > $@; \
+	elif test -f $(TOP_ENGINE_LEF); then \
+	  echo "$(TOP_ENGINE_FLOORPLAN) is missing, the abstract of the last engine floorplan is kept"; \
+	else \
+	  echo "$(TOP_ENGINE_FLOORPLAN) is missing: the engine has not passed floorplan"; exit 1; \
+	fi
+
+# The database is copied first, so the abstract is written from one state
+# of it even while the engine's flow runs.
+$(TOP_ENGINE_LEF): $(TOP_STAMPS)/engine.hash
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP_ENGINE_FLOORPLAN) $(TOP_VIEWS)/sector_engine_floorplan.odb
+	ENGINE_FLOORPLAN_ODB=$(TOP_VIEWS)/sector_engine_floorplan.odb \
+	ENGINE_LEF_OUT=$@.tmp \
+	ENGINE_IO_PLACER_H="$$(awk '$$2 == "IO_PLACER_H" { print $$4 }' flow/sector_engine/config.mk)" \
+	ENGINE_IO_PLACER_V="$$(awk '$$2 == "IO_PLACER_V" { print $$4 }' flow/sector_engine/config.mk)" \
+	openroad -exit -no_init -no_splash -threads 4 flow/scripts/ilion_rm_abstract.tcl \
+	  > $(TOP_VIEWS)/sector_engine_abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/sector_engine_abstract.log; exit 1; }
+	grep 'Engine abstract' $(TOP_VIEWS)/sector_engine_abstract.log
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+synth-top: $(TOP_STAMPS)/synth.done
+floorplan-top: $(TOP_STAMPS)/floorplan.done
+place-top: $(TOP_STAMPS)/report.done
+
+# Yosys writes the black-boxed engines with their parameter values, which
+# OpenSTA cannot read, so ORFS stops at 1_2_yosys.v here. Later stages start
+# from the stripped netlist.
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(TOP_RESULT)/1_2_yosys.v
+	python3 scripts/strip_block_parameters.py sector_engine $(TOP_RESULT)/1_2_yosys.v $(TOP_WORK)/synth.v
+	touch $@
+
+# With SYNTH_NETLIST_FILES, ORFS copies the stripped netlist over
+# 1_2_yosys.v and builds 1_synth.odb from it.
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_ENGINE_LEF) $(TOP_STAMPS)/floorplan.hash
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_WORK)/synth.v do-yosys do-1_synth
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Setup timing of the top's own paths at SS, the engines' positions and
+# area use, and a picture of the placement
+$(TOP_STAMPS)/report.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/report.hash
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_timing.tcl RUN_LOG_NAME_STEM=3_timing_ss
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_layout.tcl RUN_LOG_NAME_STEM=3_layout
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=3_image
+	touch $@
+
+early-top: $(TOP_STAMPS)/synth.done
+	signoff run signoff/ilion_rm.toml --early build/ilion_rm/synth.v --out build/signoff/ilion_rm.early

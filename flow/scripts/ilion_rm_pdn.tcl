@@ -1,0 +1,40 @@
+# ============================================================================
+# ilion_rm_pdn.tcl : top power grid, rails and straps M7 to M9
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Global connections
+# ----------------------------------------------------------------------------
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# ----------------------------------------------------------------------------
+# Standard cell rails and top straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name {top} -voltage_domains {CORE}
+
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6}   -spacing {1.6}   -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6}   -spacing {1.6}   -pitch {43.2} -offset {8.0}
+
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M7}
+add_pdn_connect -grid {top} -layers {M7 M8}
+add_pdn_connect -grid {top} -layers {M8 M9}
+
+# ----------------------------------------------------------------------------
+# Engines
+# ----------------------------------------------------------------------------
+
+# The engines' supply pins are horizontal M6 straps, met by the M7 straps
+# that cross them.
+define_pdn_grid -name {engines} -voltage_domains {CORE} -macro -cells {sector_engine} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {engines} -layers {M6 M7}
