@@ -46,7 +46,7 @@ Unit (module)               Function
 ``ownership_scoreboard``    Owner, *dx* and *R* of every layer of the pair,
                             list of shared hits
 ``award_unit``              Three-cycle award loop over the shared hits
-``fit_row_max``             Row maxima of the award loser, one set of trees
+``fit_row_max``             Row maxima of the award loser, one unit
                             shared by both slots
 ``segment_unit``            Station means and sagitta from the final peak
 ``engine_control``          Pair sequencing, configuration capture,

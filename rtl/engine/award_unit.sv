@@ -15,9 +15,9 @@ module award_unit #(
   input  logic [ANGLE_BINS*5-1:0] touch_minus0,
   input  logic [ANGLE_BINS*5-1:0] touch_plus1,
   input  logic [ANGLE_BINS*5-1:0] touch_minus1,
-  input  logic [3:0]              peak_row0,
+  input  logic [ANGLE_BINS-1:0]   peak_select0,
   input  logic [4:0]              peak_bin0,
-  input  logic [3:0]              peak_row1,
+  input  logic [ANGLE_BINS-1:0]   peak_select1,
   input  logic [4:0]              peak_bin1,
 
   output logic                    take,
@@ -25,8 +25,7 @@ module award_unit #(
   output logic                    winner,
   output logic                    decrement0,
   output logic                    decrement1,
-  output logic                    row_reload0,
-  output logic                    row_reload1,
+  output logic                    loser,
   output logic                    segment_go,
   output logic                    overflow,
   output logic                    active
@@ -43,7 +42,6 @@ module award_unit #(
 
   phase_t     phase;
   logic [3:0] award_count;
-  logic       loser;
 
   // ==========================================================================
   // Residuals at each slot's current peak row
@@ -64,14 +62,10 @@ module award_unit #(
     plus_at_peak1  = '0;
     minus_at_peak1 = '0;
     for (int row = 0; row < ANGLE_BINS; row++) begin
-      if (peak_row0 == 4'(row)) begin
-        plus_at_peak0  = touch_plus0[5*row +: 5];
-        minus_at_peak0 = touch_minus0[5*row +: 5];
-      end
-      if (peak_row1 == 4'(row)) begin
-        plus_at_peak1  = touch_plus1[5*row +: 5];
-        minus_at_peak1 = touch_minus1[5*row +: 5];
-      end
+      plus_at_peak0  = plus_at_peak0 | (touch_plus0[5*row +: 5] & {5{peak_select0[row]}});
+      minus_at_peak0 = minus_at_peak0 | (touch_minus0[5*row +: 5] & {5{peak_select0[row]}});
+      plus_at_peak1  = plus_at_peak1 | (touch_plus1[5*row +: 5] & {5{peak_select1[row]}});
+      minus_at_peak1 = minus_at_peak1 | (touch_minus1[5*row +: 5] & {5{peak_select1[row]}});
     end
   end
 
@@ -93,30 +87,39 @@ module award_unit #(
   // Loop control
   // ==========================================================================
 
+  // The winner is only registered in the residual cycle. The loser's
+  // decrement, its row maxima and the scoreboard commit follow from flops in
+  // the reload cycle, and the new peak is taken in the third.
   logic choose;
   logic another;
+  logic slot1_wins;
 
-  assign choose  = (phase == IDLE && start) || phase == PEAK;
-  assign another = pending_any && (award_count < 4'(AWARD_LIMIT));
-  assign take    = choose && another;
+  assign choose     = (phase == IDLE && start) || phase == PEAK;
+  assign another    = pending_any && (award_count < 4'(AWARD_LIMIT));
+  assign take       = choose && another;
+  assign slot1_wins = residual1 < residual0;
 
-  assign commit      = phase == RESIDUAL;
-  assign winner      = residual1 < residual0;
-  assign decrement0  = commit && winner;
-  assign decrement1  = commit && !winner;
-  assign row_reload0 = (phase == RELOAD) && !loser;
-  assign row_reload1 = (phase == RELOAD) && loser;
-  assign active      = phase != IDLE;
+  assign commit = phase == RELOAD;
+  assign winner = decrement0;
+  assign active = phase != IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase       <= IDLE;
       award_count <= '0;
+      decrement0  <= 1'b0;
+      decrement1  <= 1'b0;
       loser       <= 1'b0;
       segment_go  <= 1'b0;
       overflow    <= 1'b0;
     end else begin
       segment_go <= choose && !another;
+      decrement0 <= (phase == RESIDUAL) && slot1_wins;
+      decrement1 <= (phase == RESIDUAL) && !slot1_wins;
+
+      if (phase == RESIDUAL) begin
+        loser <= !slot1_wins;
+      end
 
       if (choose && !another) begin
         overflow <= pending_any;
@@ -126,10 +129,6 @@ module award_unit #(
         award_count <= '0;
       end else if (commit) begin
         award_count <= award_count + 4'd1;
-      end
-
-      if (commit) begin
-        loser <= !winner;
       end
 
       case (phase)
@@ -143,5 +142,6 @@ module award_unit #(
   end
 
   assert property (@(posedge clk) disable iff (rst) !start || phase == IDLE);
+  assert property (@(posedge clk) disable iff (rst) (decrement0 || decrement1) == (phase == RELOAD));
 
 endmodule

@@ -44,6 +44,48 @@ module fit_array #(
   localparam int ROW_BITS    = ANGLE_BINS * 5;
 
   // ==========================================================================
+  // Reachable histogram bins
+  // ==========================================================================
+
+  function automatic int tangent_term(input int row, input int layer);
+    int slope_factor;
+    int lever;
+    slope_factor = 2 * row - (ANGLE_BINS - 1);
+    lever = 2 * layer - (LAYERS - 1);
+    return (slope_factor * lever) >>> 4;
+  endfunction
+
+  // Every bin that the offset logic of fit_slot can give in a row, over all
+  // dx, radius and layer values. Bins outside this set are never touched, so
+  // they are left out of the histograms. The pass with layer = LAYERS covers
+  // a word with no layer selected, which has no tangent term.
+  function automatic logic [ANGLE_BINS*32-1:0] reachable_bins();
+    logic [ANGLE_BINS*32-1:0] mask;
+    logic signed [5:0]        base;
+    logic [6:0]               shifted;
+    int                       term;
+
+    mask = '0;
+    for (int row = 0; row < ANGLE_BINS; row++) begin
+      for (int layer = 0; layer <= LAYERS; layer++) begin
+        term = (layer < LAYERS) ? tangent_term(row, layer) : 0;
+        for (int dx = -16; dx < 16; dx++) begin
+          base = 6'(dx) - 6'(term);
+          for (int radius = 0; radius < 8; radius++) begin
+            shifted = {base[5], base} + 7'(radius);
+            mask[row*32 + int'(5'((shifted + 7'd32) >> 1))] = 1'b1;
+            shifted = {base[5], base} - 7'(radius);
+            mask[row*32 + int'(5'((shifted + 7'd32) >> 1))] = 1'b1;
+          end
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ANGLE_BINS*32-1:0] REACHABLE = reachable_bins();
+
+  // ==========================================================================
   // Vote context and word count
   // ==========================================================================
 
@@ -224,6 +266,22 @@ module fit_array #(
   logic [2:0]          touch_radius1;
   logic [ANGLE_BINS*32*6-1:0] counts0;
   logic [ANGLE_BINS*32*6-1:0] counts1;
+  logic [ANGLE_BINS*6-1:0]    row_values0;
+  logic [ANGLE_BINS*6-1:0]    row_values1;
+  logic [ANGLE_BINS*3-1:0]    plus_level0;
+  logic [ANGLE_BINS*3-1:0]    plus_level1;
+  logic [ANGLE_BINS*3-1:0]    minus_level0;
+  logic [ANGLE_BINS*3-1:0]    minus_level1;
+  logic [ANGLE_BINS*6-1:0]    row_hold_value0;
+  logic [ANGLE_BINS*6-1:0]    row_hold_value1;
+  logic [ANGLE_BINS*5-1:0]    row_hold_bin0;
+  logic [ANGLE_BINS*5-1:0]    row_hold_bin1;
+  logic [ANGLE_BINS*6-1:0]    row_next_value0;
+  logic [ANGLE_BINS*6-1:0]    row_next_value1;
+  logic [ANGLE_BINS*5-1:0]    row_next_bin0;
+  logic [ANGLE_BINS*5-1:0]    row_next_bin1;
+  logic [ANGLE_BINS-1:0]      peak_select0;
+  logic [ANGLE_BINS-1:0]      peak_select1;
   logic [ROW_BITS-1:0] touch_plus0;
   logic [ROW_BITS-1:0] touch_plus1;
   logic [ROW_BITS-1:0] touch_minus0;
@@ -240,8 +298,7 @@ module fit_array #(
   logic                award_winner;
   logic                decrement0;
   logic                decrement1;
-  logic                row_reload0;
-  logic                row_reload1;
+  logic                award_loser;
   logic                award_overflow;
   logic                award_active;
   logic                pending_any;
@@ -254,7 +311,8 @@ module fit_array #(
   logic [ANGLE_BINS*5-1:0] reload_bin;
 
   fit_slot #(
-    .ANGLE_BINS (ANGLE_BINS)
+    .ANGLE_BINS (ANGLE_BINS),
+    .REACHABLE  (REACHABLE)
   ) u_slot0 (
     .clk            (slot_clk0),
     .rst            (rst),
@@ -273,9 +331,8 @@ module fit_array #(
     .award_dx       (next_dx0),
     .award_radius   (next_radius0),
     .decrement      (decrement0),
-    .row_reload     (row_reload0),
-    .reload_value   (reload_value),
-    .reload_bin     (reload_bin),
+    .row_next_value (row_next_value0),
+    .row_next_bin   (row_next_bin0),
     .filter_valid   (filter_valid0),
     .filter_accept  (filter_accept0),
     .filter_layer   (filter_layer0),
@@ -287,13 +344,20 @@ module fit_array #(
     .touch_plus     (touch_plus0),
     .touch_minus    (touch_minus0),
     .counts         (counts0),
+    .row_values     (row_values0),
+    .row_hold_value (row_hold_value0),
+    .row_hold_bin   (row_hold_bin0),
+    .plus_level     (plus_level0),
+    .minus_level    (minus_level0),
     .peak_value     (peak_value0),
     .peak_row       (peak_row0),
+    .peak_select    (peak_select0),
     .peak_bin       (peak_bin0)
   );
 
   fit_slot #(
-    .ANGLE_BINS (ANGLE_BINS)
+    .ANGLE_BINS (ANGLE_BINS),
+    .REACHABLE  (REACHABLE)
   ) u_slot1 (
     .clk            (slot_clk1),
     .rst            (rst),
@@ -312,9 +376,8 @@ module fit_array #(
     .award_dx       (next_dx1),
     .award_radius   (next_radius1),
     .decrement      (decrement1),
-    .row_reload     (row_reload1),
-    .reload_value   (reload_value),
-    .reload_bin     (reload_bin),
+    .row_next_value (row_next_value1),
+    .row_next_bin   (row_next_bin1),
     .filter_valid   (filter_valid1),
     .filter_accept  (filter_accept1),
     .filter_layer   (filter_layer1),
@@ -326,8 +389,14 @@ module fit_array #(
     .touch_plus     (touch_plus1),
     .touch_minus    (touch_minus1),
     .counts         (counts1),
+    .row_values     (row_values1),
+    .row_hold_value (row_hold_value1),
+    .row_hold_bin   (row_hold_bin1),
+    .plus_level     (plus_level1),
+    .minus_level    (minus_level1),
     .peak_value     (peak_value1),
     .peak_row       (peak_row1),
+    .peak_select    (peak_select1),
     .peak_bin       (peak_bin1)
   );
 
@@ -434,43 +503,68 @@ module fit_array #(
     .touch_minus0 (touch_minus0),
     .touch_plus1  (touch_plus1),
     .touch_minus1 (touch_minus1),
-    .peak_row0    (peak_row0),
+    .peak_select0 (peak_select0),
     .peak_bin0    (peak_bin0),
-    .peak_row1    (peak_row1),
+    .peak_select1 (peak_select1),
     .peak_bin1    (peak_bin1),
     .take         (award_take),
     .commit       (award_commit),
     .winner       (award_winner),
     .decrement0   (decrement0),
     .decrement1   (decrement1),
-    .row_reload0  (row_reload0),
-    .row_reload1  (row_reload1),
+    .loser        (award_loser),
     .segment_go   (segment_go),
     .overflow     (award_overflow),
     .active       (award_active)
   );
 
   // Row maxima are recomputed for one loser at a time, so both slots share
-  // one maximum unit. The loser is registered from the decrement, which
-  // comes the cycle before the reload, so the wide select starts at a flop.
-  logic                       reload_loser;
+  // one unit. The wide count select takes decrement1 and the narrow selects
+  // take the award unit's separate loser flop, so neither carries the other's
+  // fanout.
   logic [ANGLE_BINS*32*6-1:0] loser_counts;
+  logic [ANGLE_BINS*6-1:0]    loser_values;
+  logic [ROW_BITS-1:0]        loser_plus;
+  logic [ROW_BITS-1:0]        loser_minus;
+  logic [ANGLE_BINS*3-1:0]    loser_plus_level;
+  logic [ANGLE_BINS*3-1:0]    loser_minus_level;
 
-  always_ff @(posedge clk) begin
-    reload_loser <= decrement1;
+  for (genvar bin = 0; bin < ANGLE_BINS * 32; bin++) begin : g_loser_bin
+    if (REACHABLE[bin]) begin : g_used
+      assign loser_counts[6*bin +: 6] = decrement1 ? counts1[6*bin +: 6] : counts0[6*bin +: 6];
+    end else begin : g_unused
+      assign loser_counts[6*bin +: 6] = '0;
+    end
   end
 
-  assign loser_counts = reload_loser ? counts1 : counts0;
+  assign loser_values      = award_loser ? row_values1 : row_values0;
+  assign loser_plus        = award_loser ? touch_plus1 : touch_plus0;
+  assign loser_minus       = award_loser ? touch_minus1 : touch_minus0;
+  assign loser_plus_level  = award_loser ? plus_level1 : plus_level0;
+  assign loser_minus_level = award_loser ? minus_level1 : minus_level0;
 
-  assert property (@(posedge clk) disable iff (rst) !(row_reload0 || row_reload1) || (row_reload1 == reload_loser));
+  assert property (@(posedge clk) disable iff (rst) !(decrement0 || decrement1) || (award_loser == decrement1));
 
   fit_row_max #(
-    .ANGLE_BINS (ANGLE_BINS)
+    .ANGLE_BINS (ANGLE_BINS),
+    .REACHABLE  (REACHABLE)
   ) u_row_max (
-    .counts    (loser_counts),
-    .row_value (reload_value),
-    .row_bin   (reload_bin)
+    .counts      (loser_counts),
+    .old_value   (loser_values),
+    .touch_plus  (loser_plus),
+    .touch_minus (loser_minus),
+    .plus_level  (loser_plus_level),
+    .minus_level (loser_minus_level),
+    .row_value   (reload_value),
+    .row_bin     (reload_bin)
   );
+
+  // The reload mux of the row maxima sits here rather than in fit_slot, so
+  // the late result of the shared unit passes one gate to the slot flops.
+  assign row_next_value0 = (decrement0 && !rst) ? reload_value : row_hold_value0;
+  assign row_next_value1 = (decrement1 && !rst) ? reload_value : row_hold_value1;
+  assign row_next_bin0   = (decrement0 && !rst) ? reload_bin : row_hold_bin0;
+  assign row_next_bin1   = (decrement1 && !rst) ? reload_bin : row_hold_bin1;
 
   segment_unit #(
     .ANGLE_BINS (ANGLE_BINS)
@@ -480,9 +574,11 @@ module fit_array #(
     .go             (segment_go),
     .peak_value0    (peak_value0),
     .peak_row0      (peak_row0),
+    .peak_select0   (peak_select0),
     .peak_bin0      (peak_bin0),
     .peak_value1    (peak_value1),
     .peak_row1      (peak_row1),
+    .peak_select1   (peak_select1),
     .peak_bin1      (peak_bin1),
     .stored_dx0     (stored_dx0),
     .stored_radius0 (stored_radius0),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module fit_slot #(
-  parameter int ANGLE_BINS = ilion_pkg::ANGLE_BINS_DEFAULT
+  parameter int                       ANGLE_BINS = ilion_pkg::ANGLE_BINS_DEFAULT,
+  parameter logic [ANGLE_BINS*32-1:0] REACHABLE  = '1
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -25,9 +26,8 @@ module fit_slot #(
   input  logic [4:0]                award_dx,
   input  logic [2:0]                award_radius,
   input  logic                      decrement,
-  input  logic                      row_reload,
-  input  logic [ANGLE_BINS*6-1:0]   reload_value,
-  input  logic [ANGLE_BINS*5-1:0]   reload_bin,
+  input  logic [ANGLE_BINS*6-1:0]   row_next_value,
+  input  logic [ANGLE_BINS*5-1:0]   row_next_bin,
 
   output logic                      filter_valid,
   output logic                      filter_accept,
@@ -41,9 +41,15 @@ module fit_slot #(
   output logic [ANGLE_BINS*5-1:0]   touch_plus,
   output logic [ANGLE_BINS*5-1:0]   touch_minus,
   output logic [ANGLE_BINS*32*6-1:0] counts,
+  output logic [ANGLE_BINS*6-1:0]   row_values,
+  output logic [ANGLE_BINS*6-1:0]   row_hold_value,
+  output logic [ANGLE_BINS*5-1:0]   row_hold_bin,
+  output logic [ANGLE_BINS*3-1:0]   plus_level,
+  output logic [ANGLE_BINS*3-1:0]   minus_level,
 
   output logic [5:0]                peak_value,
   output logic [3:0]                peak_row,
+  output logic [ANGLE_BINS-1:0]     peak_select,
   output logic [4:0]                peak_bin
 );
 
@@ -227,7 +233,6 @@ module fit_slot #(
   // out, forms both new counts once, and writes them back. The running
   // maxima use the incremented counts.
   logic                  vote;
-  logic                  award_step;
   logic [5:0]            count     [ANGLE_BINS][BINS];
   logic [BINS-1:0]       hit_plus  [ANGLE_BINS];
   logic [BINS-1:0]       hit_minus [ANGLE_BINS];
@@ -237,17 +242,6 @@ module fit_slot #(
 
   assign vote = touch_valid & touch_accept;
 
-  // The touched bins are rewritten in every award step, unchanged for the
-  // winner, so the late winner decision reaches only the row adders and not
-  // the bin enables.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      award_step <= 1'b0;
-    end else begin
-      award_step <= award_load;
-    end
-  end
-
   for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_row
     logic [5:0] plus_count;
     logic [5:0] minus_count;
@@ -256,8 +250,12 @@ module fit_slot #(
     logic       minus_short;
     logic [5:0] plus_up;
     logic [5:0] minus_up;
+    logic [5:0] plus_down;
+    logic [5:0] minus_down;
     logic [5:0] plus_new;
     logic [5:0] minus_new;
+    logic [5:0] value_less1;
+    logic [5:0] value_less2;
     logic [5:0] touched_value;
     logic [4:0] touched_bin;
     logic       touched_wins;
@@ -283,32 +281,40 @@ module fit_slot #(
     assign plus_up  = plus_count + step;
     assign minus_up = minus_count + step;
 
-    always_comb begin
-      if (decrement) begin
-        plus_new  = plus_short ? 6'd0 : plus_count - step;
-        minus_new = minus_short ? 6'd0 : minus_count - step;
-      end else if (award_step) begin
-        plus_new  = plus_count;
-        minus_new = minus_count;
-      end else begin
-        plus_new  = plus_up;
-        minus_new = minus_up;
-      end
+    assign plus_down  = plus_short ? 6'd0 : plus_count - step;
+    assign minus_down = minus_short ? 6'd0 : minus_count - step;
+    assign plus_new   = decrement ? plus_down : plus_up;
+    assign minus_new  = decrement ? minus_down : minus_up;
+
+    // Levels of the touched bins after a decrement against the row maximum,
+    // taken in the residual cycle so the shared maximum unit only needs the
+    // untouched bins of the loser
+    assign value_less1 = row_value[row] - 6'd1;
+    assign value_less2 = row_value[row] - 6'd2;
+
+    always_ff @(posedge clk) begin
+      plus_level[3*row +: 3]  <= {plus_down == value_less2, plus_down == value_less1, plus_down == row_value[row]};
+      minus_level[3*row +: 3] <= {minus_down == value_less2, minus_down == value_less1, minus_down == row_value[row]};
     end
 
     assign row_underflow[row] = decrement && (plus_short || minus_short);
 
+    // Bins that no offset can reach stay at zero and get no flops
     for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
-      logic take_plus;
-      logic take_minus;
-      logic keep;
+      if (REACHABLE[row*BINS+bin]) begin : g_used
+        logic take_plus;
+        logic take_minus;
+        logic keep;
 
-      assign take_plus  = !(rst || clear) && (vote || award_step) && hit_plus[row][bin];
-      assign take_minus = !(rst || clear) && (vote || award_step) && hit_minus[row][bin] && !hit_plus[row][bin];
-      assign keep       = !(rst || clear) && !((vote || award_step) && (hit_plus[row][bin] || hit_minus[row][bin]));
+        assign take_plus  = !(rst || clear) && (vote || decrement) && hit_plus[row][bin];
+        assign take_minus = !(rst || clear) && (vote || decrement) && hit_minus[row][bin] && !hit_plus[row][bin];
+        assign keep       = !(rst || clear) && !((vote || decrement) && (hit_plus[row][bin] || hit_minus[row][bin]));
 
-      always_ff @(posedge clk) begin
-        count[row][bin] <= (plus_new & {6{take_plus}}) | (minus_new & {6{take_minus}}) | (count[row][bin] & {6{keep}});
+        always_ff @(posedge clk) begin
+          count[row][bin] <= (plus_new & {6{take_plus}}) | (minus_new & {6{take_minus}}) | (count[row][bin] & {6{keep}});
+        end
+      end else begin : g_unused
+        assign count[row][bin] = '0;
       end
 
       assign counts[(row*BINS+bin)*6 +: 6] = count[row][bin];
@@ -319,38 +325,42 @@ module fit_slot #(
     assign touched_bin   = (minus_up >= plus_up) ? touch_minus[5*row +: 5] : touch_plus[5*row +: 5];
     assign touched_wins  = (touched_value > row_value[row]) || ((touched_value == row_value[row]) && (touched_bin < row_bin[row]));
 
-    always_ff @(posedge clk) begin
+    // Row maximum without a reload, which fit_array adds
+    always_comb begin
       if (rst || clear) begin
-        row_value[row] <= '0;
-        row_bin[row]   <= '0;
-      end else if (row_reload) begin
-        row_value[row] <= reload_value[6*row +: 6];
-        row_bin[row]   <= reload_bin[5*row +: 5];
+        row_hold_value[6*row +: 6] = '0;
+        row_hold_bin[5*row +: 5]   = '0;
       end else if (vote && touched_wins) begin
-        row_value[row] <= touched_value;
-        row_bin[row]   <= touched_bin;
+        row_hold_value[6*row +: 6] = touched_value;
+        row_hold_bin[5*row +: 5]   = touched_bin;
+      end else begin
+        row_hold_value[6*row +: 6] = row_value[row];
+        row_hold_bin[5*row +: 5]   = row_bin[row];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      row_value[row] <= row_next_value[6*row +: 6];
+      row_bin[row]   <= row_next_bin[5*row +: 5];
     end
   end
 
   // A loser only ever gives back votes it cast, so no bin may go below zero
   assert property (@(posedge clk) disable iff (rst) row_underflow == '0);
 
-  // Votes and award steps never overlap
-  assert property (@(posedge clk) disable iff (rst) !(vote && (decrement || award_step)));
-  assert property (@(posedge clk) disable iff (rst) !decrement || award_step);
+  // Votes and decrements never overlap
+  assert property (@(posedge clk) disable iff (rst) !(vote && decrement));
 
   // ==========================================================================
   // Peak over rows
   // ==========================================================================
 
-  logic [ANGLE_BINS*6-1:0] rows_value;
   logic [ANGLE_BINS*9-1:0] rows_payload;
   logic [5:0]              best_value;
   logic [8:0]              best_payload;
 
   for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_rows
-    assign rows_value[6*row +: 6]   = row_value[row];
+    assign row_values[6*row +: 6]   = row_value[row];
     assign rows_payload[9*row +: 9] = {4'(row), row_bin[row]};
   end
 
@@ -359,7 +369,7 @@ module fit_slot #(
     .VALUE_WIDTH   (6),
     .PAYLOAD_WIDTH (9)
   ) u_peak_tree (
-    .leaf_value   (rows_value),
+    .leaf_value   (row_values),
     .leaf_payload (rows_payload),
     .max_value    (best_value),
     .max_payload  (best_payload)
@@ -367,15 +377,19 @@ module fit_slot #(
 
   // The peak follows the row maxima every cycle, which leaves a winner's
   // peak unchanged because its row maxima never move during an award.
+  // The peak row is also kept one-hot for the wide row selects of the award
+  // and segment units.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      peak_value <= '0;
-      peak_row   <= '0;
-      peak_bin   <= '0;
+      peak_value  <= '0;
+      peak_row    <= '0;
+      peak_select <= ANGLE_BINS'(1);
+      peak_bin    <= '0;
     end else begin
-      peak_value <= best_value;
-      peak_row   <= best_payload[8:5];
-      peak_bin   <= best_payload[4:0];
+      peak_value  <= best_value;
+      peak_row    <= best_payload[8:5];
+      peak_select <= ANGLE_BINS'(1) << best_payload[8:5];
+      peak_bin    <= best_payload[4:0];
     end
   end
 

@@ -11,9 +11,11 @@ module segment_unit #(
 
   input  logic [5:0]                 peak_value0,
   input  logic [3:0]                 peak_row0,
+  input  logic [ANGLE_BINS-1:0]      peak_select0,
   input  logic [4:0]                 peak_bin0,
   input  logic [5:0]                 peak_value1,
   input  logic [3:0]                 peak_row1,
+  input  logic [ANGLE_BINS-1:0]      peak_select1,
   input  logic [4:0]                 peak_bin1,
   input  logic [119:0]               stored_dx0,
   input  logic [71:0]                stored_radius0,
@@ -49,18 +51,21 @@ module segment_unit #(
     return (slope_factor * lever) >>> 4;
   endfunction
 
-  logic [5:0]   peak_value_in     [2];
-  logic [3:0]   peak_row_in       [2];
-  logic [4:0]   peak_bin_in       [2];
-  logic [119:0] stored_dx_in      [2];
-  logic [71:0]  stored_radius_in  [2];
-  logic [23:0]  owned_in          [2];
-  logic [23:0]  won_in            [2];
+  logic [5:0]            peak_value_in    [2];
+  logic [3:0]            peak_row_in      [2];
+  logic [ANGLE_BINS-1:0] peak_select_in   [2];
+  logic [4:0]            peak_bin_in      [2];
+  logic [119:0]          stored_dx_in     [2];
+  logic [71:0]           stored_radius_in [2];
+  logic [23:0]           owned_in         [2];
+  logic [23:0]           won_in           [2];
 
   assign peak_value_in[0]    = peak_value0;
   assign peak_value_in[1]    = peak_value1;
   assign peak_row_in[0]      = peak_row0;
   assign peak_row_in[1]      = peak_row1;
+  assign peak_select_in[0]   = peak_select0;
+  assign peak_select_in[1]   = peak_select1;
   assign peak_bin_in[0]      = peak_bin0;
   assign peak_bin_in[1]      = peak_bin1;
   assign stored_dx_in[0]     = stored_dx0;
@@ -112,9 +117,7 @@ module segment_unit #(
 
         term = '0;
         for (int row = 0; row < ANGLE_BINS; row++) begin
-          if (peak_row_in[slot] == 4'(row)) begin
-            term = 6'(tangent_term(row, layer));
-          end
+          term = term | (6'(tangent_term(row, layer)) & {6{peak_select_in[slot][row]}});
         end
 
         base   = 6'(signed'(stored_dx_in[slot][5*layer +: 5])) - term;
