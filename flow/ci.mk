@@ -30,11 +30,15 @@ ci_step = ( $(2) ) > $(CI_RESULTS)/$(1).log 2>&1 \
 # Function: lock, design, testbench and mutants at each level
 # ----------------------------------------------------------------------------
 
+# The group list is held in a variable, because make would split a comma
+# inside a call argument.
+CI_GROUPS := lock,design,bench,mutants
+
 ci-function-engine:
-	@$(call ci_step,function_engine,signoff run signoff/sector_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_function_engine)
+	@$(call ci_step,function_engine,signoff run signoff/sector_engine.toml --only $(CI_GROUPS) --out build/signoff/ci_function_engine)
 
 ci-function-top:
-	@$(call ci_step,function_top,signoff run signoff/ilion_rm.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top)
+	@$(call ci_step,function_top,signoff run signoff/ilion_rm.toml --only $(CI_GROUPS) --out build/signoff/ci_function_top)
 
 # ----------------------------------------------------------------------------
 # Flow: the engine through placement, then its early checks and floorplan

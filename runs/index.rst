@@ -1,0 +1,107 @@
+Ilion-RM run records
+====================
+
+1. Run table
+------------
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at the SS corner with 5% derates and the setup
+uncertainty, from the flow's own report unless the row says otherwise. A dash
+means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - sector_engine
+     - synthesis, ANGLE_BINS 8
+     - 113,066
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 15,090
+   * - r02
+     - sector_engine
+     - synthesis, ANGLE_BINS 6
+     - 100,445
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 13,683
+   * - r03
+     - sector_engine
+     - synthesis, ANGLE_BINS 6, ABC for area
+     - 109,960
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 14,257
+   * - r04
+     - ilion_rm
+     - synthesis, engines as black boxes
+     - 37,715
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5,200
+   * - r05a
+     - sector_engine
+     - detailed placement, before area pass
+     - about 125,000
+     - -330
+     - -558.5
+     - not repaired
+     - --
+     - --
+     - --
+   * - r05b
+     - sector_engine
+     - detailed placement, after area pass
+     - 79,531
+     - -125
+     - -5.4
+     - -1 (not repaired)
+     - --
+     - --
+     - 10,762 (synthesis)
+   * - r06
+     - ilion_rm
+     - global placement
+     - 37,715 and 8 engines
+     - -98
+     - -0.8
+     - --
+     - 36% of tiles (placer estimate)
+     - --
+     - 5,200 (synthesis)
+
+Cell counts are the synthesis report's, buffers and ties included. Area is the
+cell area including the six SRAMs of an engine (2,064 um2).
+
+2. Records
+----------
+
+The records below give the cause and the decision of each run.
+
+- *r01 to r03: first synthesis of the sector engine* (r01_engine_synthesis.rst)
+- *r04: first synthesis of the top level* (r04_top_synthesis.rst)
+- *r05: first placements of the sector engine* (r05_engine_placement.rst)
+- *r06: first placement of the top level* (r06_top_placement.rst)
