@@ -103,18 +103,6 @@ module engine_control (
   // Pair transfer and context
   // ==========================================================================
 
-  function automatic logic [11:0] extend_tag(input logic [11:0] count, input logic [6:0] tag);
-    logic [6:0] age;
-    age = count[6:0] - tag;
-    if (12'(age) <= count) begin
-      return count - 12'(age);
-    end else if (tag <= 7'd107) begin
-      return 12'd3456 + 12'(tag);
-    end else begin
-      return 12'd3328 + 12'(tag);
-    end
-  endfunction
-
   // cand_ready as seen at the pins in the cycle the word was sampled
   logic pair_in;
 
@@ -137,8 +125,8 @@ module engine_control (
 
   always_ff @(posedge clk) begin
     if (pair_in) begin
-      pair_bx0        <= extend_tag(bx_now, cand_word[0][60:54]);
-      pair_bx1        <= extend_tag(bx_now, cand_word[1][60:54]);
+      pair_bx0        <= ilion_pkg::extend_tag(bx_now, cand_word[0][60:54]);
+      pair_bx1        <= ilion_pkg::extend_tag(bx_now, cand_word[1][60:54]);
       pair_id0        <= cand_word[0][53:47];
       pair_id1        <= cand_word[1][53:47];
       pair_window     <= window_in;

@@ -47,14 +47,6 @@ module fit_array #(
   // Reachable histogram bins
   // ==========================================================================
 
-  function automatic int tangent_term(input int row, input int layer);
-    int slope_factor;
-    int lever;
-    slope_factor = 2 * row - (ANGLE_BINS - 1);
-    lever = 2 * layer - (LAYERS - 1);
-    return (slope_factor * lever) >>> 4;
-  endfunction
-
   // Every bin that the offset logic of fit_slot can give in a row, over all
   // dx, radius and layer values. Bins outside this set are never touched, so
   // they are left out of the histograms. The pass with layer = LAYERS covers
@@ -68,7 +60,7 @@ module fit_array #(
     mask = '0;
     for (int row = 0; row < ANGLE_BINS; row++) begin
       for (int layer = 0; layer <= LAYERS; layer++) begin
-        term = (layer < LAYERS) ? tangent_term(row, layer) : 0;
+        term = (layer < LAYERS) ? ilion_pkg::tangent_term(ANGLE_BINS, row, layer) : 0;
         for (int dx = -16; dx < 16; dx++) begin
           base = 6'(dx) - 6'(term);
           for (int radius = 0; radius < 8; radius++) begin

@@ -57,14 +57,6 @@ module fit_slot #(
   localparam int ORBIT  = ilion_pkg::ORBIT_LENGTH;
   localparam int BINS   = 32;
 
-  function automatic int tangent_term(input int row, input int layer);
-    int slope_factor;
-    int lever;
-    slope_factor = 2 * row - (ANGLE_BINS - 1);
-    lever = 2 * layer - (LAYERS - 1);
-    return (slope_factor * lever) >>> 4;
-  endfunction
-
   // ==========================================================================
   // Pair context
   // ==========================================================================
@@ -95,7 +87,7 @@ module fit_slot #(
 
   for (genvar row = 0; row < ANGLE_BINS; row++) begin : g_term_row
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_term_layer
-      assign term_table[row][layer] = 6'(tangent_term(row, layer));
+      assign term_table[row][layer] = 6'(ilion_pkg::tangent_term(ANGLE_BINS, row, layer));
     end
   end
 

@@ -40,18 +40,6 @@ module hit_writer (
   // Tag extension and bank word
   // ==========================================================================
 
-  function automatic logic [11:0] extend_tag(input logic [11:0] count, input logic [6:0] tag);
-    logic [6:0] age;
-    age = count[6:0] - tag;
-    if (12'(age) <= count) begin
-      return count - 12'(age);
-    end else if (tag <= 7'd107) begin
-      return 12'd3456 + 12'(tag);
-    end else begin
-      return 12'd3328 + 12'(tag);
-    end
-  endfunction
-
   logic [1:0][30:0] lane_entry;
   logic [1:0][2:0]  lane_bank;
   logic [1:0]       lane_usable;
@@ -59,7 +47,7 @@ module hit_writer (
   for (genvar n = 0; n < 2; n++) begin : g_lane
     assign lane_bank[n]   = lane_word[n][28:26];
     assign lane_usable[n] = lane_valid[n] && (lane_bank[n] < 3'd6);
-    assign lane_entry[n]  = {extend_tag(bx_now, lane_word[n][6:0]), lane_word[n][25:7]};
+    assign lane_entry[n]  = {ilion_pkg::extend_tag(bx_now, lane_word[n][6:0]), lane_word[n][25:7]};
   end
 
   // ==========================================================================

@@ -43,14 +43,6 @@ module segment_unit #(
   localparam int LAYERS   = ilion_pkg::LAYERS;
   localparam int STATIONS = 3;
 
-  function automatic int tangent_term(input int row, input int layer);
-    int slope_factor;
-    int lever;
-    slope_factor = 2 * row - (ANGLE_BINS - 1);
-    lever = 2 * layer - (LAYERS - 1);
-    return (slope_factor * lever) >>> 4;
-  endfunction
-
   logic [5:0]            peak_value_in    [2];
   logic [3:0]            peak_row_in      [2];
   logic [ANGLE_BINS-1:0] peak_select_in   [2];
@@ -117,7 +109,7 @@ module segment_unit #(
 
         term = '0;
         for (int row = 0; row < ANGLE_BINS; row++) begin
-          term = term | (6'(tangent_term(row, layer)) & {6{peak_select_in[slot][row]}});
+          term = term | (6'(ilion_pkg::tangent_term(ANGLE_BINS, row, layer)) & {6{peak_select_in[slot][row]}});
         end
 
         base   = 6'(signed'(stored_dx_in[slot][5*layer +: 5])) - term;
