@@ -100,6 +100,7 @@ early-engine: $(ENGINE_STAMPS)/place.done
 	signoff run signoff/sector_engine.toml --early build/sector_engine/placed.odb
 
 check-engine: $(ENGINE_STAMPS)/place.done
+	CHECK_STAGE=floorplan $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=2_check_floorplan
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
 # ----------------------------------------------------------------------------

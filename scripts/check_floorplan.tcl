@@ -3,10 +3,18 @@
 # ============================================================================
 
 # Run inside the flow's environment (make check-engine). CHECK_ODB names
-# another database to check in place of the placed one.
+# another database to check in place of the placed one. With CHECK_STAGE
+# floorplan, only the outline and the starting utilization are judged, on
+# the floorplan database, before placement repair resizes and adds cells.
 
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_file $::env(CHECK_ODB)
+} elseif {$stage eq "floorplan"} {
+  set odb_file $::env(RESULTS_DIR)/2_floorplan.odb
 } else {
   set odb_file $::env(RESULTS_DIR)/3_place.odb
 }
@@ -45,8 +53,12 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set aspect [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]
 verdict [expr {abs($aspect - 1.6) <= 0.02}] [format "core aspect %.3f (portrait 1.6)" $aspect]
 
-set cell_area  0.0
-set macro_area 0.0
+# The target is the starting utilization: the synthesized cells and the
+# banks over the core. Taps and the cells that placement repair added are
+# counted apart and only reported.
+set cell_area   0.0
+set added_area  0.0
+set macro_area  0.0
 set banks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -54,14 +66,38 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     if {[$master getName] eq "fakeram7_256x32"} { lappend banks $inst }
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+            || [regexp {^(place|rebuffer|split|clone|wire|hold|max_length|load_slew)[0-9]} [$inst getName]]} {
+    set added_area [expr {$added_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - 52.0) <= 5.0}] \
-  [format "utilization %.1f%% of %.0f um2 (cells %.0f, macros %.0f), target 52 +-5" \
-     $utilization $core_area $cell_area $macro_area]
+if {$stage eq "floorplan"} {
+  # The floorplan step already resizes cells for timing, so the synthesized
+  # area (cells and banks, from the synthesis report) sets the outline.
+  set stat_file $::env(REPORTS_DIR)/synth_stat.txt
+  set synth_area ""
+  if {[file exists $stat_file]} {
+    set stat [open $stat_file]
+    regexp {Chip area for top module '[^']*': ([0-9.]+)} [read $stat] -> synth_area
+    close $stat
+  }
+  verdict [expr {$synth_area ne ""}] "synthesized area read from $stat_file"
+  if {$synth_area ne ""} {
+    set starting [expr {100.0 * $synth_area / $core_area}]
+    verdict [expr {abs($starting - 52.0) <= 2.0}] \
+      [format "starting utilization %.1f%% (%.0f um2 synthesized in %.0f um2), target 52 +-2" \
+         $starting $synth_area $core_area]
+  }
+  puts [format "NOTE  %.1f%% at the floorplan database, after its timing repair" $utilization]
+  puts "check_floorplan: $failures failed"
+  if {$failures > 0} { exit 1 }
+  exit 0
+}
+puts [format "NOTE  placed utilization %.1f%%, taps and repair cells included" \
+  [expr {100.0 * ($cell_area + $macro_area + $added_area) / $core_area}]]
 
 # ----------------------------------------------------------------------------
 # Banks

@@ -53,9 +53,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ----------------------------------------------------------------------------
 
 # Portrait 1.6:1 core at 52% utilization of the synthesised cells and banks
-# (10,762 um2): 2,106 sites by 674 rows.
-export DIE_AREA  = 0 0 115.884 184.140
-export CORE_AREA = 1.080 1.080 114.804 183.060
+# (11,179 um2): 2,147 sites by 687 rows.
+export DIE_AREA  = 0 0 118.098 187.650
+export CORE_AREA = 1.080 1.080 117.018 186.570
 
 export MACRO_PLACEMENT_TCL  = $(ENGINE_FLOW)/sector_engine_macros.tcl
 export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_strips.tcl
