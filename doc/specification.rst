@@ -657,20 +657,18 @@ measured so far.
 =====================================  ========================  ==================
 Size                                   Estimate                  Measured
 =====================================  ========================  ==================
-Engine standard-cell area *C*          4,930 um2                 11,619 um2 at
-                                                                 ``ANGLE_BINS`` = 6
-                                                                 (run r02)
-Engine core area (*C* + *M*) / 0.52    13,530 um2                set from synthesis
-                                                                 in the engine's
-                                                                 flow configuration
-Engine outline                         92 x 147 um               set from synthesis
-                                                                 in the engine's
-                                                                 flow configuration
+Engine standard-cell area *C*          4,930 um2                 9,115 um2 (run r07)
+Engine core area (*C* + *M*) / 0.52    13,530 um2                21,505 um2
+Engine outline                         92 x 147 um               115.9 x 185.5 um
+                                                                 core, 118.1 x
+                                                                 187.7 um die
 Bank stack height                      3 x 42.0 = 126 um         126 um
-Top width, 4 x 92 + 3 x 12 + 2 x 10    424, about 425 um         follows the engine
-                                                                 outline, not set
-Top height, 2 x 147 + 40               334, about 335 um         follows the engine
-                                                                 outline, not set
+Top width, 4 x 92 + 3 x 12 + 2 x 10    424, about 425 um         519.3 um die with
+                                                                 the previous
+                                                                 115.9 um engine
+                                                                 die (run r06)
+Top height, 2 x 147 + 40               334, about 335 um         410.7 um die (run
+                                                                 r06)
 =====================================  ========================  ==================
 
 The engine's flow configuration is ``flow/sector_engine/config.mk``. The
@@ -690,7 +688,7 @@ Budget                               Sector engine             Top
 Cells, planning estimate             25,000                    16,000
 Cells, planned ceiling               50,000                    32,000
 Cells, size check ceiling            75,000                    48,000
-Cells, first synthesis               100,445 (92,766 logic     37,715, engines as
+Cells, current synthesis             75,763 (69,578 logic      37,715, engines as
                                      cells), ``ANGLE_BINS``    black boxes
                                      = 6
 Static IR drop per rail, typical     0.75%, from its M6 pins   1.75%, from M9
@@ -706,18 +704,19 @@ Pair interval                        72 cycles                 72 cycles, slowes
                                                                sector
 ===================================  ========================  ==================
 
-Both levels are over their estimates. The engine has 3.7 times the estimated
-logic cells and is 24% over the size check's ceiling, so that check fails.
-The two fit slots with their histograms and row-maximum trees, the segment
-unit (20,028 cells), the hit writer and the road unit make up most of it.
-Setting ``ANGLE_BINS`` to 6 instead of 8 removed about 12,600 cells, and
-mapping for area gave more cells, not fewer. An area pass on the segment
-unit, the hit writer and the road unit is still to come (run record *r01 to
-r03: first synthesis of the sector engine*). The top has 2.4 times its
-estimate and is 18% over its planned ceiling, within the size check's
-48,000. Most of the excess is in the router's 16 lane multiplexers and the
-dispatcher's queue close-up (run record *r04: first synthesis of the top
-level*).
+Both levels are over their estimates. The engine has 2.8 times the estimated
+logic cells and passes the size check with 69,578 logic cells against 75,000.
+The first synthesis had 92,766 logic cells, 24% over that ceiling. Setting
+``ANGLE_BINS`` to 6 instead of 8 removed about 12,600 cells, an area pass on
+the segment unit, the road unit, the hit writer and the histogram rows
+removed 27,000 more, and the timing fix of the award loop added 5,000 back
+(run records *r01 to r03: first synthesis of the sector engine* and *r07:
+engine area pass and RTL timing fixes*). The two fit slots with their
+histograms, the row maxima, the segment unit and the hit writer make up most
+of the engine. The top has 2.4 times its estimate and is 18% over its planned
+ceiling, within the size check's 48,000. Most of the excess is in the
+router's 16 lane multiplexers and the dispatcher's queue close-up (run record
+*r04: first synthesis of the top level*).
 
 The two IR shares add to the 2.5% per rail of the chip, since the drops of the
 levels add. The top's IR check carries the current of the eight engines,

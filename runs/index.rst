@@ -93,6 +93,17 @@ means that the stage did not produce the figure.
      - --
      - 5,200 (synthesis)
 
+   * - r07
+     - sector_engine
+     - synthesis after area pass and timing fixes
+     - 75,763
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 11,179
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -105,3 +116,4 @@ The records below give the cause and the decision of each run.
 - *r04: first synthesis of the top level* (r04_top_synthesis.rst)
 - *r05: first placements of the sector engine* (r05_engine_placement.rst)
 - *r06: first placement of the top level* (r06_top_placement.rst)
+- *r07: engine area pass and RTL timing fixes* (r07_engine_rtl_fixes.rst)
