@@ -2,8 +2,8 @@
 # ci.mk : continuous integration targets
 # ============================================================================
 
-# make -j3 ci runs the function checks of both levels beside the engine's
-# flow through placement and the top's synthesis. Each signoff run writes to
+# make ci runs the function checks of both levels beside the engine's flow
+# through placement and the top's synthesis. Each signoff run writes to
 # its own folder, because a run empties its folder first.
 
 CI_RESULTS := $(CURDIR)/build/ci
@@ -13,13 +13,25 @@ CI_RESULTS := $(CURDIR)/build/ci
 ci:
 	@rm -rf $(CI_RESULTS)
 	@mkdir -p $(CI_RESULTS)
-	$(MAKE) --no-print-directory -j3 -k ci-function-engine ci-function-top ci-flow-engine ci-flow-top ; \
+	$(MAKE) --no-print-directory -j2 -k ci-function ci-flow ; \
 	  status=$$? ; \
 	  passed=$$(ls $(CI_RESULTS) | grep -c '\.pass$$') ; \
 	  failed=$$(ls $(CI_RESULTS) | grep -c '\.fail$$') ; \
 	  missing=$$((6 - passed - failed)) ; \
 	  echo "ci: $$passed passed, $$((failed + missing)) failed" ; \
 	  test $$status -eq 0 -a $$passed -eq 6
+
+# The function checks of the two levels run one after the other. The mutant
+# proofs of the top time out when they share the machine with the engine's
+# mutants and flow at once.
+.PHONY: ci-function ci-flow
+ci-function:
+	-$(MAKE) --no-print-directory ci-function-engine
+	$(MAKE) --no-print-directory ci-function-top
+
+ci-flow:
+	-$(MAKE) --no-print-directory ci-flow-engine
+	$(MAKE) --no-print-directory ci-flow-top
 
 # Record one step's verdict as build/ci/NAME.pass or NAME.fail
 ci_step = ( $(2) ) > $(CI_RESULTS)/$(1).log 2>&1 \

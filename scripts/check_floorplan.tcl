@@ -125,6 +125,45 @@ foreach inst $banks {
     "[$inst getName] $orient ([expr {$west ? "west" : "east"}], $planned planned), flush $flush, pins inward $facing"
 }
 
+# Legal macros: placed and fixed, inside the core, on the manufacturing
+# grid, and clear of one another
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal {}
+foreach inst $banks {
+  set box [$inst getBBox]
+  set inside [expr {[microns [$box xMin]] >= $core_x0 - 0.001 && [microns [$box xMax]] <= $core_x1 + 0.001
+                    && [microns [$box yMin]] >= $core_y0 - 0.001 && [microns [$box yMax]] <= $core_y1 + 0.001}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set clear 1
+  foreach other $banks {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+        && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      set clear 0
+    }
+  }
+  if {![$inst isFixed] || !$inside || !$on_grid || !$clear} {
+    lappend illegal [$inst getName]
+  }
+}
+verdict [expr {[llength $illegal] == 0}] "illegal banks (not fixed, outside the core, off grid or overlapping): [llength $illegal] $illegal"
+
+# Supplies: every supply pin of every instance is on a supply net
+set open_supply 0
+set first_open ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] ni {POWER GROUND}} {
+      incr open_supply
+      if {$first_open eq ""} { set first_open "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+verdict [expr {$open_supply == 0}] "supply pins not on a supply net: $open_supply $first_open"
+
 # Keep-outs: no row and no cell within the row halo of a bank
 set halo_x [lindex $::env(MACRO_ROWS_HALO_X) 0]
 set halo_y [lindex $::env(MACRO_ROWS_HALO_Y) 0]

@@ -1,5 +1,5 @@
 # ============================================================================
-# sector_engine_legalize.tcl : bank strips made soft before legalization
+# sector_engine_legalize.tcl : strips made soft, supplies joined, before legalization
 # ============================================================================
 
 # The strips' partial blockages steer global placement only. The detailed
@@ -11,3 +11,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   set limit [$blockage getMaxDensity]
   if {$limit > 0 && $limit < 100} { $blockage setSoft }
 }
+
+# Buffers from placement repair join no supply until the global connection
+# rules of the grid script are applied again.
+global_connect
