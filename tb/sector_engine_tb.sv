@@ -1070,35 +1070,47 @@ module sector_engine_tb;
     return -1;
   endfunction
 
-  // A road whose hits put the lone peak on (row, bin) with at least 3 votes,
-  // judged on a copy of the model so that words already stored count too
-  function automatic bit aim_road(input int row, input int bin, input bit first_upper, input int crossing,
-                                  input int id, output logic [63:0] cand, ref logic [31:0] words[$]);
-    for (int attempt = 0; attempt < 40; attempt++) begin
+  // A road whose hits put the lone peak on (row, bin) with at least
+  // min_votes votes, judged on a copy of the model so that words already
+  // stored count too. A level road has a slope of 0, which gives every even
+  // layer the same offset and reaches the outer bins. With stale_second the
+  // second aimed word is older than the window, so it touches its bins
+  // without a vote, and a bin one vote below the peak is enough.
+  function automatic bit aim_road(input int row, input int bin, input bit first_upper, input bit alternate,
+                                  input bit level_road, input bit stale_second, input int crossing,
+                                  input int id, input int min_votes, output logic [63:0] cand,
+                                  ref logic [31:0] words[$]);
+    for (int attempt = 0; attempt < 60; attempt++) begin
       engine_model trial;
       bit          upper;
       logic [63:0] track0;
       logic [63:0] track1;
       bit          overflow;
-      upper = first_upper ^ attempt[0];
-      cand = make_cand(crossing, id, rand_range(40, 980), rand_range(-6, 6));
+      upper = alternate ? first_upper ^ attempt[0] : first_upper;
+      cand = make_cand(crossing, id, rand_range(40, 980), level_road ? 0 : rand_range(-6, 6));
       words.delete();
       for (int layer = 0; layer < LAYERS; layer++) begin
         int radius;
         int address;
+        int age;
         radius = aim_radius(cand, layer, row, bin, upper);
-        if (road_outside(cand, layer) || radius < 0 || !chance(80)) begin
+        if (road_outside(cand, layer) || radius < 0 || !chance(min_votes > 3 ? 100 : 80)) begin
           continue;
         end
         address = road_address(cand, layer);
-        words.push_back(make_hit(layer / 4, address / 64, address % 64, 256 * radius + rand_range(0, 255), crossing));
+        age = (stale_second && words.size() == 1) ? 20 : 0;
+        words.push_back(make_hit(layer / 4, address / 64, address % 64, 256 * radius + rand_range(0, 255),
+                                 crossing - age));
       end
       trial = new model;
       foreach (words[i]) begin
         trial.write_hit(words[i], bx_count);
       end
       trial.fit_pair(cand, '0, 1'b0, bx_count, cfg_window, cfg_radius_max, cfg_min_votes, track0, track1, overflow);
-      if (int'(track0[27:24]) == row && int'(track0[23:19]) == bin && track0[33:28] >= 6'd3) begin
+      if (int'(track0[27:24]) == row && int'(track0[23:19]) == bin && int'(track0[33:28]) >= min_votes) begin
+        return 1'b1;
+      end
+      if (stale_second && trial.hist[0][row][bin] >= 2 && trial.hist[0][row][bin] + 1 >= int'(track0[33:28])) begin
         return 1'b1;
       end
     end
@@ -1132,11 +1144,11 @@ module sector_engine_tb;
         bit          upper;
         crossing = recent_crossing();
         upper = bin % 2 == 1;
-        if (!aim_road(row, bin, upper, crossing, next_id, cand0, words0)) begin
+        if (!aim_road(row, bin, upper, 1'b1, 1'b0, 1'b0, crossing, next_id, 3, cand0, words0)) begin
           continue;
         end
         for (int attempt = 0; attempt < 8; attempt++) begin
-          if (aim_road(row, bin, !upper, crossing, next_id + 1, cand1, words1) && roads_apart(cand0, cand1)) begin
+          if (aim_road(row, bin, !upper, 1'b1, 1'b0, 1'b0, crossing, next_id + 1, 3, cand1, words1) && roads_apart(cand0, cand1)) begin
             foreach (words0[i]) begin
               push_hit(words0[i]);
             end
@@ -1165,7 +1177,7 @@ module sector_engine_tb;
         logic [31:0] words[$];
         logic [63:0] cand;
         logic [63:0] partner;
-        if (!aim_road(row, bin, bin % 2 == 0, recent_crossing(), next_id, cand, words)) begin
+        if (!aim_road(row, bin, bin % 2 == 0, 1'b1, 1'b0, 1'b0, recent_crossing(), next_id, 3, cand, words)) begin
           continue;
         end
         partner = cand;
@@ -1182,6 +1194,81 @@ module sector_engine_tb;
     $display("INFO %0d shared roads with placed peaks", aimed);
     if (aimed < 90) begin
       fail("too few placed peaks on shared roads");
+    end
+  endtask
+
+  // Push one placed road in slot 0 or slot 1. Slot 0 of a slot 1 road
+  // gets a road apart with no hits, and a shared road puts the same road
+  // in both slots.
+  task automatic send_placed(input logic [63:0] cand, ref logic [31:0] words[$], input int slot, input bit shared);
+    logic [63:0] other;
+    foreach (words[w]) begin
+      push_hit(words[w]);
+    end
+    other = cand;
+    other[53:47] = 7'(next_id + 1);
+    if (slot == 1) begin
+      do begin
+        other[46:37] = 10'(rand_range(40, 980));
+      end while (!roads_apart(cand, other));
+      push_pair(other, cand, 1'b1);
+    end else begin
+      push_pair(cand, other, shared);
+    end
+    drain(3000);
+    next_id = (next_id + 2) % 128;
+  endtask
+
+  // Peaks on the outer bins, which only level roads reach, on every bin of
+  // the last row through upper bins of slot 1, and on shared roads whose
+  // loser steps its row maximum down. A stale word inside a peak touches
+  // its bins between two votes.
+  task automatic run_edge_peaks();
+    int spots [6][3];
+    int placed;
+    cfg_window = 5'd15;
+    cfg_min_votes = 6'd3;
+    placed = 0;
+
+    // outer bins with a stale word
+    spots = '{'{4, 25, 1}, '{4, 24, 1}, '{4, 10, 0}, '{4, 11, 0}, '{3, 24, 1}, '{5, 9, 0}};
+    foreach (spots[i]) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [31:0] words[$];
+        logic [63:0] cand;
+        if (aim_road(spots[i][0], spots[i][1], spots[i][2] == 1, 1'b0, 1'b1, 1'b1, recent_crossing(),
+                     slot == 0 ? next_id : next_id + 1, 3, cand, words)) begin
+          send_placed(cand, words, slot, 1'b0);
+          placed++;
+        end
+      end
+    end
+
+    // upper bins of the last row in slot 1
+    for (int bin = 0; bin < 64; bin++) begin
+      logic [31:0] words[$];
+      logic [63:0] cand;
+      if (aim_road(ANGLE_BINS_DEFAULT - 1, bin % 32, 1'b1, 1'b0, bin >= 32, 1'b0, recent_crossing(), next_id + 1, 3,
+                   cand, words)) begin
+        send_placed(cand, words, 1, 1'b0);
+        placed++;
+      end
+    end
+
+    // shared roads, slot 1 losing each award at its own peak
+    spots = '{'{3, 17, 0}, '{3, 19, 0}, '{3, 17, 1}, '{3, 19, 1}, '{4, 22, 1}, '{4, 16, 0}};
+    for (int i = 0; i < 18; i++) begin
+      logic [31:0] words[$];
+      logic [63:0] cand;
+      if (aim_road(spots[i % 6][0], spots[i % 6][1], spots[i % 6][2] == 1, 1'b1, 1'b0, 1'b0, recent_crossing(), next_id, 8,
+                   cand, words)) begin
+        send_placed(cand, words, 0, 1'b1);
+        placed++;
+      end
+    end
+    $display("INFO %0d placed roads on outer bins and the last row", placed);
+    if (placed < 40) begin
+      fail("too few placed roads on outer bins");
     end
   endtask
 
@@ -1724,6 +1811,7 @@ module sector_engine_tb;
       "worst":      begin
         run_worst();
         run_peaks();
+        run_edge_peaks();
         run_award_spread();
       end
       "stale":      run_stale();
