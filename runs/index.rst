@@ -104,6 +104,17 @@ means that the stage did not produce the figure.
      - --
      - 11,179
 
+   * - r08
+     - sector_engine
+     - detailed placement after RTL timing fixes
+     - 73,115
+     - +2.0
+     - 0
+     - -1.0 (not repaired)
+     - --
+     - --
+     - 11,179 (synthesis)
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -117,3 +128,4 @@ The records below give the cause and the decision of each run.
 - *r05: first placements of the sector engine* (r05_engine_placement.rst)
 - *r06: first placement of the top level* (r06_top_placement.rst)
 - *r07: engine area pass and RTL timing fixes* (r07_engine_rtl_fixes.rst)
+- *r08: placement of the engine after the RTL timing fixes* (r08_engine_placement_fixed.rst)

@@ -40,7 +40,8 @@ latency is unchanged. The award loop now holds only the residual compare in
 its first cycle and finds the loser's row maxima by matching each bin against
 the old maximum and the two values below it. In the synthesized netlist every
 fit path and every bank path has at least +150 ps at SS. A placement of the
-fixed RTL has not been recorded yet.
+fixed RTL is run record *r08: placement of the engine after the RTL timing
+fixes*, which meets setup.
 
 .. list-table::
    :header-rows: 1

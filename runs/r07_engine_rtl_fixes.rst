@@ -87,5 +87,5 @@ zero.
      - +149.6
 
 These slacks carry no wire delay; placement took about 100 ps from them in
-r05. A placement of this RTL is recorded in the run table once the flow has
-run it.
+r05. The placement of this RTL is run record *r08: placement of the engine
+after the RTL timing fixes*.

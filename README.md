@@ -18,32 +18,34 @@ is in runs/.
 ## Status
 
 The design is not signed off. The RTL of both levels is complete at full
-size and passes both testbenches, and both levels have been taken through
-global and detailed placement at the real clock. Clock trees, scan
-insertion, routing, GDS and the whole sign-off run are still to come, and
-RTL freeze has not been declared.
+size and passes both testbenches. The engine has been taken through
+detailed placement and meets setup at SS, and the top through global
+placement. Clock trees, scan insertion, routing, GDS and the whole sign-off
+run are still to come, and RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from the commit named in each row, or from the run record named
-in runs/. A dash means that the figure does not exist yet.
+Figures come from the run records in runs/ or from the check named in each
+row, on the RTL and testbenches of commit 8c7ba6a unless the row says otherwise
+(the top's placement, r06, is of an earlier engine outline). A dash means that the figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine cells (size check, logic cells) | 75,000 (50,000 planned) | 65,578 | flow synthesis, commit 3566c8f |
-| Engine cells, estimate | 25,000 | 71,022 (all cells), ANGLE_BINS = 6 | runs/r01_engine_synthesis.rst |
-| Top cells (size check) | 48,000 (32,000 planned) | 37,715 | runs/r04_top_synthesis.rst |
-| Engine pair interval, workload | 72 cycles | 38 | engine testbench, commit 86f6170 |
-| Engine candidate-to-track latency, worst of all runs | 80 cycles | 74 (77 by derivation) | engine testbench, commit 86f6170 |
-| Top pair interval, slowest sector | 72 cycles | 66 | top testbench, commit c1db509 |
-| Engine setup at SS after placement | within 52 ps | -125 ps | runs/r05_engine_placement.rst |
-| Top setup at SS after global placement (own paths) | within 52 ps | -98 ps | runs/r06_top_placement.rst |
-| Engine utilization | 52% | 52.0% at floorplan, 57.0% placed | runs/r05_engine_placement.rst |
+| Engine setup at SS after placement | within 52 ps | +2.0 ps worst, no failing endpoint | runs/r08_engine_placement_fixed.rst |
+| Top setup at SS after global placement, own paths | within 52 ps | -98 ps, before repair | runs/r06_top_placement.rst |
+| Engine cells, size check (logic cells) | 75,000 (50,000 planned) | 69,578 | signoff size check on the r07 netlist |
+| Engine cells, plan estimate | 25,000 | 75,763 at ANGLE_BINS = 6 | runs/r07_engine_rtl_fixes.rst |
+| Top cells, engines as black boxes | 48,000 (32,000 planned) | 37,715 | runs/r04_top_synthesis.rst |
+| Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
+| Engine candidate-to-track latency, worst over all runs | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
+| Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
+| Engine starting utilization | 52% | 52.0% (51.6% placed) | runs/r08_engine_placement_fixed.rst |
 | Channels between engines | at most 12 um | 11.124 um | runs/r06_top_placement.rst |
-| SLVT share | at most 32% | 26.1% of engine cells at synthesis | runs/r05_engine_placement.rst |
-| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | signoff mutants, commit 3566c8f |
-| Mutants, top | 26 of 30, 14 of 20 | 28, 15 | signoff mutants, before commit c1db509 |
-| Coverage, engine | 90% lines and branches | 100%, 99.28% | signoff coverage, commit 3566c8f |
+| SLVT share, engine | at most 32% | 21.1% of placed cells | runs/r08_engine_placement_fixed.rst |
+| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 28, 15 | signoff mutants |
+| Coverage, engine | 90% of lines and branches | 100%, 100% | signoff coverage |
+| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | signoff coverage |
 | Hold, IR drop, idle power, DRC, LVS | per the limits | -- | not run |
 
 ## What is closed and what is open
@@ -52,22 +54,21 @@ Closed:
 - Specification, interface, integration notes and the design review table
   (doc/), with the review of the changed plan.
 - RTL of every unit of both levels, with the reference model and the two
-  self-checking testbenches (10 runs each).
-- Constraints for both levels in the `func` and `shift` modes, and the
-  early constraint checks of both levels.
-- Floorplan, pin placement, grid and placement of the engine; floorplan and
-  placement of the top from an abstract of the engine's floorplan.
+  self-checking testbenches (10 runs each), and mutants at both levels.
+- Constraints for both levels in the `func` and `shift` modes, and the early
+  constraint checks of both levels (placed engine, synthesized top).
+- Floorplan, pin placement, grid and placement of the engine, which meets
+  setup at SS. Floorplan and placement of the top from an abstract of the
+  engine's floorplan.
 
 Open:
-- Engine setup timing at placement (-125 ps, award decrement to row maxima);
-  an RTL change to the award loop is under way.
 - The top's gate-hold path in the root clock control (-98 ps before repair).
-- Cell counts are 2.6 times (engine) and 2.4 times (top) the plan's
-  estimates, within the size check at both levels.
+- Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's
+  estimates. Both levels pass the size check.
 - Scan insertion, clock trees, hold repair, routing, GDS, the engine's views
   for the top, the whole sign-off run at each level, power, IR drop and the
   project's own scripts (scan shift simulation, four-state simulation, flat
-  timing, SLVT share, idle power).
+  timing, SLVT share at the top, idle power).
 - The ECO revision.
 
 ## Layout of the repository
@@ -95,7 +96,7 @@ ASAP7 platform, Verilator, Python 3 and GNU Make. The test command, which
 
 It runs the lock, design, testbench and mutant checks of both levels, the
 engine through placement with its early and floorplan checks, and the top's
-synthesis with its early checks. It takes about 45 minutes on 15 cores.
+synthesis with its early checks. It takes about 25 minutes on 15 cores.
 
 Stages can be run alone: `make synth-engine`, `make floorplan-engine`,
 `make place-engine`, `make early-engine`, `make check-engine`,
