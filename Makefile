@@ -41,23 +41,40 @@ ENGINE_SYNTH_INPUTS := constraints/sector_engine_flow.sdc \
                        $(sort $(wildcard rtl/common/*.sv)) \
                        $(sort $(wildcard rtl/engine/*.sv))
 
-ENGINE_FLOORPLAN_INPUTS := $(ENGINE_CONFIG) \
+# Each later stage hashes config.mk only up to the section of the stage
+# after it, so a setting of a later stage does not start an earlier one again.
+config_until = awk '/^\# $(1)$$/ { exit } { print }' $(ENGINE_CONFIG)
+
+ENGINE_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl \
                            flow/scripts/sector_engine_pins.tcl \
                            flow/scripts/sector_engine_macros.tcl \
                            flow/scripts/sector_engine_strips.tcl \
                            flow/scripts/sector_engine_pdn.tcl
 
-ENGINE_PLACE_INPUTS := $(ENGINE_CONFIG) \
+ENGINE_PLACE_INPUTS := flow/scripts/scan_stitch.tcl \
+                       flow/scripts/sector_engine_pins_restore.tcl \
                        flow/scripts/sector_engine_legalize.tcl
 
 ENGINE_REPORT_INPUTS := flow/scripts/sector_engine_timing.tcl \
                         flow/scripts/sector_engine_image.tcl \
                         constraints/sector_engine_func.sdc
 
+ENGINE_CTS_INPUTS := flow/scripts/clock_tree_pre.tcl \
+                     flow/scripts/clock_tree_post.tcl
+
+ENGINE_VIEWS_INPUTS := $(ENGINE_CONFIG) \
+                       flow/scripts/sector_engine_views.tcl \
+                       constraints/sector_engine_views.sdc
+
 $(ENGINE_STAMPS)/synth.hash:     HASH = $(call hash_of,$(ENGINE_SYNTH_INPUTS),$(ENGINE_SYNTH_SETTINGS))
-$(ENGINE_STAMPS)/floorplan.hash: HASH = $(call hash_of,$(ENGINE_FLOORPLAN_INPUTS))
-$(ENGINE_STAMPS)/place.hash:     HASH = $(call hash_of,$(ENGINE_PLACE_INPUTS))
+$(ENGINE_STAMPS)/floorplan.hash: HASH = $(call hash_of,$(ENGINE_FLOORPLAN_INPUTS),$(call config_until,Repair))
+$(ENGINE_STAMPS)/place.hash:     HASH = $(call hash_of,$(ENGINE_PLACE_INPUTS),$(call config_until,Clock tree))
 $(ENGINE_STAMPS)/report.hash:    HASH = $(call hash_of,$(ENGINE_REPORT_INPUTS))
+$(ENGINE_STAMPS)/cts.hash:       HASH = $(call hash_of,$(ENGINE_CTS_INPUTS),$(call config_until,Routing))
+$(ENGINE_STAMPS)/grt.hash:       HASH = $(call hash_of,,$(call config_until,Views))
+$(ENGINE_STAMPS)/route.hash:     HASH = $(call hash_of,,$(call config_until,Views))
+$(ENGINE_STAMPS)/final.hash:     HASH = $(call hash_of,,$(call config_until,Views))
+$(ENGINE_STAMPS)/views.hash:     HASH = $(call hash_of,$(ENGINE_VIEWS_INPUTS))
 
 $(ENGINE_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -104,13 +121,53 @@ check-engine: $(ENGINE_STAMPS)/place.done
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Sector engine: clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: cts-engine route-engine gds-engine views-engine
-cts-engine route-engine gds-engine views-engine:
-	@echo "$@: not implemented yet"
-	@false
+.PHONY: cts-engine grt-engine route-engine final-engine views-engine
+
+cts-engine: $(ENGINE_STAMPS)/cts.done
+grt-engine: $(ENGINE_STAMPS)/grt.done
+route-engine: $(ENGINE_STAMPS)/route.done
+final-engine: $(ENGINE_STAMPS)/final.done
+views-engine: $(ENGINE_STAMPS)/views.done
+
+$(ENGINE_STAMPS)/cts.done: $(ENGINE_STAMPS)/place.done $(ENGINE_STAMPS)/cts.hash
+	$(ENGINE_ORFS) clean_cts
+	$(ENGINE_ORFS) do-cts
+	touch $@
+
+$(ENGINE_STAMPS)/grt.done: $(ENGINE_STAMPS)/cts.done $(ENGINE_STAMPS)/grt.hash
+	$(ENGINE_ORFS) clean_route
+	$(ENGINE_ORFS) do-5_1_grt
+	touch $@
+
+$(ENGINE_STAMPS)/route.done: $(ENGINE_STAMPS)/grt.done $(ENGINE_STAMPS)/route.hash
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/final.hash
+	$(ENGINE_ORFS) clean_finish
+	$(ENGINE_ORFS) do-finish
+	$(ENGINE_ORFS) do-gds
+	touch $@
+
+# Views for the top: LEF, a Liberty file for each corner (each from a
+# session of its own), the netlist, SPEF and GDS
+ENGINE_VIEWS := $(ENGINE_WORK)/views
+
+$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/views.hash
+	rm -rf $(ENGINE_VIEWS)
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
+	    $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cat $(ENGINE_VIEWS)/sector_engine_latency_slow.txt $(ENGINE_VIEWS)/sector_engine_latency_fast.txt \
+	  > $(ENGINE_VIEWS)/sector_engine_latency.txt
+	cp $(ENGINE_RESULT)/6_final.spef $(ENGINE_VIEWS)/sector_engine.spef
+	cp $(ENGINE_RESULT)/6_final.gds $(ENGINE_VIEWS)/sector_engine.gds
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Top level and continuous integration

@@ -253,12 +253,80 @@ verdict [expr {$high == 0}] "supply and pin shapes above M6: $high"
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains are stitched in a later stage, so their absence is reported only.
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]]} { incr scan_flops }
+# Each chain is followed from its scan_in pin to its scan_out pin through
+# the SI pins, past any buffers that repair put on the way. Every flop that
+# is not a scan flop must be a reset synchronizer stage (asynchronous reset).
+set chains_planned [lindex $::env(SCAN_CHAINS) 1]
+
+proc next_stops {net} {
+  set stops {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $seen $net] >= 0} continue
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend stops [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend stops [list flop $inst]
+      } elseif {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $stops
 }
-puts "NOTE  $scan_flops scan flops; scan is not inserted yet and is not judged here"
+
+set on_chain 0
+for {set k 0} {$k < $chains_planned} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set ending ""
+  set last ""
+  while {$net ne "NULL" && $length <= 100000} {
+    set stops [next_stops $net]
+    if {[llength $stops] != 1} {
+      set ending "[llength $stops] successors after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $stops 0] kind item
+    if {$kind eq "port"} {
+      set ending $item
+      break
+    }
+    incr length
+    set last $item
+    set net [[$item findITerm QN] getNet]
+  }
+  incr on_chain $length
+  set tail_ok [expr {$last ne "" && ![string match {*stage1*} [$last getName]]}]
+  verdict [expr {$ending eq "scan_out\[$k\]" && $length > 0 && $tail_ok}] \
+    "scan chain $k: $length flops from scan_in\[$k\] to $ending"
+}
+
+set scan_flops 0
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![string match ICG* $master] && ![string match DFFASRHQN* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict [expr {$on_chain == $scan_flops && $scan_flops > 0}] \
+  "$on_chain of $scan_flops scan flops on $chains_planned chains"
+verdict [expr {[llength $plain] == 0}] "flops without scan: [llength $plain] [lrange $plain 0 4]"
 
 puts "check_floorplan: $failures failed"
 if {$failures > 0} { exit 1 }

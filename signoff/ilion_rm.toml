@@ -2,7 +2,7 @@
 # ilion_rm.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/ilion_rm.limits.toml"
+include = ["signoff/ilion_rm.limits.toml", "signoff/ilion_rm_sources.toml"]
 design  = "designs/ilion_rm.json"
 
 # ----------------------------------------------------------------------------
@@ -33,10 +33,14 @@ sdc  = ["constraints/ilion_rm_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
-# Hardened engine. Its LEF, Liberty and GDS are written once the engine is
-# routed; until then it stands in the top's netlist with its RTL's ports.
+# Hardened engine. The LEF is the abstract that the top was placed with,
+# whose pins the engine's floorplan fixed. Liberty and GDS come from the
+# routed engine, one Liberty file per corner.
 [[macro]]
 name = "sector_engine"
+lef  = "build/ilion_rm/views/sector_engine.lef"
+gds  = "build/sector_engine/views/sector_engine.gds"
+lib  = { slow = "build/sector_engine/views/sector_engine_slow.lib", fast = "build/sector_engine/views/sector_engine_fast.lib", typical = "build/sector_engine/views/sector_engine_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

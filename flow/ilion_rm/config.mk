@@ -21,12 +21,18 @@ export VERILOG_FILES      = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
                             $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 export SYNTH_BLACKBOXES   = sector_engine
 
-export SDC_FILE = $(TOP_ROOT)/constraints/ilion_rm_func.sdc
+# The flow SDC leaves scan_en and scan_mode free; sign-off reads the func
+# and shift SDC files.
+export SDC_FILE  = $(TOP_ROOT)/constraints/ilion_rm_flow.sdc
+export FLOW_SDC := $(SDC_FILE)
 
 # The banks sit inside the engines; their views are needed to read the RTL.
-# The engine is placed from an abstract written from its own floorplan, so
-# it has no Liberty yet and paths into it are not timed.
-ENGINE_LEF := $(TOP_ROOT)/build/ilion_rm/views/sector_engine.lef
+# The engine is placed from an abstract written from its own floorplan,
+# which already has the routed engine's pins. Its timing views exist once
+# the engine is routed. Until then paths into it are not timed, and from
+# the clock tree on they are required.
+ENGINE_LEF   := $(TOP_ROOT)/build/ilion_rm/views/sector_engine.lef
+ENGINE_VIEWS := $(TOP_ROOT)/build/sector_engine/views
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -38,8 +44,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(ENGINE_VIEWS)/sector_engine_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(ENGINE_VIEWS)/sector_engine_fast.lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -105,6 +111,9 @@ export MACRO_ROWS_HALO_Y    = 2
 
 export PDN_TCL = $(TOP_FLOW)/ilion_rm_pdn.tcl
 
+# Flops become scan flops before the floorplan, as in the engine.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -123,9 +132,42 @@ export PLACE_DENSITY = 0.50
 
 export TOP_SDC_FUNC = $(TOP_ROOT)/constraints/ilion_rm_func.sdc
 
+# Four chains on clk_core and one on clk_ring. The synchronizers' first
+# stages are named stage1, and no chain may end on one.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS           = clk_core 4 clk_ring 1
+export SCAN_NO_TAIL          = *stage1*
+export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/ilion_rm_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export ENGINE_LATENCY_FILE    = $(ENGINE_VIEWS)/sector_engine_latency.txt
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/ilion_rm_layer_rc.tcl

@@ -38,11 +38,27 @@ TOP_SYNTH_INPUTS := constraints/ilion_rm_func.sdc \
                     $(sort $(wildcard rtl/top/*.sv))
 
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) \
+                        constraints/ilion_rm_flow.sdc \
+                        flow/scripts/scan_swap.tcl \
                         flow/scripts/ilion_rm_macros.tcl \
                         flow/scripts/ilion_rm_pdn.tcl
 
 TOP_PLACE_INPUTS := $(TOP_CONFIG) \
+                    flow/scripts/scan_stitch.tcl \
                     flow/scripts/ilion_rm_pins.tcl
+
+# The clock tree is the first stage that times paths into the engines, so
+# it reruns when their views change.
+TOP_CTS_INPUTS := $(TOP_CONFIG) \
+                  flow/scripts/clock_tree_pre.tcl \
+                  flow/scripts/clock_tree_post.tcl \
+                  flow/scripts/ilion_rm_clock.tcl \
+                  $(wildcard build/sector_engine/views/sector_engine_*.lib build/sector_engine/views/sector_engine_latency.txt)
+
+TOP_ROUTE_INPUTS := $(TOP_CONFIG)
+
+TOP_FINAL_INPUTS := $(TOP_CONFIG) \
+                    flow/scripts/ilion_rm_layer_rc.tcl
 
 TOP_REPORT_INPUTS := flow/scripts/ilion_rm_timing.tcl \
                      flow/scripts/ilion_rm_image.tcl \
@@ -53,6 +69,10 @@ $(TOP_STAMPS)/synth.hash:     HASH = $(call top_hash_of,$(TOP_SYNTH_INPUTS),$(TO
 $(TOP_STAMPS)/floorplan.hash: HASH = $(call top_hash_of,$(TOP_FLOORPLAN_INPUTS))
 $(TOP_STAMPS)/place.hash:     HASH = $(call top_hash_of,$(TOP_PLACE_INPUTS))
 $(TOP_STAMPS)/report.hash:    HASH = $(call top_hash_of,$(TOP_REPORT_INPUTS))
+$(TOP_STAMPS)/cts.hash:       HASH = $(call top_hash_of,$(TOP_CTS_INPUTS))
+$(TOP_STAMPS)/grt.hash:       HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS))
+$(TOP_STAMPS)/route.hash:     HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS))
+$(TOP_STAMPS)/final.hash:     HASH = $(call top_hash_of,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -69,12 +89,10 @@ lef-engine-floorplan: $(TOP_ENGINE_LEF)
 # The engine's floorplan is hashed by content, so a rerun of its flow that
 # leaves the database unchanged does not rewrite the abstract. While its
 # flow has removed the database for a rerun, the last abstract stands.
-TOP_ENGINE_SETTINGS := grep -E '^export IO_PLACER' flow/sector_engine/config.mk
-
 $(TOP_STAMPS)/engine.hash: FORCE
 	@mkdir -p $(@D)
 	@if test -f $(TOP_ENGINE_FLOORPLAN); then \
-	  hash=$$({ cat flow/scripts/ilion_rm_abstract.tcl $(TOP_ENGINE_FLOORPLAN); $(TOP_ENGINE_SETTINGS); } | sha256sum | cut -c1-32); \
+	  hash=$$(cat flow/scripts/ilion_rm_abstract.tcl $(TOP_ENGINE_FLOORPLAN) | sha256sum | cut -c1-32); \
 	  echo $$hash | cmp -s - $@ || echo $$hash > $@; \
 	elif test -f $(TOP_ENGINE_LEF); then \
 	  echo "$(TOP_ENGINE_FLOORPLAN) is missing, the abstract of the last engine floorplan is kept"; \
@@ -89,8 +107,6 @@ $(TOP_ENGINE_LEF): $(TOP_STAMPS)/engine.hash
 	cp $(TOP_ENGINE_FLOORPLAN) $(TOP_VIEWS)/sector_engine_floorplan.odb
 	ENGINE_FLOORPLAN_ODB=$(TOP_VIEWS)/sector_engine_floorplan.odb \
 	ENGINE_LEF_OUT=$@.tmp \
-	ENGINE_IO_PLACER_H="$$(awk '$$2 == "IO_PLACER_H" { print $$4 }' flow/sector_engine/config.mk)" \
-	ENGINE_IO_PLACER_V="$$(awk '$$2 == "IO_PLACER_V" { print $$4 }' flow/sector_engine/config.mk)" \
 	openroad -exit -no_init -no_splash -threads 4 flow/scripts/ilion_rm_abstract.tcl \
 	  > $(TOP_VIEWS)/sector_engine_abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/sector_engine_abstract.log; exit 1; }
 	grep 'Engine abstract' $(TOP_VIEWS)/sector_engine_abstract.log
@@ -123,7 +139,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_ENGINE_LEF) $(TOP_S
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) do-place
 	touch $@
 
 # Setup timing of the top's own paths at SS, the engines' positions and
@@ -132,6 +148,39 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/report.hash
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_timing.tcl RUN_LOG_NAME_STEM=3_timing_ss
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_layout.tcl RUN_LOG_NAME_STEM=3_layout
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=3_image
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Top level: clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top final-top
+
+cts-top: $(TOP_STAMPS)/cts.done
+grt-top: $(TOP_STAMPS)/grt.done
+route-top: $(TOP_STAMPS)/route.done
+final-top: $(TOP_STAMPS)/final.done
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
+	@test -f build/sector_engine/views/sector_engine_slow.lib -a -f build/sector_engine/views/sector_engine_fast.lib \
+	  || { echo "the engine's timing views are missing: run make views-engine first"; exit 1; }
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.hash
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 	touch $@
 
 early-top: $(TOP_STAMPS)/synth.done

@@ -4,10 +4,8 @@
 
 read_db $::env(ENGINE_FLOORPLAN_ODB)
 
-# The engine places its pins only in its placement stage. The floorplan
-# database already holds its pin groups and edge regions, so the pins are
-# placed here on the engine's own layers to give the abstract its pins.
-place_pins -hor_layers $::env(ENGINE_IO_PLACER_H) -ver_layers $::env(ENGINE_IO_PLACER_V)
+# The engine's floorplan stage places its pins, and its later stages keep
+# them, so this abstract has the routed engine's pins.
 
 write_abstract_lef -bloat_occupied_layers $::env(ENGINE_LEF_OUT)
 

@@ -22,12 +22,14 @@ add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6}   -spacing {1.6}   -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6}   -spacing {1.6}   -pitch {43.2} -offset {8.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6}   -spacing {1.6}   -pitch {30.0} -offset {8.0}
 
+# The stock via arrays break the V6 spacing rule between M6 and M7 and the
+# rules of the M8 to M9 cuts, so those connections get a wider cut pitch.
 add_pdn_connect -grid {top} -layers {M1 M2}
-add_pdn_connect -grid {top} -layers {M2 M7}
+add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid {top} -layers {M7 M8}
-add_pdn_connect -grid {top} -layers {M8 M9}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
 # Engines
@@ -37,4 +39,4 @@ add_pdn_connect -grid {top} -layers {M8 M9}
 # that cross them.
 define_pdn_grid -name {engines} -voltage_domains {CORE} -macro -cells {sector_engine} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid {engines} -layers {M6 M7}
+add_pdn_connect -grid {engines} -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -66,3 +66,15 @@ foreach names $groups {
   set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $start $end] -group -order
   set start $end
 }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The pins are placed here, so that an abstract of the floorplan already has
+# the final pins and the top can be floorplanned before the engine is
+# routed. The placement stage places pins again after its first global
+# placement, and the positions written here are restored before the main
+# global placement.
+place_pins -hor_layers $::env(ENGINE_PIN_LAYER_H) -ver_layers $::env(ENGINE_PIN_LAYER_V)
+write_pin_placement $::env(OBJECTS_DIR)/sector_engine_pins_placed.tcl

@@ -63,11 +63,27 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
-export POST_FLOORPLAN_TCL = $(ENGINE_FLOW)/sector_engine_pins.tcl
+# Flops become scan flops before the floorplan, so that placement sees
+# their area. Chains are stitched once global placement has put them.
+export PRE_FLOORPLAN_TCL = $(ENGINE_FLOW)/scan_swap.tcl
+
+export POST_FLOORPLAN_TCL    = $(ENGINE_FLOW)/sector_engine_pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(ENGINE_FLOW)/sector_engine_pins_restore.tcl
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 
+# The floorplan stage places the pins, and the flow erases IO_PLACER_* there.
+export ENGINE_PIN_LAYER_H := $(IO_PLACER_H)
+export ENGINE_PIN_LAYER_V := $(IO_PLACER_V)
+
 export PDN_TCL = $(ENGINE_FLOW)/sector_engine_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -79,16 +95,34 @@ export PLACE_DENSITY = 0.60
 
 export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_legalize.tcl
 
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS           = clk_core 4
+export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing repair waits for the post-tree hook, which re-reads the SDC so that
+# the port budgets count from the built tree's mean arrival.
+export PRE_CTS_TCL            = $(ENGINE_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(ENGINE_FLOW)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC              := $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
 
 # ----------------------------------------------------------------------------
-# Repair
+# Views
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+# The typical corner serves only the timing view written for power.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ENGINE_SDC_VIEWS  = $(ENGINE_ROOT)/constraints/sector_engine_views.sdc

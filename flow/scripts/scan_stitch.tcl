@@ -1,0 +1,204 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+# SCAN_CHAINS lists each clock with its chain count, in the order of the
+# scan_in and scan_out bits (for example "clk_core 4 clk_ring 1"). Each
+# clock's scan flops are cut into that many slices of equal count from west
+# to east. A chain runs north through the west half of its slice and back
+# south through the east half, so that both of its ends lie near the south
+# edge, where the scan pins are. Within a half, flops are taken in bands of
+# SCAN_BAND_UM, alternately west to east and east to west.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set band_height [expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) : 2.0}]
+set no_tail     [expr {[info exists ::env(SCAN_NO_TAIL)] ? $::env(SCAN_NO_TAIL) : ""}]
+set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
+if {$buffer_master eq "NULL"} { utl::error FLW 946 "no buffer master $::env(SCAN_BUFFER)" }
+
+# ----------------------------------------------------------------------------
+# Clock of each scan flop
+# ----------------------------------------------------------------------------
+
+# Walk from the clock pin up through buffers, inverters and clock gates to
+# the port. Nothing else may stand in a scan flop's clock path.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { return [$port getName] }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock eq ""} {
+    utl::error FLW 940 "scan flop [$inst getName] has no traceable clock"
+  }
+  set box [$inst getBBox]
+  dict lappend flops $clock [list $inst \
+    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+proc band_order {members band_height direction} {
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set band [expr {int(floor($y / $band_height))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$direction * $band}] $along $member]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
+set chains {}
+foreach {clock count} $::env(SCAN_CHAINS) {
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 941 "SCAN_CHAINS names $clock, which clocks no scan flop"
+  }
+  set members [lsort -real -index 1 [dict get $flops $clock]]
+  set total   [llength $members]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last  [expr {($k + 1) * $total / $count - 1}]
+    set slice [lrange $members $first $last]
+    set split [expr {[llength $slice] / 2}]
+    set order [concat [band_order [lrange $slice 0 [expr {$split - 1}]] $band_height 1] \
+                      [band_order [lrange $slice $split end] $band_height -1]]
+    set order [lmap member $order {lindex $member 0}]
+
+    # A chain must not end on a synchronizer's first stage, whose output
+    # would then reach scan_out straight from an asynchronous input.
+    if {$no_tail ne ""} {
+      set tail [expr {[llength $order] - 1}]
+      while {$tail > 0 && [string match $no_tail [[lindex $order $tail] getName]]} { incr tail -1 }
+      if {$tail < [llength $order] - 1} {
+        set moved [lrange $order [expr {$tail + 1}] end]
+        set order [concat [lrange $order 0 [expr {$tail - 1}]] $moved [list [lindex $order $tail]]]
+      }
+    }
+    lappend chains $clock $order
+  }
+  dict unset flops $clock
+}
+if {[dict size $flops] > 0} {
+  utl::error FLW 942 "scan flops on clocks [dict keys $flops] have no chain in SCAN_CHAINS"
+}
+
+# ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+
+# The net that a scan input port drives, through the port buffer that
+# placement may have added
+proc input_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { utl::error FLW 943 "the netlist has no port $name" }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Remove the drivers of a net that has no load left: the tie cell of the
+# RTL's constant, and a port buffer in front of it
+proc remove_dead_drivers {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} { return }
+  }
+  foreach pin [$net getITerms] {
+    set inst   [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|TIE)} $master]} {
+      set input [$inst findITerm A]
+      set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $inst
+      if {$upstream ne "NULL"} { remove_dead_drivers $upstream }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The scan output port gets a buffer of its own, placed at the chain's last
+# flop, on a net of its own.
+proc drive_output {block name source_net location buffer_master} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { utl::error FLW 944 "the netlist has no port $name" }
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    remove_dead_drivers $old
+  }
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} { utl::error FLW 945 "net $name is still in use after its drivers were removed" }
+  $port connect $net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$name"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set index 0
+foreach {clock order} $chains {
+  set previous [input_net $block "scan_in\[$index\]"]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_[$inst getName]"]
+      $output connect $previous
+    }
+  }
+  set location [[lindex $order end] getLocation]
+  drive_output $block "scan_out\[$index\]" $previous $location $buffer_master
+  puts [format "Scan chain %2d on %-9s %5d flops, last %s" $index $clock [llength $order] \
+    [[lindex $order end] getName]]
+  incr index
+}
+
+global_connect

@@ -1,0 +1,37 @@
+# ============================================================================
+# sector_engine_views.tcl : engine timing view of one corner, and LEF
+# ============================================================================
+
+# One corner per session. With several corners loaded, write_timing_model
+# gives the fast view the slow corner's clock-to-output delays, which hides
+# hold misses at the top.
+
+set corner  $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
+set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
+
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $::env(ENGINE_SDC_VIEWS)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# Mean latency of the engine's registers, which the top's tree allows for
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set latency [mean_clock_arrival clk_core]
+puts [format "Engine views: %s corner, mean register latency %.1f ps" $corner $latency]
+set handle [open $out_dir/sector_engine_latency_$corner.txt w]
+puts $handle [format "%s %.1f" $corner $latency]
+close $handle
+
+report_checks -path_delay min_max -format end -group_path_count 5
+
+write_timing_model -library_name sector_engine_$corner $out_dir/sector_engine_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/sector_engine.lef
+  write_verilog $out_dir/sector_engine.v
+}
