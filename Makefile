@@ -35,17 +35,21 @@ all: place-engine
 hash_of = $(shell { echo '$(ENGINE_ORFS)' $(1); cat $(1); $(if $(2),$(2);) } | sha256sum | cut -c1-32)
 
 ENGINE_CONFIG         := flow/sector_engine/config.mk
-ENGINE_SYNTH_SETTINGS := grep -E '^(ENGINE_|export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL|ASAP7|CORNER|ADDER|ABC|SLOW|FAST))' $(ENGINE_CONFIG)
+ENGINE_FLOW_SDC       := constraints/sector_engine_flow.sdc
+ENGINE_SYNTH_SETTINGS := grep -E '^(ENGINE_|export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL|ASAP7|CORNER|ADDER|ABC|SLOW|FAST))' $(ENGINE_CONFIG); \
+                         grep -h create_clock $(ENGINE_FLOW_SDC)
 
-ENGINE_SYNTH_INPUTS := constraints/sector_engine_flow.sdc \
-                       $(sort $(wildcard rtl/common/*.sv)) \
+# Synthesis takes only the clock period from the flow SDC. The floorplan
+# stage starts from the whole file.
+ENGINE_SYNTH_INPUTS := $(sort $(wildcard rtl/common/*.sv)) \
                        $(sort $(wildcard rtl/engine/*.sv))
 
 # Each later stage hashes config.mk only up to the section of the stage
 # after it, so a setting of a later stage does not start an earlier one again.
 config_until = awk '/^\# $(1)$$/ { exit } { print }' $(ENGINE_CONFIG)
 
-ENGINE_FLOORPLAN_INPUTS := flow/scripts/scan_swap.tcl \
+ENGINE_FLOORPLAN_INPUTS := $(ENGINE_FLOW_SDC) \
+                           flow/scripts/scan_swap.tcl \
                            flow/scripts/sector_engine_pins.tcl \
                            flow/scripts/sector_engine_macros.tcl \
                            flow/scripts/sector_engine_strips.tcl \
@@ -98,6 +102,7 @@ $(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.hash
 
 $(ENGINE_STAMPS)/floorplan.done: $(ENGINE_STAMPS)/synth.done $(ENGINE_STAMPS)/floorplan.hash
 	$(ENGINE_ORFS) clean_floorplan
+	cp $(ENGINE_FLOW_SDC) $(ENGINE_RESULT)/1_synth.sdc
 	$(ENGINE_ORFS) do-floorplan
 	touch $@
 

@@ -70,6 +70,12 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 416 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
+# scan_en and scan_mode are static in both sign-off modes. Their trees reach
+# every scan flop and clock gate, and a functional budget would only make
+# repair size them for a period that they never see.
+set_input_delay  {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+
 # ----------------------------------------------------------------------------
 # Port budgets on clk_ring, 40% of the period
 # ----------------------------------------------------------------------------

@@ -75,7 +75,13 @@ set_input_delay  {*}$outside -max 624 [get_ports rst_core]
 set_input_delay  {*}$outside -min 0   [get_ports rst_core]
 
 # Scan
-set_input_delay  {*}$outside -max 624 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$outside -max 624 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+
+# scan_en and scan_mode are static in both sign-off modes. Their trees reach
+# every scan flop and clock gate, and a functional budget would only make
+# repair size them for a period that they never see.
+set_input_delay  {*}$outside -max 0 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 set_output_delay {*}$outside -max 624 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -480,8 +480,9 @@ when any of the following holds:
 * the top's registered copy of the engine's ``busy`` is high,
 * the router or the dispatcher holds a hit or a candidate for the sector,
 * a scrub wake is pending or running,
-* fewer than 8 cycles have passed since the last transfer (hit, pair or
-  ``scrub_req``) to the engine.
+* a transfer (hit or pair) was granted in the cycle before,
+* fewer than 8 cycles have passed since the hold was last restarted by a
+  registered grant or by ``scrub_req``.
 
 The gate closes only after all of these have been false for 2 consecutive
 cycles. The sector is awake when the enable has been high for at least 2
@@ -492,12 +493,14 @@ The hold is restarted in every cycle in which the engine's ``rst_core`` is
 high, so it runs for 8 cycles after the reset is released and the gate stays
 open until ``busy`` reports the reset sweep.
 
-The hold of 8 cycles covers the path from a transfer to the gate. It starts
-when the top grants the transfer, one cycle before it reaches the engine
-pins. A transfer at the pins in cycle 0 is in the input register in cycle 1,
-``busy`` is high at the engine pins in cycle 2 and in the top's register in
-cycle 3. The hold therefore ends well after ``busy`` has taken over, and a
-single hit keeps the gate open until cycle 10 at the earliest.
+The hold of 8 cycles covers the path from a transfer to the gate. A grant
+in cycle -1 is registered in cycle 0, when the transfer reaches the engine
+pins, and the hold runs from cycle 1 to cycle 8. The transfer is in the
+engine's input register in cycle 1, ``busy`` is high at the engine pins in
+cycle 2 and in the top's register in cycle 3. The hold therefore ends well
+after ``busy`` has taken over, and a single hit keeps the gate open until
+cycle 10 at the earliest. The grant is registered before it restarts the
+hold because the grant itself depends on the sector being awake.
 
 4.3 Scrub Wake
 --------------

@@ -29,16 +29,18 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # As for the engine, a stage reruns when the hash of its inputs changes.
 top_hash_of = $(shell { echo '$(TOP_ORFS)' $(1); cat $(1); $(if $(2),$(2);) } | sha256sum | cut -c1-32)
 
-TOP_SYNTH_SETTINGS := grep -E '^export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL_LIBS|ASAP7|CORNER|ADDER|ABC|SLOW|FAST)' $(TOP_CONFIG)
+TOP_FLOW_SDC       := constraints/ilion_rm_flow.sdc
+TOP_SYNTH_SETTINGS := grep -E '^export (DESIGN|PLATFORM|SYNTH|VERILOG|SDC|ADDITIONAL_LIBS|ASAP7|CORNER|ADDER|ABC)' $(TOP_CONFIG); \
+                      grep -h create_clock $(TOP_FLOW_SDC)
 
-TOP_SYNTH_INPUTS := constraints/ilion_rm_func.sdc \
-                    scripts/strip_block_parameters.py \
+# As for the engine, synthesis takes only the clock periods from the SDC.
+TOP_SYNTH_INPUTS := scripts/strip_block_parameters.py \
                     $(sort $(wildcard rtl/common/*.sv)) \
                     $(sort $(wildcard rtl/engine/*.sv)) \
                     $(sort $(wildcard rtl/top/*.sv))
 
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) \
-                        constraints/ilion_rm_flow.sdc \
+                        $(TOP_FLOW_SDC) \
                         flow/scripts/scan_swap.tcl \
                         flow/scripts/ilion_rm_macros.tcl \
                         flow/scripts/ilion_rm_pdn.tcl
@@ -134,6 +136,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_ENGINE_LEF) $(TOP_STAMPS)/floorplan.hash
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) SYNTH_NETLIST_FILES=$(TOP_WORK)/synth.v do-yosys do-1_synth
+	cp $(TOP_FLOW_SDC) $(TOP_RESULT)/1_synth.sdc
 	$(TOP_ORFS) do-floorplan
 	touch $@
 

@@ -79,6 +79,11 @@ foreach inst [$block getInsts] {
 
   set at_pin  [arrival $pin_name]
   set at_gate [arrival "[$gate getName]/CLK"]
+  if {$at_pin <= $target + 5e-12} {
+    puts [format "Engine clocks: %s stays at %.1f ps, not later than the target" \
+      [$inst getName] [expr {$at_pin * 1e12}]]
+    continue
+  }
   set through [expr {$at_pin - $at_gate}]
   set wanted  [expr {$target - $through}]
 

@@ -2,7 +2,7 @@
 # ilion_rm_image.tcl : picture of the placed top
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 
 set picture $::env(REPORTS_DIR)/3_place.png
 set script  [file join $::env(OBJECTS_DIR) ilion_rm_picture.tcl]

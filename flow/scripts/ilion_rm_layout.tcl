@@ -2,7 +2,7 @@
 # ilion_rm_layout.tcl : engine positions, channels and area use
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]

@@ -10,7 +10,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -117,9 +117,24 @@ if {[dict size $flops] > 0} {
 # Port nets
 # ----------------------------------------------------------------------------
 
+# Scan ports get buffers of their own beside their pins, so that the long
+# wire between a pin and its chain is driven by a cell and can be repaired.
+proc port_location {block port} {
+  set box  [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
+proc place_buffer {buffer location} {
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
 # The net that a scan input port drives, through the port buffer that
-# placement may have added
-proc input_net {block name} {
+# placement may have added, else through a new one
+proc input_net {block name buffer_master} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { utl::error FLW 943 "the netlist has no port $name" }
   set net [$port getNet]
@@ -134,7 +149,15 @@ proc input_net {block name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength $loads] > 0} {
+    utl::error FLW 947 "scan input $name already drives [llength $loads] pins"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$name"]
+  set chain_net [odb::dbNet_create $block "scan_in_net_$name"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  place_buffer $buffer [port_location $block $port]
+  return $chain_net
 }
 
 # Remove the drivers of a net that has no load left: the tie cell of the
@@ -158,9 +181,8 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# The scan output port gets a buffer of its own, placed at the chain's last
-# flop, on a net of its own.
-proc drive_output {block name source_net location buffer_master} {
+# The scan output port gets a buffer of its own, on a net of its own
+proc drive_output {block name source_net buffer_master} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { utl::error FLW 944 "the netlist has no port $name" }
   set old [$port getNet]
@@ -174,8 +196,7 @@ proc drive_output {block name source_net location buffer_master} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$name"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
+  place_buffer $buffer [port_location $block $port]
 }
 
 # ----------------------------------------------------------------------------
@@ -184,7 +205,7 @@ proc drive_output {block name source_net location buffer_master} {
 
 set index 0
 foreach {clock order} $chains {
-  set previous [input_net $block "scan_in\[$index\]"]
+  set previous [input_net $block "scan_in\[$index\]" $buffer_master]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -194,8 +215,7 @@ foreach {clock order} $chains {
       $output connect $previous
     }
   }
-  set location [[lindex $order end] getLocation]
-  drive_output $block "scan_out\[$index\]" $previous $location $buffer_master
+  drive_output $block "scan_out\[$index\]" $previous $buffer_master
   puts [format "Scan chain %2d on %-9s %5d flops, last %s" $index $clock [llength $order] \
     [[lindex $order end] getName]]
   incr index

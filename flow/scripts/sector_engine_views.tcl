@@ -13,9 +13,18 @@ set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL
 foreach library $::env($libraries) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# VIEW_STAGE names an earlier database (4_cts) for provisional views, which
+# are timed with placement parasitics.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(ENGINE_SDC_VIEWS)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # Mean latency of the engine's registers, which the top's tree allows for

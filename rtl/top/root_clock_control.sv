@@ -78,6 +78,7 @@ module root_clock_control (
     logic       scrub_pending;
     logic       scrub_send;
     logic       scrub_pulse;
+    logic       transfer_seen;
 
     assign gate_open  = (quiet_count != CLOSE_DELAY);
     assign scrub_send = scrub_pending && sector_awake[s] && !engine_reset[s];
@@ -87,12 +88,20 @@ module root_clock_control (
                || router_holds[s]
                || dispatcher_holds[s]
                || scrub_pending
+               || transfer_seen
                || (hold_count != 4'd0);
+
+    // A grant is registered before it restarts the hold. The router's and
+    // the dispatcher's grants depend on sector_awake, so a grant taken
+    // straight into the hold closed a path of two units in one cycle.
+    always_ff @(posedge clk_core) begin
+      transfer_seen <= hit_transfer[s] || pair_transfer[s];
+    end
 
     // Reset release restarts the transfer hold, so the gate stays open until
     // the engine's busy from its reset sweep has reached the top.
     always_ff @(posedge clk_core) begin
-      if (engine_reset[s] || hit_transfer[s] || pair_transfer[s] || scrub_send) begin
+      if (engine_reset[s] || transfer_seen || scrub_send) begin
         hold_count <= TRANSFER_HOLD;
       end else if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
