@@ -155,6 +155,7 @@ $(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/final.
 	$(ENGINE_ORFS) clean_finish
 	$(ENGINE_ORFS) do-finish
 	$(ENGINE_ORFS) do-gds
+	IMAGE_STAGE=6_final $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
 
 # Views for the top: LEF, a Liberty file for each corner (each from a
@@ -179,4 +180,29 @@ $(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/views.
 # ----------------------------------------------------------------------------
 
 include flow/ilion_rm/stages.mk
+include flow/checks_simulation.mk
+include flow/checks_layout.mk
+include flow/checks_power.mk
 include flow/ci.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Each level's run goes to its default folder, build/signoff/NAME, where the
+# top's levels check finds the engine's verdict.
+.PHONY: signoff signoff-engine signoff-top checks
+
+signoff-engine: $(ENGINE_STAMPS)/views.done
+	signoff run signoff/sector_engine.toml
+
+signoff-top: $(TOP_STAMPS)/final.done
+	signoff run signoff/ilion_rm.toml
+
+checks: scan-shift-engine scan-shift-top four-state-engine four-state-top \
+        flat-timing check-utilization check-slvt check-ir-share idle-power
+
+signoff:
+	-$(MAKE) --no-print-directory signoff-engine
+	-$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory -k checks

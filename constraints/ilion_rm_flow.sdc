@@ -64,17 +64,23 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {cand_valid[*] cand_data[*
 set_output_delay {*}$core_outside -max 470 [get_ports {trk_valid[*] trk_data[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {trk_valid[*] trk_data[*]}]
 
-# Scan ports, which carry no functional data
-set_input_delay  {*}$core_outside -max 416 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 416 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Scan ports, which carry no functional data. Chain 4 shifts on clk_ring
+# and is constrained with the ring ports below.
+set core_chains {}
+for {set chain 0} {$chain < 37} {incr chain} {
+  if {$chain != 4} { lappend core_chains $chain }
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
 
-# scan_en and scan_mode are static in both sign-off modes. Their trees reach
-# every scan flop and clock gate, and a functional budget would only make
-# repair size them for a period that they never see.
-set_input_delay  {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
-set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside -max 416 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 416 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+# scan_en and scan_mode get no delay here. Both are static in both sign-off
+# modes, and a delay against clk_core would time their trees into the
+# clk_ring flops as crossings with a one-period bound.
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk_ring, 40% of the period
@@ -82,10 +88,10 @@ set_input_delay  {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
 set ring_outside [at_mean_arrival clk_ring]
 
-set_input_delay  {*}$ring_outside -max 8000 [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
-set_output_delay {*}$ring_outside -max 8000 [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
+set_input_delay  {*}$ring_outside -max 8000 [get_ports {ring_in_valid ring_in_sof ring_in_data[*] scan_in[4]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_in_valid ring_in_sof ring_in_data[*] scan_in[4]}]
+set_output_delay {*}$ring_outside -max 8000 [get_ports {ring_out_valid ring_out_sof ring_out_data[*] scan_out[4]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_valid ring_out_sof ring_out_data[*] scan_out[4]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -50,16 +50,27 @@ set core_outside [at_mean_arrival clk_core]
 set ring_outside [at_mean_arrival clk_ring]
 
 # Chains 0 to 3 and the engines' chains shift on clk_core
-set_input_delay  {*}$core_outside -max 4000 [get_ports {scan_in[*] hit_* cand_*}]
-set_input_delay  {*}$core_outside -min 0    [get_ports {scan_in[*] hit_* cand_*}]
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*] trk_*}]
-set_output_delay {*}$core_outside -min 0    [get_ports {scan_out[*] trk_*}]
+set core_chains {}
+for {set chain 0} {$chain < 37} {incr chain} {
+  if {$chain != 4} { lappend core_chains $chain }
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+
+set_input_delay  {*}$core_outside -max 4000 $core_scan_in
+set_input_delay  {*}$core_outside -min 0    $core_scan_in
+set_input_delay  {*}$core_outside -max 4000 [get_ports {hit_* cand_*}]
+set_input_delay  {*}$core_outside -min 0    [get_ports {hit_* cand_*}]
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0    $core_scan_out
+set_output_delay {*}$core_outside -max 4000 [get_ports {trk_*}]
+set_output_delay {*}$core_outside -min 0    [get_ports {trk_*}]
 
 # Chain 4 and the ring ports on clk_ring
-set_input_delay  {*}$ring_outside -max 4000 [get_ports {ring_in_*}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_in_*}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_*}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_*}]
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {ring_in_* scan_in[4]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_in_* scan_in[4]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_* scan_out[4]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {ring_out_* scan_out[4]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between the two shift clocks

@@ -34,7 +34,8 @@
       "+test=orbit",
       "+test=bcr",
       "+test=resets",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,8 @@
       "+test=queue_full",
       "+test=reset",
       "+test=config",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -604,14 +604,18 @@ an error response.
 6 Test
 ======
 
-The design has full scan. Every flop is a scan flop except the flops inside
-``sync_bit`` and ``reset_sync``, which stay off the chains. Each chain is on
-one clock. The engine has four chains and the top five, four on
+The design has full scan. Every flop is a scan flop except the two
+asynchronous-reset flops of each ``reset_sync``, which have no scan
+equivalent and stay off the chains. The ``sync_bit`` flops are on the
+chains of their own clock, and no chain ends on a synchronizer's first
+stage. Each chain is on one clock. The engine has four chains and the top five, four on
 ``clk_core`` and one on ``clk_ring``, so the chip has 8 x 4 + 5 = 37 chains.
 ``scan_mode`` drives the test enable of every clock gate, the sector gates
 included, so every gate is open in scan. In ``shift`` both clocks run at
 10 ns. The ``scan_out`` pins of the engine and of the top's own chains are
-tied low in the RTL, and the chains are added at layout.
+tied low in the RTL, and the chains are added at layout. After insertion
+each ``scan_out`` follows the last flop of its chain in every mode, so its
+value outside ``shift`` is not defined.
 
 7 Floorplan
 ===========

@@ -182,6 +182,10 @@ module ilion_rm_tb;
   int        group_left [int];
   longint    group_end [int];
 
+  // The idle run holds the data pins at 0 between transfers, as an idle link
+  // sends no data, so its power counts no switching at the inputs.
+  bit        quiet_pins = 1'b0;
+
   initial begin
     hit_valid = '0;
     hit_data  = '0;
@@ -192,7 +196,7 @@ module ilion_rm_tb;
     for (int i = 0; i < 16; i++) begin
       hit_item_t item;
       hit_valid[i] = 1'b0;
-      hit_data[32 * i +: 32] = $urandom;
+      hit_data[32 * i +: 32] = quiet_pins ? 32'h0 : $urandom;
       if (stream_q[i].size() > 0) begin
         item = stream_q[i].pop_front();
         if (!item.gap) begin
@@ -337,7 +341,7 @@ module ilion_rm_tb;
   always @(negedge clk_core) begin
     cand_beat_t beat;
     cand_valid = 2'b00;
-    cand_data  = {$urandom, $urandom, $urandom, $urandom};
+    cand_data  = quiet_pins ? '0 : {$urandom, $urandom, $urandom, $urandom};
     if (cand_q.size() > 0) begin
       beat = cand_q.pop_front();
       cand_valid = {beat.valid1, beat.valid0};
@@ -2087,6 +2091,71 @@ module ilion_rm_tb;
   endtask
 
   // ==========================================================================
+  // Run: idle between fills
+  // ==========================================================================
+
+  // The window is one scrub period. It opens in the crossing in which the
+  // BCR restarts the count at 0, where every sector gets its scrub wake, and
+  // closes 1,024 crossings later, as the next wake is raised.
+  localparam int IDLE_CROSSINGS = 1024;
+
+  bit idle_watch = 1'b0;
+  int idle_track_cycles = 0;
+  int idle_ring_cycles = 0;
+
+  always @(negedge clk_core)
+    if (idle_watch && trk_valid != 4'b0000)
+      idle_track_cycles++;
+
+  always @(negedge clk_ring)
+    if (idle_watch && ring_out_valid)
+      idle_ring_cycles++;
+
+  task automatic run_idle();
+    realtime idle_start;
+    realtime idle_end;
+
+    // Start-up without ring traffic
+    quiet_pins = 1'b1;
+    for (int s = 0; s < 8; s++)
+      em[s] = new();
+    cfg_defaults();
+    #200.0;
+    rst_ring_n = 1'b1;
+    #13.0;
+    rst_core_n = 1'b1;
+    wait_cycles(SWEEP_WAIT);
+    pulse_bcr();
+
+    // Window
+    if (phase_m != 0 || bx_m != 0)
+      fail($sformatf("idle window opens at phase %0d of crossing %0d", phase_m, bx_m));
+    idle_start = $realtime;
+    idle_watch = 1'b1;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    wait_cycles(IDLE_CROSSINGS * CYCLES_PER_CROSSING);
+    idle_end = $realtime;
+    idle_watch = 1'b0;
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+    if (phase_m != 0 || bx_m != IDLE_CROSSINGS)
+      fail($sformatf("idle window closes at phase %0d of crossing %0d", phase_m, bx_m));
+    if (idle_track_cycles != 0)
+      fail($sformatf("tracks in %0d cycles of the idle window", idle_track_cycles));
+    if (idle_ring_cycles != 0)
+      fail($sformatf("ring output valid in %0d ring cycles of the idle window", idle_ring_cycles));
+    if (tracks_seen != 0)
+      fail($sformatf("%0d tracks without candidates", tracks_seen));
+
+    // Nothing was counted and the count kept step
+    ring_idle(4);
+    ring_clear();
+    check_bx_count();
+    reg_expect(REG_STATUS, STATUS_RELOAD);
+    for (int a = 8'h21; a <= 8'h27; a++)
+      reg_expect(8'(a), 32'h0);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2106,6 +2175,7 @@ module ilion_rm_tb;
       "bcr":       run_bcr();
       "resets":    run_resets();
       "handshake": run_handshake();
+      "idle":      run_idle();
       default:     fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();

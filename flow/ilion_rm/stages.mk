@@ -164,7 +164,7 @@ grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
 final-top: $(TOP_STAMPS)/final.done
 
-$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/cts.hash
 	@test -f build/sector_engine/views/sector_engine_slow.lib -a -f build/sector_engine/views/sector_engine_fast.lib \
 	  || { echo "the engine's timing views are missing: run make views-engine first"; exit 1; }
 	$(TOP_ORFS) clean_cts
@@ -184,6 +184,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+	IMAGE_STAGE=6_final $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
 
 early-top: $(TOP_STAMPS)/synth.done

@@ -2,9 +2,11 @@
 # ilion_rm_image.tcl : picture of the placed top
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# IMAGE_STAGE names a later database (6_final) for the routed picture.
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
-set picture $::env(REPORTS_DIR)/3_place.png
+set picture $::env(REPORTS_DIR)/$stage.png
 set script  [file join $::env(OBJECTS_DIR) ilion_rm_picture.tcl]
 
 # save_image needs the GUI, which runs headless on Qt's offscreen platform.

@@ -119,6 +119,8 @@ if {[dict size $flops] > 0} {
 
 # Scan ports get buffers of their own beside their pins, so that the long
 # wire between a pin and its chain is driven by a cell and can be repaired.
+# Their names carry the chain number without brackets, because parasitics
+# readers take an escaped bracket in an instance name for a bus index.
 proc port_location {block port} {
   set box  [$port getBBox]
   set core [$block getCoreArea]
@@ -134,7 +136,8 @@ proc place_buffer {buffer location} {
 
 # The net that a scan input port drives, through the port buffer that
 # placement may have added, else through a new one
-proc input_net {block name buffer_master} {
+proc input_net {block index buffer_master} {
+  set name "scan_in\[$index\]"
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { utl::error FLW 943 "the netlist has no port $name" }
   set net [$port getNet]
@@ -152,8 +155,8 @@ proc input_net {block name buffer_master} {
   if {[llength $loads] > 0} {
     utl::error FLW 947 "scan input $name already drives [llength $loads] pins"
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$name"]
-  set chain_net [odb::dbNet_create $block "scan_in_net_$name"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set chain_net [odb::dbNet_create $block "scan_in_net_$index"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $chain_net
   place_buffer $buffer [port_location $block $port]
@@ -182,7 +185,8 @@ proc remove_dead_drivers {net} {
 }
 
 # The scan output port gets a buffer of its own, on a net of its own
-proc drive_output {block name source_net buffer_master} {
+proc drive_output {block index source_net buffer_master} {
+  set name "scan_out\[$index\]"
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { utl::error FLW 944 "the netlist has no port $name" }
   set old [$port getNet]
@@ -193,7 +197,7 @@ proc drive_output {block name source_net buffer_master} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} { utl::error FLW 945 "net $name is still in use after its drivers were removed" }
   $port connect $net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$name"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   place_buffer $buffer [port_location $block $port]
@@ -205,7 +209,7 @@ proc drive_output {block name source_net buffer_master} {
 
 set index 0
 foreach {clock order} $chains {
-  set previous [input_net $block "scan_in\[$index\]" $buffer_master]
+  set previous [input_net $block $index $buffer_master]
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -215,7 +219,7 @@ foreach {clock order} $chains {
       $output connect $previous
     }
   }
-  drive_output $block "scan_out\[$index\]" $previous $buffer_master
+  drive_output $block $index $previous $buffer_master
   puts [format "Scan chain %2d on %-9s %5d flops, last %s" $index $clock [llength $order] \
     [[lindex $order end] getName]]
   incr index

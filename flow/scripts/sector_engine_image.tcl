@@ -2,9 +2,11 @@
 # sector_engine_image.tcl : picture of the placed engine
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+# IMAGE_STAGE names a later database (6_final) for the routed picture.
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
-set picture $::env(REPORTS_DIR)/3_place.png
+set picture $::env(REPORTS_DIR)/$stage.png
 set script  [file join $::env(OBJECTS_DIR) sector_engine_picture.tcl]
 
 # save_image needs the GUI, which runs headless here on Qt's offscreen
