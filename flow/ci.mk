@@ -44,7 +44,7 @@ ci_step = ( $(2) ) > $(CI_RESULTS)/$(1).log 2>&1 \
 
 # The group list is held in a variable, because make would split a comma
 # inside a call argument.
-CI_GROUPS := lock,design,bench,mutants
+CI_GROUPS := lock,design,bench,mutants,coverage
 
 ci-function-engine:
 	@$(call ci_step,function_engine,signoff run signoff/sector_engine.toml --only $(CI_GROUPS) --out build/signoff/ci_function_engine)

@@ -115,6 +115,28 @@ means that the stage did not produce the figure.
      - --
      - 11,179 (synthesis)
 
+   * - r09
+     - sector_engine
+     - GDS, views, whole sign-off run
+     - 79,424 placed
+     - -32.5 (extracted)
+     - -0.29
+     - -0.6 (FF)
+     - 0
+     - 0
+     - 12,221 (cells and banks)
+
+   * - r10
+     - ilion_rm
+     - placement and trial clock trees
+     - top and 8 engines
+     - -89 before the RTL change, +1.8 after (ideal clock)
+     - --
+     - --
+     - --
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -129,3 +151,5 @@ The records below give the cause and the decision of each run.
 - *r06: first placement of the top level* (r06_top_placement.rst)
 - *r07: engine area pass and RTL timing fixes* (r07_engine_rtl_fixes.rst)
 - *r08: placement of the engine after the RTL timing fixes* (r08_engine_placement_fixed.rst)
+- *r09: first full pass of the sector engine* (r09_engine_first_pass.rst)
+- *r10: top placement and trial clock trees* (r10_top_trial_tree.rst)

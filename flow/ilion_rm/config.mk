@@ -164,6 +164,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Setup repair after the tree ran for more than 40 minutes over 1,278
+# failing endpoints without moving the worst slack (-87 ps), and again on
+# the worst tenth of them. This pass repairs only hold after the tree and
+# leaves setup unrepaired, and global routing repairs nothing, so that the
+# pass reaches GDS and the whole sign-off run in the time it has.
+export TNS_END_PERCENT        = 10
+export TOP_TREE_SETUP_REPAIR  = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -39,25 +39,24 @@ TOP_SYNTH_INPUTS := scripts/strip_block_parameters.py \
                     $(sort $(wildcard rtl/engine/*.sv)) \
                     $(sort $(wildcard rtl/top/*.sv))
 
-TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) \
-                        $(TOP_FLOW_SDC) \
+# As for the engine, each stage hashes config.mk only up to the section of
+# the stage after it.
+top_config_until = awk '/^\# $(1)$$/ { exit } { print }' $(TOP_CONFIG)
+
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW_SDC) \
                         flow/scripts/scan_swap.tcl \
                         flow/scripts/ilion_rm_macros.tcl \
                         flow/scripts/ilion_rm_pdn.tcl
 
-TOP_PLACE_INPUTS := $(TOP_CONFIG) \
-                    flow/scripts/scan_stitch.tcl \
+TOP_PLACE_INPUTS := flow/scripts/scan_stitch.tcl \
                     flow/scripts/ilion_rm_pins.tcl
 
 # The clock tree is the first stage that times paths into the engines, so
 # it reruns when their views change.
-TOP_CTS_INPUTS := $(TOP_CONFIG) \
-                  flow/scripts/clock_tree_pre.tcl \
+TOP_CTS_INPUTS := flow/scripts/clock_tree_pre.tcl \
                   flow/scripts/clock_tree_post.tcl \
                   flow/scripts/ilion_rm_clock.tcl \
                   $(wildcard build/sector_engine/views/sector_engine_*.lib build/sector_engine/views/sector_engine_latency.txt)
-
-TOP_ROUTE_INPUTS := $(TOP_CONFIG)
 
 TOP_FINAL_INPUTS := $(TOP_CONFIG) \
                     flow/scripts/ilion_rm_layer_rc.tcl
@@ -68,12 +67,12 @@ TOP_REPORT_INPUTS := flow/scripts/ilion_rm_timing.tcl \
                      constraints/ilion_rm_func.sdc
 
 $(TOP_STAMPS)/synth.hash:     HASH = $(call top_hash_of,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_SETTINGS))
-$(TOP_STAMPS)/floorplan.hash: HASH = $(call top_hash_of,$(TOP_FLOORPLAN_INPUTS))
-$(TOP_STAMPS)/place.hash:     HASH = $(call top_hash_of,$(TOP_PLACE_INPUTS))
+$(TOP_STAMPS)/floorplan.hash: HASH = $(call top_hash_of,$(TOP_FLOORPLAN_INPUTS),$(call top_config_until,Placement))
+$(TOP_STAMPS)/place.hash:     HASH = $(call top_hash_of,$(TOP_PLACE_INPUTS),$(call top_config_until,Clock tree))
 $(TOP_STAMPS)/report.hash:    HASH = $(call top_hash_of,$(TOP_REPORT_INPUTS))
-$(TOP_STAMPS)/cts.hash:       HASH = $(call top_hash_of,$(TOP_CTS_INPUTS))
-$(TOP_STAMPS)/grt.hash:       HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS))
-$(TOP_STAMPS)/route.hash:     HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS))
+$(TOP_STAMPS)/cts.hash:       HASH = $(call top_hash_of,$(TOP_CTS_INPUTS),$(call top_config_until,Final report))
+$(TOP_STAMPS)/grt.hash:       HASH = $(call top_hash_of,,$(call top_config_until,Final report))
+$(TOP_STAMPS)/route.hash:     HASH = $(call top_hash_of,,$(call top_config_until,Final report))
 $(TOP_STAMPS)/final.hash:     HASH = $(call top_hash_of,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/%.hash: FORCE

@@ -110,4 +110,20 @@ foreach inst [$block getInsts] {
     [expr {$target * 1e12}]]
 }
 
-source [file join $script_dir clock_tree_post.tcl]
+# With TOP_TREE_SETUP_REPAIR at 0 only hold is repaired after the tree.
+if {$::env(TOP_TREE_SETUP_REPAIR)} {
+  source [file join $script_dir clock_tree_post.tcl]
+  return
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
+global_connect
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
