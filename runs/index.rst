@@ -137,6 +137,17 @@ means that the stage did not produce the figure.
      - --
      - --
 
+   * - r11
+     - ilion_rm
+     - clock tree, global routing not converged
+     - 56,184 top cells and 8 engines
+     - -191 (after the tree)
+     - -63.4
+     - +15 (margin)
+     - 44 tiles of one track
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -153,3 +164,4 @@ The records below give the cause and the decision of each run.
 - *r08: placement of the engine after the RTL timing fixes* (r08_engine_placement_fixed.rst)
 - *r09: first full pass of the sector engine* (r09_engine_first_pass.rst)
 - *r10: top placement and trial clock trees* (r10_top_trial_tree.rst)
+- *r11: first pass of the top level, to global routing* (r11_top_first_pass.rst)

@@ -119,7 +119,13 @@ if {$::env(TOP_TREE_SETUP_REPAIR)} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper -hold
+# The first hold repair stopped at the resizer's buffer limit (RSZ-0060,
+# 11,579 buffers, -76 ps left on scan paths between gated and ungated
+# branches). The limit is raised, and a stop there is reported, not fatal,
+# so that the pass reaches routing with its hold misses known.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 40} message]} {
+  puts "Hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -9,66 +9,94 @@ sector engine (`sector_engine`, six `fakeram7_256x32` hit banks each), do the
 fitting under the top level (`ilion_rm`). The design is built on the ASAP7
 PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
-<img src="runs/sector_engine_placed.png" width="200" alt="placed sector engine">
+<img src="runs/sector_engine_routed.png" width="180" alt="routed sector engine">
 
-The sector engine after placement, with its banks in two stacks against the
-west and east edges and its pins on the south edge. The top level's picture
-is in runs/.
+The routed sector engine, with its banks in two stacks against the west and
+east edges and its pins on the south edge. The top level's pictures are in
+runs/.
 
 ## Status
 
-The design is not signed off. The RTL of both levels is complete at full
-size and passes both testbenches. The engine has been taken through
-detailed placement and meets setup at SS, and the top through global
-placement. Clock trees, scan insertion, routing, GDS and the whole sign-off
-run are still to come, and RTL freeze has not been declared.
+The design is not signed off. This is the first full pass: the engine has
+been taken through scan insertion, clock tree, routing and GDS, its views
+have been written for the top, and its whole sign-off run passes 25 checks
+and fails three (setup by 32.5 ps, hold by 0.6 ps and slew on 45 pins, which
+want a repair stage on the routed database, and the register pairing of
+the rtl check). The top has been placed with scan and has its
+clock tree with hold repaired, but it misses setup by 191 ps on its
+clock-gate enables after the tree, and its global routing had not
+converged when this state was recorded (run r11).
+
+RTL freeze is declared at commit cd03830. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row, on the RTL and testbenches of commit 8c7ba6a unless the row says otherwise
-(the top's placement, r06, is of an earlier engine outline). A dash means that the figure does not exist yet.
+row. The engine's layout figures are from run r09 (flow of commit b4e0f59,
+see the record for the scan buffer names), the testbench figures from the
+RTL of commit cd03830. A dash means that the figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine setup at SS after placement | within 52 ps | +2.0 ps worst, no failing endpoint | runs/r08_engine_placement_fixed.rst |
-| Top setup at SS after global placement, own paths | within 52 ps | -98 ps, before repair | runs/r06_top_placement.rst |
-| Engine cells, size check (logic cells) | 75,000 (50,000 planned) | 69,578 | signoff size check on the r07 netlist |
-| Engine cells, plan estimate | 25,000 | 75,763 at ANGLE_BINS = 6 | runs/r07_engine_rtl_fixes.rst |
-| Top cells, engines as black boxes | 48,000 (32,000 planned) | 37,715 | runs/r04_top_synthesis.rst |
+| Engine setup, func, SS, extracted | 0 ps | -32.5 ps (23 endpoints) | r09, signoff slack |
+| Engine hold, func, FF | 0 ps | -0.6 ps (2 endpoints) | r09, signoff slack |
+| Engine setup, shift, SS | 0 ps | +5,405 ps | r09, signoff slack |
+| Engine slew | 320 ps | 45 pins over at SS, worst 360 ps | r09, signoff electrical |
+| Engine DRC, LVS, router violations | none | 0, clean, 0 | r09, signoff drc, lvs, routing |
+| Engine static IR drop | 0.75% | 0.35% | r09, signoff ir |
+| Engine power, workload, TT | -- | 55.4 mW (31.4 mW in the banks) | r09, signoff power |
+| Engine clock latency, skew, slew | 60 ps slew | 278 ps, 46 ps, 57.8 ps | r09, signoff clocks |
+| Engine utilization | 52% starting | 52.0% starting, 57.2% routed | check-engine, r09 |
+| Engine cells, size check | 50,000 | 75,717 synthesized (passes the size check) | r09, signoff size |
+| Engine scan chains | 4 on clk_core | 4 of 1,942 to 1,943 flops, shift simulation passes | r09, scan-shift-engine |
+| Four-state simulation | no unknown control output | engine and top pass | four-state-engine, four-state-top |
+| Top setup after the tree, SS, placement parasitics | 0 ps | -191 ps (clock-gate enables) | r11 |
+| Top hold after the tree | 0 ps | repaired to the 15 ps margin, 14,047 buffers | r11 |
+| Top global routing overflow | none | not converged (44 tiles, one track each) | r11 |
+| Top scan chains | 4 on clk_core, 1 on clk_ring | 1,927 to 1,928 flops, and 111 | r11, flow log |
+| Channels between engines | at most 12 um | 11.070 um | r11, check-utilization |
+| SLVT share, whole design | at most 32% | 19.8% (engine 20.0%, top 17.4%, top after its tree) | r11, check-slvt |
+| Idle standard-cell power | 15% of full load | 5.3% (estimate from synthesized netlists) | idle-power-estimate |
+| Top static IR drop | 1.75% | -- | not run |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
-| Engine candidate-to-track latency, worst over all runs | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
+| Engine candidate-to-track latency | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Engine starting utilization | 52% | 52.0% (51.6% placed) | runs/r08_engine_placement_fixed.rst |
-| Channels between engines | at most 12 um | 11.124 um | runs/r06_top_placement.rst |
-| SLVT share, engine | at most 32% | 21.1% of placed cells | runs/r08_engine_placement_fixed.rst |
-| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 28, 15 | signoff mutants |
-| Coverage, engine | 90% of lines and branches | 100%, 100% | signoff coverage |
-| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | signoff coverage |
-| Hold, IR drop, idle power, DRC, LVS | per the limits | -- | not run |
+| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | r09, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 28, 15 | signoff mutants (earlier session) |
+| Coverage, engine | 90% of lines and branches | 100%, 100% | r09, signoff coverage |
+| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | signoff coverage (earlier session) |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, integration notes and the design review table
   (doc/), with the review of the changed plan.
-- RTL of every unit of both levels, with the reference model and the two
-  self-checking testbenches (10 runs each), and mutants at both levels.
-- Constraints for both levels in the `func` and `shift` modes, and the early
-  constraint checks of both levels (placed engine, synthesized top).
-- Floorplan, pin placement, grid and placement of the engine, which meets
-  setup at SS. Floorplan and placement of the top from an abstract of the
-  engine's floorplan.
+- RTL of both levels, frozen at commit cd03830, with the reference model and
+  the two self-checking testbenches (11 runs each, the idle run included).
+- Constraints for both levels in the `func` and `shift` modes.
+- Engine: scan insertion and stitching, clock tree, routing, GDS and views
+  (LEF, Liberty per corner, netlist, SPEF), DRC and LVS clean.
+- The project's own checks exist as make targets and have each been seen to
+  fail on a bad input: scan shift simulation, four-state simulation, flat
+  timing, utilization and channels, SLVT share, IR shares and idle power.
 
-Open:
-- The top's gate-hold path in the root clock control (-98 ps before repair).
+Open (each miss with its figure in signoff/pending):
+- Engine: setup (-32.5 ps), hold (-0.6 ps) and slew (45 pins) after routing,
+  for a repair stage on the routed database, and the rtl check's register
+  pairing (337 of 7,703 registers not proved by name).
+- Engine: each chain's scan_out follows its last flop in functional mode
+  and is unknown after reset when that flop has no reset. The four-state
+  check runs on the synthesized netlists, where scan_out is tied low, and
+  does not see this.
+- Top: the clock tree gives the clock gates their clock 190 ps before the
+  registers that drive their enables (-191 ps setup), global routing does
+  not converge in the band beside the track sorter, and so the top has no
+  routed database, GDS or whole sign-off run yet. Flat timing, the top's
+  scan shift simulation, idle power and the IR-share sum on final netlists
+  wait for it.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's
   estimates. Both levels pass the size check.
-- Scan insertion, clock trees, hold repair, routing, GDS, the engine's views
-  for the top, the whole sign-off run at each level, power, IR drop and the
-  project's own scripts (scan shift simulation, four-state simulation, flat
-  timing, SLVT share at the top, idle power).
 - The ECO revision.
 
 ## Layout of the repository
@@ -82,7 +110,7 @@ Open:
 | flow/ | OpenROAD-flow-scripts configurations and Tcl hooks, CI targets |
 | signoff/ | Sign-off configurations; the limits files are the specification's |
 | designs/ | Design descriptions read by the sign-off command |
-| scripts/ | Floorplan check and netlist post-processing |
+| scripts/ | Floorplan check, netlist post-processing and the project's own checks |
 | runs/ | Run table, run records and layout pictures |
 
 ## Tools and commands
@@ -94,12 +122,25 @@ ASAP7 platform, Verilator, Python 3 and GNU Make. The test command, which
 
     make ci
 
-It runs the lock, design, testbench and mutant checks of both levels, the
-engine through placement with its early and floorplan checks, and the top's
-synthesis with its early checks. It takes about 25 minutes on 15 cores.
+It runs the lock, design, testbench, mutant and coverage checks of both
+levels, the engine through placement with its early and floorplan checks
+(scan chains included), and the top's synthesis with its early checks. It
+takes about 25 minutes on 15 cores.
+
+    make signoff
+
+rebuilds both levels to GDS, runs the whole sign-off of each and then the
+project's own checks (`make checks`). It takes several hours and also needs
+Icarus Verilog and OpenSTA.
 
 Stages can be run alone: `make synth-engine`, `make floorplan-engine`,
 `make place-engine`, `make early-engine`, `make check-engine`,
-`make synth-top`, `make floorplan-top`, `make place-top`, `make early-top`.
+`make cts-engine`, `make grt-engine`, `make route-engine`,
+`make final-engine`, `make views-engine`, `make synth-top`,
+`make floorplan-top`, `make place-top`, `make early-top`, `make cts-top`,
+`make grt-top`, `make route-top`, `make final-top`, and the checks
+`make scan-shift-engine`, `make scan-shift-top`, `make four-state-engine`,
+`make four-state-top`, `make flat-timing`, `make check-utilization`,
+`make check-slvt`, `make check-ir-share`, `make idle-power`.
 Each stage runs again when the content of its inputs changes. `build/` may
 be a link to a folder elsewhere.
