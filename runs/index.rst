@@ -139,12 +139,12 @@ means that the stage did not produce the figure.
 
    * - r11
      - ilion_rm
-     - clock tree, global routing not converged
+     - clock tree, global routing stopped (GRT-0116)
      - 56,184 top cells and 8 engines
      - -191 (after the tree)
      - -63.4
      - +15 (margin)
-     - 44 tiles of one track
+     - 1 track (M2)
      - --
      - --
 

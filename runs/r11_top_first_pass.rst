@@ -6,7 +6,7 @@ The top was synthesized with the engines as black boxes, placed with scan
 ``clk_ring``) against the routed engine's abstract, and given its clock tree
 against the engine's views of run r09. Setup repair after the tree was left
 off and only hold was repaired (run r10 gives the reason). Global routing
-had not converged when this record was written.
+ended with an overflow of one track and stopped the flow.
 
 Clock tree
 ----------
@@ -42,11 +42,24 @@ Global routing
 
 Global routing ran its 30 extra iterations twice without removing the
 overflow, disabling the non-default rules of the sorter's clock nets on the
-way. The congestion report of round 25 lists 44 tiles with an overflow of
+way, and stopped after 36 minutes:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      1312144    313363   23.88%      1 /  0 /  1
+   M4      1258602    385472   30.63%      0 /  0 /  0
+   Total   6870210   1323549   19.27%      1 /  0 /  1
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 19%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+ The congestion report of round 25 lists 44 tiles with an overflow of
 one track each, all horizontal, in the band at x 349 to 360 um and y 192 to
 227 um, where the track sorter's lanes meet the dispatcher and the engines'
 candidate pins. The placement density map (ilion_rm_clock_tree.png) shows
-the band's east end with the sorter packed against an empty stretch.
+the band's east end with the sorter packed against an empty stretch. The
+whole die uses 19% of its routing resources, so the platform's 25% layer
+adjustment, not the demand, decides this last track.
 
 Checks
 ------

@@ -19,13 +19,13 @@ runs/.
 
 The design is not signed off. This is the first full pass: the engine has
 been taken through scan insertion, clock tree, routing and GDS, its views
-have been written for the top, and its whole sign-off run passes 25 checks
-and fails three (setup by 32.5 ps, hold by 0.6 ps and slew on 45 pins, which
+have been written for the top, and its whole sign-off run gives SIGNOFF OPEN with 26 checks passed and
+three open (setup by 32.5 ps, hold by 0.6 ps and slew on 45 pins, which
 want a repair stage on the routed database, and the register pairing of
 the rtl check). The top has been placed with scan and has its
 clock tree with hold repaired, but it misses setup by 191 ps on its
-clock-gate enables after the tree, and its global routing had not
-converged when this state was recorded (run r11).
+clock-gate enables after the tree, and its global routing stops with an
+overflow of one track on M2 (run r11).
 
 RTL freeze is declared at commit cd03830. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -53,7 +53,7 @@ RTL of commit cd03830. A dash means that the figure does not exist yet.
 | Four-state simulation | no unknown control output | engine and top pass | four-state-engine, four-state-top |
 | Top setup after the tree, SS, placement parasitics | 0 ps | -191 ps (clock-gate enables) | r11 |
 | Top hold after the tree | 0 ps | repaired to the 15 ps margin, 14,047 buffers | r11 |
-| Top global routing overflow | none | not converged (44 tiles, one track each) | r11 |
+| Top global routing overflow | none | 1 track on M2 (GRT-0116) | r11 |
 | Top scan chains | 4 on clk_core, 1 on clk_ring | 1,927 to 1,928 flops, and 111 | r11, flow log |
 | Channels between engines | at most 12 um | 11.070 um | r11, check-utilization |
 | SLVT share, whole design | at most 32% | 19.8% (engine 20.0%, top 17.4%, top after its tree) | r11, check-slvt |
@@ -90,8 +90,9 @@ Open (each miss with its figure in signoff/pending):
   check runs on the synthesized netlists, where scan_out is tied low, and
   does not see this.
 - Top: the clock tree gives the clock gates their clock 190 ps before the
-  registers that drive their enables (-191 ps setup), global routing does
-  not converge in the band beside the track sorter, and so the top has no
+  registers that drive their enables (-191 ps setup), global routing stops
+  with one track of overflow in the band beside the track sorter, and so
+  the top has no
   routed database, GDS or whole sign-off run yet. Flat timing, the top's
   scan shift simulation, idle power and the IR-share sum on final netlists
   wait for it.
