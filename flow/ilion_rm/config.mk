@@ -140,6 +140,22 @@ export SCAN_NO_TAIL          = *stage1*
 export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Setup repair after the tree ran for more than 40 minutes over 1,278
+# failing endpoints without moving the worst slack (-87 ps), and again on
+# the worst tenth of them. This pass repairs only hold after the tree and
+# leaves setup unrepaired, and global routing repairs nothing, so that the
+# pass reaches GDS and the whole sign-off run in the time it has.
+export TNS_END_PERCENT        = 10
+export TOP_TREE_SETUP_REPAIR  = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -157,21 +173,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
-
-# Setup repair after the tree ran for more than 40 minutes over 1,278
-# failing endpoints without moving the worst slack (-87 ps), and again on
-# the worst tenth of them. This pass repairs only hold after the tree and
-# leaves setup unrepaired, and global routing repairs nothing, so that the
-# pass reaches GDS and the whole sign-off run in the time it has.
-export TNS_END_PERCENT        = 10
-export TOP_TREE_SETUP_REPAIR  = 0
-export SKIP_INCREMENTAL_REPAIR = 1
+# The first global route stopped at one track of overflow on M2 with 19% of
+# the resources in use, and the router asked for an adjustment of 19% in
+# place of the platform's 25%.
+export FASTROUTE_TCL = $(TOP_FLOW)/ilion_rm_fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

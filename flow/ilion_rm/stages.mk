@@ -58,6 +58,8 @@ TOP_CTS_INPUTS := flow/scripts/clock_tree_pre.tcl \
                   flow/scripts/ilion_rm_clock.tcl \
                   $(wildcard build/sector_engine/views/sector_engine_*.lib build/sector_engine/views/sector_engine_latency.txt)
 
+TOP_ROUTE_INPUTS := flow/scripts/ilion_rm_fastroute.tcl
+
 TOP_FINAL_INPUTS := $(TOP_CONFIG) \
                     flow/scripts/ilion_rm_layer_rc.tcl
 
@@ -70,9 +72,9 @@ $(TOP_STAMPS)/synth.hash:     HASH = $(call top_hash_of,$(TOP_SYNTH_INPUTS),$(TO
 $(TOP_STAMPS)/floorplan.hash: HASH = $(call top_hash_of,$(TOP_FLOORPLAN_INPUTS),$(call top_config_until,Placement))
 $(TOP_STAMPS)/place.hash:     HASH = $(call top_hash_of,$(TOP_PLACE_INPUTS),$(call top_config_until,Clock tree))
 $(TOP_STAMPS)/report.hash:    HASH = $(call top_hash_of,$(TOP_REPORT_INPUTS))
-$(TOP_STAMPS)/cts.hash:       HASH = $(call top_hash_of,$(TOP_CTS_INPUTS),$(call top_config_until,Final report))
-$(TOP_STAMPS)/grt.hash:       HASH = $(call top_hash_of,,$(call top_config_until,Final report))
-$(TOP_STAMPS)/route.hash:     HASH = $(call top_hash_of,,$(call top_config_until,Final report))
+$(TOP_STAMPS)/cts.hash:       HASH = $(call top_hash_of,$(TOP_CTS_INPUTS),$(call top_config_until,Routing))
+$(TOP_STAMPS)/grt.hash:       HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS),$(call top_config_until,Final report))
+$(TOP_STAMPS)/route.hash:     HASH = $(call top_hash_of,$(TOP_ROUTE_INPUTS),$(call top_config_until,Final report))
 $(TOP_STAMPS)/final.hash:     HASH = $(call top_hash_of,$(TOP_FINAL_INPUTS))
 
 $(TOP_STAMPS)/%.hash: FORCE
