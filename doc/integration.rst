@@ -87,10 +87,13 @@ The block has 37 chains on ``scan_in[36:0]`` and ``scan_out[36:0]``, with
 ``scan_en`` and ``scan_mode``. Chains 0 to 3 are the top's ``clk_core``
 chains, chain 4 is the top's ``clk_ring`` chain, and chain 5 + 4 *s* + *i* is
 chain *i* of engine *s*. Chain lengths and the order of flops on each chain
-come from scan insertion at layout (see runs). ``scan_mode`` must be high
-during shift and capture. It opens every clock gate, the sector gates
-included. Both clocks shift at 10 ns. The flops of the synchronizers are not
-on the chains.
+come from scan insertion at layout (see runs). The engine's chains hold
+1,942 or 1,943 flops, the top's ``clk_core`` chains 1,927 or 1,928 and its
+``clk_ring`` chain 111. Every stage has an inverting scan flop (SDFH, output
+QN), so a chain of odd length inverts. ``scan_mode`` must be high during
+shift and capture. It opens every clock gate, the sector gates included.
+Both clocks shift at 10 ns. The asynchronous-reset flops of the reset
+synchronizers are not on the chains.
 
 6 Register Ring Master
 ======================
@@ -127,7 +130,12 @@ crossings.
 ================
 
 The views below are built by the repository's Makefile for each revision
-(base and ECO).
+(base and ECO). The engine's views (``make views-engine``) are written from
+its routed database, each Liberty file in a session with only its own
+corner loaded and from an SDC without a driving cell, so that the fast view
+keeps the fast clock-to-output delays. The mean latency of the engine's
+registers behind its clock pin is written beside them (253 ps at SS and
+161 ps at FF in run r09), and the top's clock tree allows for it.
 
 ===================  =======================================================
 View                 Content
