@@ -58,8 +58,12 @@ one track each, all horizontal, in the band at x 349 to 360 um and y 192 to
 227 um, where the track sorter's lanes meet the dispatcher and the engines'
 candidate pins. The placement density map (ilion_rm_clock_tree.png) shows
 the band's east end with the sorter packed against an empty stretch. The
-whole die uses 19% of its routing resources, so the platform's 25% layer
-adjustment, not the demand, decides this last track.
+whole die uses 19% of its routing resources. A second global route at the
+19% layer adjustment that the router asked for was still iterating when the
+session's runs ended. Its congestion report at the 25th iteration of its
+first round listed 214 tiles, more than the first run's 44. The layer
+adjustment is not the cause. The local demand of the band's east end is,
+and the fix belongs in the placement of the sorter and the dispatcher.
 
 Checks
 ------

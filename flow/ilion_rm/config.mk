@@ -175,7 +175,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # The first global route stopped at one track of overflow on M2 with 19% of
 # the resources in use, and the router asked for an adjustment of 19% in
-# place of the platform's 25%.
+# place of the platform's 25%. That run had not converged either when it was
+# stopped (run r11).
 export FASTROUTE_TCL = $(TOP_FLOW)/ilion_rm_fastroute.tcl
 
 # ----------------------------------------------------------------------------

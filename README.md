@@ -53,7 +53,7 @@ RTL of commit cd03830. A dash means that the figure does not exist yet.
 | Four-state simulation | no unknown control output | engine and top pass | four-state-engine, four-state-top |
 | Top setup after the tree, SS, placement parasitics | 0 ps | -191 ps (clock-gate enables) | r11 |
 | Top hold after the tree | 0 ps | repaired to the 15 ps margin, 14,047 buffers | r11 |
-| Top global routing overflow | none | 1 track on M2 (GRT-0116) | r11 |
+| Top global routing overflow | none | 1 track on M2 (GRT-0116); a rerun at 19% adjustment did not finish | r11 |
 | Top scan chains | 4 on clk_core, 1 on clk_ring | 1,927 to 1,928 flops, and 111 | r11, flow log |
 | Channels between engines | at most 12 um | 11.070 um | r11, check-utilization |
 | SLVT share, whole design | at most 32% | 19.8% (engine 20.0%, top 17.4%, top after its tree) | r11, check-slvt |
