@@ -12,6 +12,11 @@ create_clock -name clk_core -period 1040 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
+# Flow only: hold at the bank inputs read 27 ps worse after detailed routing
+# than at global route (run r13), and the banks need 50 ps of hold at every
+# corner. Repair aims 22 ps higher there.
+set_clock_uncertainty -hold 30 [get_pins -hierarchical */u_ram/clk]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

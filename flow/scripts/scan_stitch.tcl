@@ -9,11 +9,18 @@
 # south through the east half, so that both of its ends lie near the south
 # edge, where the scan pins are. Within a half, flops are taken in bands of
 # SCAN_BAND_UM, alternately west to east and east to west.
+#
+# With SCAN_GROUP_BY_GATE set to 1, each clock's flops are first grouped by
+# the clock gate that drives them, and a chain runs through one group after
+# the other. A link between two gated branches sees their skew, which cost
+# about 1.4 hold buffers a link at the top (run r13).
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set band_height [expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) : 2.0}]
+set by_gate     [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] ? $::env(SCAN_GROUP_BY_GATE) : 0}]
+set column_width 40.0
 set no_tail     [expr {[info exists ::env(SCAN_NO_TAIL)] ? $::env(SCAN_NO_TAIL) : ""}]
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 if {$buffer_master eq "NULL"} { utl::error FLW 946 "no buffer master $::env(SCAN_BUFFER)" }
@@ -49,6 +56,21 @@ proc clock_source {iterm} {
   return ""
 }
 
+# The nearest clock gate above a clock pin, or the clock's name where the
+# pin is ungated
+proc clock_gate {iterm clock} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return $clock }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set inst [$pin getInst] }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set iterm [$inst findITerm A]
+  }
+  return $clock
+}
+
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -56,10 +78,12 @@ foreach inst [$block getInsts] {
   if {$clock eq ""} {
     utl::error FLW 940 "scan flop [$inst getName] has no traceable clock"
   }
+  set gate [expr {$by_gate ? [clock_gate [$inst findITerm CLK] $clock] : $clock}]
   set box [$inst getBBox]
   dict lappend flops $clock [list $inst \
     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    $gate]
 }
 
 # ----------------------------------------------------------------------------
@@ -79,6 +103,22 @@ proc band_order {members band_height direction} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# A group that spans the die is cut into columns, taken west to east and
+# alternately north and south, so that no band runs across the whole die.
+proc column_order {members column_width band_height} {
+  set columns [dict create]
+  foreach member $members {
+    dict lappend columns [expr {int(floor([lindex $member 1] / $column_width))}] $member
+  }
+  set order {}
+  set direction 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    lappend order {*}[band_order [dict get $columns $column] $band_height $direction]
+    set direction [expr {-$direction}]
+  }
+  return $order
+}
+
 set chains {}
 foreach {clock count} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
@@ -86,13 +126,43 @@ foreach {clock count} $::env(SCAN_CHAINS) {
   }
   set members [lsort -real -index 1 [dict get $flops $clock]]
   set total   [llength $members]
+
+  # Grouped: gates in column order of their flops' centre, each gate's
+  # flops in column order, and the whole cut into chains of equal count
+  if {$by_gate} {
+    set groups [dict create]
+    foreach member $members {
+      dict lappend groups [lindex $member 3] $member
+    }
+    set centres {}
+    dict for {gate group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach member $group {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set count_in_group [llength $group]
+      lappend centres [list $gate [expr {$x / $count_in_group}] [expr {$y / $count_in_group}]]
+    }
+    set members {}
+    foreach centre [column_order $centres $column_width $band_height] {
+      lappend members {*}[column_order [dict get $groups [lindex $centre 0]] $column_width $band_height]
+    }
+    puts [format "Scan groups on %-9s %5d gates" $clock [dict size $groups]]
+  }
+
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last  [expr {($k + 1) * $total / $count - 1}]
     set slice [lrange $members $first $last]
-    set split [expr {[llength $slice] / 2}]
-    set order [concat [band_order [lrange $slice 0 [expr {$split - 1}]] $band_height 1] \
-                      [band_order [lrange $slice $split end] $band_height -1]]
+    if {$by_gate} {
+      set order $slice
+    } else {
+      set split [expr {[llength $slice] / 2}]
+      set order [concat [band_order [lrange $slice 0 [expr {$split - 1}]] $band_height 1] \
+                        [band_order [lrange $slice $split end] $band_height -1]]
+    }
     set order [lmap member $order {lindex $member 0}]
 
     # A chain must not end on a synchronizer's first stage, whose output

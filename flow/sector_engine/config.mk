@@ -85,8 +85,10 @@ export PDN_TCL = $(ENGINE_FLOW)/sector_engine_pdn.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
+# Setup read 27 ps worse from global route to the extracted parasitics
+# (run r13), so repair aims 30 ps above the period.
 export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 30
 
 # ----------------------------------------------------------------------------
 # Placement

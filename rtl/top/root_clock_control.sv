@@ -49,9 +49,13 @@ module root_clock_control (
   );
 
   always_ff @(posedge clk_core) begin
-    core_reset   <= core_reset_sync;
-    engine_reset <= {8{core_reset_sync}};
+    core_reset <= core_reset_sync;
   end
+
+  // The engines share the core reset flop. Copies of it take the same next
+  // state, so synthesis merged them, and the netlist then had no partner for
+  // the RTL's copies in the equivalence check.
+  assign engine_reset = {8{core_reset}};
 
   always_ff @(posedge clk_ring) begin
     ring_reset <= ring_reset_sync;

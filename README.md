@@ -34,7 +34,12 @@ Commit f666c07 maps arrays to flops by word in synthesis, which fixes the
 engine's rtl pairing on a floorplan database. The figures below predate it.
 
 RTL freeze is declared at commit cd03830. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One has been made since: the
+engines' reset now comes from the core reset flop, because the top's rtl
+check reported `only in the RTL: engine_reset[1]` to `[7]` and
+`core_reset`, copies that synthesis had merged (6,685 of 7,635 registers
+unproved). With one flop in the RTL the check passes 7 of 7 items on a
+floorplan database, and the top's testbench and coverage pass.
 
 ## Targets and measured results
 
