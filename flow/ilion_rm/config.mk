@@ -187,6 +187,10 @@ export FASTROUTE_TCL = $(TOP_FLOW)/ilion_rm_fastroute.tcl
 # with routing parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# That repair crashed (signal 11) in run r14 while it removed buffers on the
+# path to scan_out[3], after its slack had jumped from -52 to -115 ps.
+export SKIP_BUFFER_REMOVAL = 1
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
