@@ -5,7 +5,7 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the nearest ungated leaf
+# SRAM clock pins on the nearest free ungated leaf
 # ----------------------------------------------------------------------------
 
 # A leaf is a net that a tree buffer drives and that clocks registers. It is
@@ -51,6 +51,10 @@ if {[llength $leaves] == 0} {
   utl::error FLW 950 "no ungated leaf net found for the SRAM clock pins"
 }
 
+if {[llength $leaves] < [llength $::bank_clock_pins]} {
+  utl::error FLW 951 "[llength $leaves] ungated leaf nets for [llength $::bank_clock_pins] SRAM clock pins"
+}
+
 foreach entry $::bank_clock_pins {
   lassign $entry pin root
   lassign [pin_centre $pin] x y
@@ -65,6 +69,10 @@ foreach entry $::bank_clock_pins {
     }
   }
   $pin connect $best
+
+  # One bank a leaf. Banks 3 and 4 shared a leaf, 54.6 um from bank 3, and
+  # its registers' clock slew reached 79.8 ps at TT (run r14).
+  set leaves [lsearch -all -inline -not -exact -index 0 $leaves $best]
   puts [format "Clock tree: %s/clk on %s, %.1f um from its buffer" \
     [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }

@@ -157,7 +157,22 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set last  [expr {($k + 1) * $total / $count - 1}]
     set slice [lrange $members $first $last]
     if {$by_gate} {
+      # A grouped chain can end anywhere in its slice. It is turned so that
+      # it ends at the flop nearer its scan_out pin, because scan_out[3]
+      # missed setup by 62 ps at global route from the band's east end
+      # (run r14), and scan_in is timed for hold only in func.
       set order $slice
+      set port [$block findBTerm "scan_out\[[expr {[llength $chains] / 2}]\]"]
+      if {$port ne "NULL" && [llength $order] > 1} {
+        set box [$port getBBox]
+        set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lassign [lindex $order 0] inst first_x first_y
+        lassign [lindex $order end] inst last_x last_y
+        if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+          set order [lreverse $order]
+        }
+      }
     } else {
       set split [expr {[llength $slice] / 2}]
       set order [concat [band_order [lrange $slice 0 [expr {$split - 1}]] $band_height 1] \
