@@ -192,6 +192,39 @@ means that the stage did not produce the figure.
      - 73 router violations
      - --
 
+   * - r14a
+     - sector_engine
+     - rebuilt with repair margins, GDS and views, whole sign-off run
+     - 80,548 routed
+     - +15.4 (extracted)
+     - 0
+     - -2.0 (FF)
+     - 0
+     - 0
+     - 12,281 (cells and banks)
+
+   * - r14b
+     - sector_engine
+     - repair on the routed database (beside the chain)
+     - 4 added
+     - -23.6 (extracted)
+     - -0.03
+     - met (FF)
+     - --
+     - 0
+     - --
+
+   * - r14c
+     - ilion_rm
+     - chains by clock gate; clock tree, global routing, detailed routing
+     - 49,922 at global route
+     - -2.8 (after the tree), +0.9 (global route)
+     - 0 (global route)
+     - +15 (margin)
+     - 0
+     - 56 router violations (pass 21, not finished)
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -211,3 +244,4 @@ The records below give the cause and the decision of each run.
 - *r11: first pass of the top level, to global routing* (r11_top_first_pass.rst)
 - *r12: top clock structure, placement spread and routing* (r12_top_clock_and_route.rst)
 - *r13: both levels rebuilt, the top routed, whole sign-off* (r13_second_pass.rst)
+- *r14: third pass, engine margins, one reset flop, chains by clock gate* (r14_third_pass.rst)

@@ -17,21 +17,25 @@ pictures are in runs/.
 
 ## Status
 
-The design is not signed off. In the second pass (run r13) both levels were
-rebuilt from an empty build folder with the flow of commit 36f4cee. The
-engine reached GDS and its views again, and its whole sign-off run gives
-SIGNOFF OPEN with 26 checks passed: setup misses by 27.8 ps on the award
-loop, hold by 10.1 ps on three bank write-data pins, and the rtl check
-pairs 337 registers wrongly. A repair stage on the routed engine
-(`make repair-engine`) meets setup and hold at sign-off but leaves 1,186
-router violations, so it is not yet in the chain to the views. The top
-was placed, given its clock tree and routed globally without overflow,
-but its detailed routing was stopped by the kernel at 49 GB with 73
-violations left in the track sorter. The top therefore has no routed
-database, GDS or whole sign-off run yet.
+The design is not signed off. In the third pass (run r14, flow of commit
+b6a359c) the engine was rebuilt with a setup repair margin of 30 ps and
+more hold margin at the bank inputs. Its whole sign-off run gives SIGNOFF
+FAIL with 24 checks passed. Setup now passes (+15.4 ps), as do the rtl
+check and the bank hold paths. Hold misses by 2.0 ps on two hit-lane
+inputs, two fit-array pins see 320.4 ps of slew against 320, and three
+register clock pins see 79.8 ps of clock slew on a leaf that two banks
+share. The top was placed, given its clock tree (14 minutes) and routed
+globally without overflow. Its detailed routing on 8 threads came down to
+56 violations in 21 passes, M3 shorts against the power grid's via stacks
+where the track sorter is dense. Its stubborn-tiles pass then grew to
+37.6 GB and had not ended when these figures were taken, so the top still
+has no routed database, GDS or whole sign-off run. The sorter is dense
+with hold buffers because its gated branches are clocked 110 to 150 ps
+late at FF (run record r14).
 
-Commit f666c07 maps arrays to flops by word in synthesis, which fixes the
-engine's rtl pairing on a floorplan database. The figures below predate it.
+Commits 405c65d (one bank per clock leaf, scan chains turned to end near
+their pins) and later take effect at the next build. The figures below
+predate them.
 
 RTL freeze is declared at commit cd03830. Later RTL changes need a reason
 from a report, a review or a failing test. One has been made since: the
@@ -44,43 +48,44 @@ floorplan database, and the top's testbench and coverage pass.
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. The engine's and the top's layout figures are from run r13 (flow of
-commit 36f4cee, sign-off figures of the engine in runs/signoff.csv), the
-testbench figures from the RTL of commit cd03830 with the testbench of
-commit 36f4cee. A dash means that the figure does not exist yet.
+row. Rows marked r14 come from the flow of commit b6a359c (sign-off figures
+of the engine in runs/signoff.csv), rows marked r13 from that of commit
+36f4cee. The testbench figures come from the RTL of commit b6a359c with
+the testbench of commit 36f4cee. A dash means that the figure does not
+exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine setup, func, SS, extracted | 0 ps | -27.8 ps (24 endpoints) | r13, signoff slack |
-| Engine hold, func, FF | 0 ps | -10.1 ps (3 endpoints) | r13, signoff slack |
-| Engine setup and hold after the repair stage | 0 ps | +2.1 ps and +13.0 ps, 1,186 router violations | r13, signoff slack on the repair variant |
-| Engine setup, shift, SS | 0 ps | +5,296 ps | r13, signoff slack |
-| Engine slew | 320 ps | no pin over | r13, signoff electrical |
-| Engine DRC, LVS, router violations | none | 0, clean, 0 | r13, signoff drc, lvs, routing |
-| Engine static IR drop | 0.75% | 0.34% | r13, signoff ir |
-| Engine power, workload, TT | -- | 55.5 mW (31.4 mW in the banks) | r13, signoff power |
-| Engine clock latency, skew, slew | 60 ps slew | 280 ps, 73 ps, 52.2 ps | r13, signoff clocks |
-| Engine utilization | 52% starting | 52.0% starting, 57.2% routed | r13, check-utilization |
-| Engine cells, size check | 50,000 | 75,717 synthesized (passes the size check) | r13, signoff size |
-| Engine scan chains | 4 on clk_core | 4 of 1,942 to 1,943 flops, shift simulation passes | r13, scan-shift-engine |
-| Four-state simulation, final netlist | no unknown control output | engine passes; top not run | r13, four-state-engine |
-| Top setup after the tree, SS, flow SDC | 0 ps | -86.0 ps (scan inputs) | r13 |
-| Top setup at global route, func SDC | 0 ps | -95.4 ps, scan inputs only; now timed for hold only in func | r13 |
-| Top hold after the tree | 0 ps | repaired to the 15 ps margin, 10,637 buffers | r13 |
-| Top global routing overflow | none | none, 851,846 um | r13 |
-| Top detailed routing | no violation | 73 violations, stopped out of memory | r13 |
-| Channels between engines | at most 12 um | 11.070 um | r13, check-utilization |
-| SLVT share, whole design | at most 32% | 19.7% (engine 19.8%, top 18.7% at global route) | r13, check-slvt |
-| Idle standard-cell power | 15% of full load | 5.3% (estimate from synthesized netlists) | idle-power-estimate |
+| Engine setup, func, SS, extracted | 0 ps | +15.4 ps | r14, signoff slack |
+| Engine hold, func, FF | 0 ps | -2.0 ps (2 hit-lane inputs) | r14, signoff slack |
+| Engine setup and hold after the repair stage | 0 ps | -23.6 ps and met; router clean | r14, signoff slack on the repair variant |
+| Engine setup, shift, SS | 0 ps | +5,285 ps | r14, signoff slack |
+| Engine slew | 320 ps | 320.4 ps on 2 pins at FF | r14, signoff electrical |
+| Engine DRC, LVS, router violations | none | 0, clean, 0 | r14, signoff drc, lvs, routing |
+| Engine static IR drop | 0.75% | 0.47% | r14, signoff ir |
+| Engine power, workload, TT | -- | 55.4 mW | r14, signoff power |
+| Engine clock latency, skew, slew | 60 ps slew | 279 ps, 55 ps, 79.8 ps on 3 pins | r14, signoff clocks |
+| Engine utilization | 52% starting | 51.9% starting, 57.4% routed | r14, check-utilization |
+| Engine cells, size check | 50,000 | 75,721 synthesized (passes the size check) | r14, signoff size |
+| Engine scan chains | 4 on clk_core | 4 of 1,942 to 1,943 flops, shift simulation passes | r14, scan-shift-engine |
+| Four-state simulation, final netlist | no unknown control output | engine fails (scan_out unknown, a chain ends on a flop without reset); top not run | r14, four-state-engine |
+| Top setup after the tree, SS, flow SDC | 0 ps | -2.8 ps | r14 |
+| Top setup at global route, SS, flow SDC | 0 ps | +0.9 ps | r14 |
+| Top hold after the tree | 0 ps | repaired to the 15 ps margin, 7,514 buffers (608 more at global route) | r14 |
+| Top global routing overflow | none | none, 856,650 um | r14 |
+| Top detailed routing | no violation | 56 violations after 21 passes, not finished | r14 |
+| Channels between engines | at most 12 um | 11.070 um | r14, check-utilization |
+| SLVT share, whole design | at most 32% | 19.5% (engine 19.7%, top 17.3% at global route) | r14, check-slvt |
+| Idle standard-cell power | 15% of full load | 5.29% (estimate from synthesized netlists) | r14, idle-power-estimate |
 | Top static IR drop | 1.75% | -- | not run |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
-| Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Top gate-level runs, synthesized netlist | all pass | 11 of 11 from all four starts | signoff gatesim |
-| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | r13, signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 28, 15 | signoff mutants (earlier session) |
-| Coverage, engine | 90% of lines and branches | 100%, 100% | r13, signoff coverage |
-| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | signoff coverage (earlier session) |
+| Top pair interval, slowest sector | 72 cycles | 66 | r14, top testbench, run workload |
+| Top gate-level runs, synthesized netlist | all pass | 11 of 11 from all four starts | signoff gatesim, RTL of commit cd03830 with the testbench of commit 36f4cee |
+| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | r14, signoff mutants |
+| Mutants, top | 26 of 30, 14 of 20 | 26, 15 | r14, signoff mutants (RTL of commit b6a359c) |
+| Coverage, engine | 90% of lines and branches | 100%, 100% | r14, signoff coverage |
+| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | r14, signoff coverage (RTL of commit b6a359c) |
 
 ## What is closed and what is open
 
@@ -91,32 +96,34 @@ Closed:
   the two self-checking testbenches (11 runs each, the idle run included).
 - Constraints for both levels in the `func` and `shift` modes.
 - Engine: scan insertion and stitching, clock tree, routing, GDS and views
-  (LEF, Liberty per corner, netlist, SPEF), DRC and LVS clean, rebuilt from
-  an empty build folder in r13.
+  (LEF, Liberty per corner, netlist, SPEF), DRC and LVS clean, rebuilt in
+  r14. Setup passes at sign-off.
+- Top: the rtl check passes (7 of 7 items on a floorplan database of r14).
 - The project's own checks exist as make targets and have each been seen to
   fail on a bad input: scan shift simulation, four-state simulation, flat
   timing, utilization and channels, SLVT share, IR shares and idle power.
 
 Open (each miss with its figure in signoff/pending):
-- Engine: setup (-27.8 ps) and hold (-10.1 ps) after routing. The repair
-  stage meets both at sign-off, but its reroute stops at 1,186 violations
-  and must converge before it joins the chain to the views.
-- Engine: the rtl check's register pairing. Commit f666c07 fixes it at the
-  next build.
-- Top: detailed routing. The track sorter packs its cells at up to 66% of
-  a 10 um window in the band at x 320 to 360 um, and the router's
-  stubborn-tiles pass ran out of memory there on 12 threads. Most of
-  those cells are hold buffers on scan-in paths between flops of
-  different clock-gate branches, so the chains must be stitched with the
-  clock tree in mind before the route is run again on 8 threads. GDS,
-  the whole sign-off run, flat timing, the top's scan shift and four-state
-  simulations, idle power and the IR-share sum wait for the routed top.
-- Top: in r13 the flow SDC timed the scan inputs at the functional period,
-  and the repair after the tree spent most of its time on them. The flow
-  SDC now leaves their setup to shift, as the func SDC does, from the next
-  top build on.
-- Top: the rtl check, on a floorplan database, finds the core and engine
-  reset flops merged by synthesis, which leaves most registers unproved.
+- Engine: hold (-2.0 ps, two hit-lane inputs), slew (320.4 ps on two
+  pins) and clock slew (79.8 ps on one leaf). The leaf is fixed in the
+  tree hook from the next build. The repair stage on the routed database
+  now routes clean, but it traded the slew pins for 23.6 ps of setup on
+  the award loop, so it stays out of the chain.
+- Engine: the four-state check fails on the r14 netlist, because a chain
+  ends on a flop without reset and scan_out follows it. The stitch must
+  end each chain on a reset flop.
+- Top: detailed routing. The violations left lie mostly in the track
+  sorter at x 320 to 360 um, where 1,176 hold buffers stand among 4,016
+  cells. Grouping the chains by clock gate took the hold buffers from
+  10,637 to 7,514 after the tree, and the rest in that window sit mostly
+  on the sorter's own paths. GDS, the whole sign-off run, flat timing,
+  the top's scan shift and four-state simulations, idle power and the
+  IR-share sum wait for the routed top.
+- Top: scan_out[3] missed setup by 62 ps at global route before repair.
+  The chains now end at their flop nearer the scan_out pin.
+- Top mutants: 4 of 30 mutants and 5 of 20 control mutants survive. Both
+  scores are above their limits, and the survivors still need tests that
+  catch them.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's
   estimates. Both levels pass the size check.
 - The ECO revision.
