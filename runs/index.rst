@@ -222,7 +222,7 @@ means that the stage did not produce the figure.
      - 0 (global route)
      - +15 (margin)
      - 0
-     - 56 router violations (pass 21, not finished)
+     - 0 (31 passes); final report -50.0 setup, -5.7 hold
      - --
 
 Cell counts are the synthesis report's, buffers and ties included. Area is the

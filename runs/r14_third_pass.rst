@@ -146,17 +146,17 @@ the engines' output registers (on the D pins fed from the engines). Balancing th
 Detailed routing of the top
 ---------------------------
 
-Detailed routing ran on 8 threads for three hours. It stayed under 15 GB
-for 21 passes, and its stubborn-tiles pass then grew to 37.6 GB, as in
-r13 on 12 threads before the kernel stopped it. The violations fell as in
-r13 and then stalled:
+Detailed routing ran on 8 threads for 3 h 13 min. It stayed under 15 GB
+for 21 passes, and its stubborn-tiles pass then grew to 38.3 GB, where
+r13 on 12 threads had been stopped by the kernel at 49 GB. This time it
+ended with no violation:
 
 .. code-block:: text
 
    passes 0 to 8     34243  10265  8489  1406  524  308  222  184  169
    passes 9 to 21    147  129  118  108  106  105  84  78  109  71  57  56  56
-   [INFO DRT-0195] Start 22nd stubborn tiles iteration.
-       elapsed time = 00:16:43, memory = 37603.22 (MB).
+   passes 22 to 31   4  4  4  5  3  3  3  3  3  0
+   [INFO DRT-0267] cpu time = 19:56:39, elapsed time = 03:13:31, memory = 33649.64 (MB), peak = 38253.98 (MB)
 
 At pass 15 every violation left was on M3 and touched VDD or VSS (73
 shorts and 11 spacing violations), 44 of them in the sorter's window and
@@ -177,8 +177,21 @@ band's whole height, and where the sorter's pins are dense the router does
 not get round them. An M5 layer of narrow straps between the rails and
 M7, as in the platform's own grid, would keep the stacks to that width.
 
-The route had not ended when this record was written, so the top again
-has no routed database, GDS or whole sign-off run from this pass.
+The GDS merge then stopped, because the top's configuration named no
+GDS for the engine (``LEF Cell 'sector_engine' has no matching GDS/OAS
+cell``). With ``ADDITIONAL_GDS`` set to the engine's GDS view it merged.
+The flow's final report of the routed top:
+
+.. code-block:: text
+
+   worst slack max -49.96   (u_sector3 to u_track_sorter/g_sector[3].collect_track[0][13])
+   tns max -512.98
+   setup violation count 48
+   hold violation count 6   (worst -5.68)
+   max slew violation count 155
+
+The top's whole sign-off run, flat timing, scan shift, four-state
+simulation and IR share were not run in this pass.
 
 Results
 -------
@@ -198,8 +211,9 @@ Top rtl check (floorplan database)     6,685 registers         passes
 Top tree, run time                     40 min                  14 min
 Top hold buffers after the tree        10,637                  7,514
 Top global routing                     no overflow, 851,846 um no overflow, 856,650 um
-Top detailed routing                   73, out of memory       56 after 21 passes, not ended
+Top detailed routing                   73, out of memory       0 after 31 passes
+Top final report, setup and hold       --                      -50.0 ps, -5.7 ps
 =====================================  ======================  ======================
 
 Not checked in this run: the top's sign-off, flat timing, scan shift,
-four-state simulation and IR share, which need its routed database.
+four-state simulation and IR share.

@@ -198,3 +198,6 @@ export SKIP_BUFFER_REMOVAL = 1
 # The platform gives M8 and M9 no resistance, which stops the drop
 # analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/ilion_rm_layer_rc.tcl
+
+# The engines' layout comes from their own GDS view
+export ADDITIONAL_GDS = $(ENGINE_VIEWS)/sector_engine.gds

@@ -25,13 +25,13 @@ check and the bank hold paths. Hold misses by 2.0 ps on two hit-lane
 inputs, two fit-array pins see 320.4 ps of slew against 320, and three
 register clock pins see 79.8 ps of clock slew on a leaf that two banks
 share. The top was placed, given its clock tree (14 minutes) and routed
-globally without overflow. Its detailed routing on 8 threads came down to
-56 violations in 21 passes, M3 shorts against the power grid's via stacks
-where the track sorter is dense. Its stubborn-tiles pass then grew to
-37.6 GB and had not ended when these figures were taken, so the top still
-has no routed database, GDS or whole sign-off run. The sorter is dense
-with hold buffers because its gated branches are clocked 110 to 150 ps
-late at FF (run record r14).
+globally without overflow. Its detailed routing on 8 threads ended with no
+violation after 31 passes (3 h 13 min, 38.3 GB), and the top has a routed
+database and GDS for the first time. The flow's final report reads setup
+at -50.0 ps (48 endpoints), hold at -5.7 ps (6 endpoints) and 155 slew
+violations. The top's whole sign-off run and the checks that need it have
+not been run yet. The sorter is dense with hold buffers because its gated
+branches are clocked 110 to 150 ps late at FF (run record r14).
 
 Commits 405c65d (one bank per clock leaf, scan chains turned to end near
 their pins) and later take effect at the next build. The figures below
@@ -73,7 +73,8 @@ exist yet.
 | Top setup at global route, SS, flow SDC | 0 ps | +0.9 ps | r14 |
 | Top hold after the tree | 0 ps | repaired to the 15 ps margin, 7,514 buffers (608 more at global route) | r14 |
 | Top global routing overflow | none | none, 856,650 um | r14 |
-| Top detailed routing | no violation | 56 violations after 21 passes, not finished | r14 |
+| Top detailed routing | no violation | 0 after 31 passes | r14 |
+| Top setup and hold, final flow report | 0 ps | -50.0 ps (48 endpoints), -5.7 ps (6 endpoints), 155 slew violations | r14, flow report, not sign-off |
 | Channels between engines | at most 12 um | 11.070 um | r14, check-utilization |
 | SLVT share, whole design | at most 32% | 19.5% (engine 19.7%, top 17.3% at global route) | r14, check-slvt |
 | Idle standard-cell power | 15% of full load | 5.29% (estimate from synthesized netlists) | r14, idle-power-estimate |
@@ -112,13 +113,13 @@ Open (each miss with its figure in signoff/pending):
 - Engine: the four-state check fails on the r14 netlist, because a chain
   ends on a flop without reset and scan_out follows it. The stitch must
   end each chain on a reset flop.
-- Top: detailed routing. The violations left lie mostly in the track
-  sorter at x 320 to 360 um, where 1,176 hold buffers stand among 4,016
-  cells. Grouping the chains by clock gate took the hold buffers from
-  10,637 to 7,514 after the tree, and the rest in that window sit mostly
-  on the sorter's own paths. GDS, the whole sign-off run, flat timing,
-  the top's scan shift and four-state simulations, idle power and the
-  IR-share sum wait for the routed top.
+- Top: the whole sign-off run on the routed database of r14, then flat
+  timing, the top's scan shift and four-state simulations, idle power on
+  final netlists and the IR-share sum. The flow's final report already
+  shows setup at -50.0 ps, hold at -5.7 ps and 155 slew violations.
+- Top: the track sorter at x 320 to 360 um holds 1,176 hold buffers
+  among 4,016 cells, on registers clocked 110 to 150 ps late at FF, and
+  its routing took 31 passes. The tree must balance those branches.
 - Top: scan_out[3] missed setup by 62 ps at global route before repair.
   The chains now end at their flop nearer the scan_out pin.
 - Top mutants: 4 of 30 mutants and 5 of 20 control mutants survive. Both
