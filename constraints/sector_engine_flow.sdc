@@ -53,13 +53,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
+# Flow only: the minimum input delay of the data inputs is 20 ps below the
+# sign-off modes' zero. Hold from hit_data into the hit writer's lane
+# registers read -2.0 ps at sign-off after routing, where repair had aimed
+# at +15 ps (run r14), as at the bank inputs above.
+
 # Hit lanes
 set_input_delay  {*}$outside -max 624 [get_ports {hit_valid[*] hit_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {hit_valid[*] hit_data[*]}]
+set_input_delay  {*}$outside -min -20 [get_ports {hit_valid[*] hit_data[*]}]
 
 # Candidate pairs
 set_input_delay  {*}$outside -max 624 [get_ports {cand_valid[*] cand_data[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {cand_valid[*] cand_data[*]}]
+set_input_delay  {*}$outside -min -20 [get_ports {cand_valid[*] cand_data[*]}]
 set_output_delay {*}$outside -max 624 [get_ports cand_ready]
 set_output_delay {*}$outside -min 0   [get_ports cand_ready]
 

@@ -142,6 +142,10 @@ export TOP_SDC_FUNC = $(TOP_ROOT)/constraints/ilion_rm_func.sdc
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core 4 clk_ring 1
 export SCAN_NO_TAIL          = *stage1*
+# A chain ends on a flop with a reset, so that scan_out is known after
+# reset in func. The patterns are the synthesized names of flops with a
+# synchronous or an asynchronous reset.
+export SCAN_TAIL             = *SDFF* *DFF_P[NP][01]_*
 export SCAN_GROUP_BY_GATE    = 1
 export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
 

@@ -26,8 +26,15 @@ add_pdn_stripe -grid {top} -layer {M9} -width {1.6}   -spacing {1.6}   -pitch {3
 
 # The stock via arrays break the V6 spacing rule between M6 and M7 and the
 # rules of the M8 to M9 cuts, so those connections get a wider cut pitch.
+#
+# A rail and a strap cross on 0.544 um of M7. With a full cut array the
+# stack put pads of about 0.51 um on M3 to M6 at every rail, which covered
+# 28 of the 300 M3 tracks in each 10.8 um pitch over the band's height, and
+# the last routing violations of run r14 were M3 shorts against them. A rail
+# of 0.018 um carries the current of its own row only, so two columns of
+# cuts per crossing are kept.
 add_pdn_connect -grid {top} -layers {M1 M2}
-add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid {top} -layers {M7 M8}
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 

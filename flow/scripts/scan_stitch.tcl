@@ -22,6 +22,18 @@ set band_height [expr {[info exists ::env(SCAN_BAND_UM)] ? $::env(SCAN_BAND_UM) 
 set by_gate     [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] ? $::env(SCAN_GROUP_BY_GATE) : 0}]
 set column_width 40.0
 set no_tail     [expr {[info exists ::env(SCAN_NO_TAIL)] ? $::env(SCAN_NO_TAIL) : ""}]
+set tail_patterns [expr {[info exists ::env(SCAN_TAIL)] ? $::env(SCAN_TAIL) : ""}]
+
+# A flop may end a chain unless it matches SCAN_NO_TAIL, and, where
+# SCAN_TAIL is set, only if it matches one of its patterns.
+proc tail_allowed {name no_tail tail_patterns} {
+  if {$no_tail ne "" && [string match $no_tail $name]} { return 0 }
+  if {$tail_patterns eq ""} { return 1 }
+  foreach pattern $tail_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 set buffer_master [$db findMaster $::env(SCAN_BUFFER)]
 if {$buffer_master eq "NULL"} { utl::error FLW 946 "no buffer master $::env(SCAN_BUFFER)" }
 
@@ -152,6 +164,43 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     puts [format "Scan groups on %-9s %5d gates" $clock [dict size $groups]]
   }
 
+  # Most of the top's flops have no reset, and a slice can hold none that
+  # may end a chain. Such a slice swaps its last flop for the nearest one
+  # that may, from a slice that keeps another.
+  set allowed {}
+  foreach member $members {
+    lappend allowed [tail_allowed [[lindex $member 0] getName] $no_tail $tail_patterns]
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last  [expr {($k + 1) * $total / $count - 1}]
+    if {[lsearch -exact [lrange $allowed $first $last] 1] >= 0} continue
+    set found -1
+    for {set step 1} {$step < $total && $found < 0} {incr step} {
+      foreach index [list [expr {$last + $step}] [expr {$first - $step}]] {
+        if {$index < 0 || $index >= $total || ![lindex $allowed $index]} continue
+        for {set other 0} {$other < $count} {incr other} {
+          set other_first [expr {$other * $total / $count}]
+          set other_last  [expr {($other + 1) * $total / $count - 1}]
+          if {$index >= $other_first && $index <= $other_last} break
+        }
+        if {[llength [lsearch -all -exact [lrange $allowed $other_first $other_last] 1]] > 1} {
+          set found $index
+          break
+        }
+      }
+    }
+    if {$found < 0} {
+      utl::error FLW 948 "chain $k on $clock has no flop that may end it"
+    }
+    set moved [lindex $members $found]
+    lset members $found [lindex $members $last]
+    lset members $last $moved
+    lset allowed $found [lindex $allowed $last]
+    lset allowed $last 1
+    puts [format "Scan chain %d on %s ends on %s from another slice" $k $clock [[lindex $moved 0] getName]]
+  }
+
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last  [expr {($k + 1) * $total / $count - 1}]
@@ -181,14 +230,21 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set order [lmap member $order {lindex $member 0}]
 
     # A chain must not end on a synchronizer's first stage, whose output
-    # would then reach scan_out straight from an asynchronous input.
-    if {$no_tail ne ""} {
-      set tail [expr {[llength $order] - 1}]
-      while {$tail > 0 && [string match $no_tail [[lindex $order $tail] getName]]} { incr tail -1 }
-      if {$tail < [llength $order] - 1} {
-        set moved [lrange $order [expr {$tail + 1}] end]
-        set order [concat [lrange $order 0 [expr {$tail - 1}]] $moved [list [lindex $order $tail]]]
-      }
+    # would then reach scan_out straight from an asynchronous input. In
+    # func, scan_out follows the last flop of its chain, so the last flop
+    # must also take a known value at reset: with SCAN_TAIL set, it must
+    # match one of its patterns (the synthesized names of flops with a
+    # synchronous reset). A chain that ended on a flop without reset left
+    # scan_out unknown after reset (run r14). The nearest such flop to the
+    # end is moved there, and the flops after it keep their order.
+    set tail [expr {[llength $order] - 1}]
+    while {$tail > 0 && ![tail_allowed [[lindex $order $tail] getName] $no_tail $tail_patterns]} { incr tail -1 }
+    if {![tail_allowed [[lindex $order $tail] getName] $no_tail $tail_patterns]} {
+      utl::error FLW 949 "chain [expr {[llength $chains] / 2}] on $clock has no flop that may end it"
+    }
+    if {$tail < [llength $order] - 1} {
+      set moved [lrange $order [expr {$tail + 1}] end]
+      set order [concat [lrange $order 0 [expr {$tail - 1}]] $moved [list [lindex $order $tail]]]
     }
     lappend chains $clock $order
   }

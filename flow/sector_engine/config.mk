@@ -90,6 +90,10 @@ export PDN_TCL = $(ENGINE_FLOW)/sector_engine_pdn.tcl
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 30
 
+# Two pins of the fit array read 320.4 ps of slew at FF at sign-off, over
+# the 320 ps limit (run r14), so slew repair aims 5% below the limit.
+export SLEW_MARGIN = 5
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -102,6 +106,10 @@ export PRE_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/sector_engine_legalize.tcl
 
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS           = clk_core 4
+# A chain ends on a flop with a reset, so that scan_out is known after
+# reset in func. The patterns are the synthesized names of flops with a
+# synchronous or an asynchronous reset.
+export SCAN_TAIL             = *SDFF* *DFF_P[NP][01]_*
 export SCAN_BUFFER           = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
