@@ -9,10 +9,15 @@ design  = "designs/sector_engine.json"
 # Built files
 # ----------------------------------------------------------------------------
 
+# The repair stage writes a flow variant of its own, which is judged with
+# -D variant=repair.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/sector_engine/results/asap7/sector_engine/base/1_2_yosys.v"
-odb   = "build/sector_engine/results/asap7/sector_engine/base/6_final.odb"
-gds   = "build/sector_engine/results/asap7/sector_engine/base/6_final.gds"
+odb   = "build/sector_engine/results/asap7/sector_engine/$variant/6_final.odb"
+gds   = "build/sector_engine/results/asap7/sector_engine/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
