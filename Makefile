@@ -187,7 +187,7 @@ $(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/views.
 .PHONY: repair-engine
 
 ENGINE_REPAIR_PARASITICS := $(CURDIR)/build/signoff/sector_engine.parasitics
-ENGINE_REPAIR_INPUTS     := flow/scripts/sector_engine_repair.tcl
+ENGINE_REPAIR_INPUTS     := flow/scripts/repair_routed.tcl
 
 $(ENGINE_STAMPS)/repair.hash: HASH = $(call hash_of,$(ENGINE_REPAIR_INPUTS))
 
@@ -197,7 +197,7 @@ $(ENGINE_STAMPS)/repair.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/repai
 	signoff run signoff/sector_engine.toml --only parasitics --out $(ENGINE_REPAIR_PARASITICS)
 	rm -rf $(ENGINE_WORK)/results/asap7/sector_engine/repair $(ENGINE_WORK)/logs/asap7/sector_engine/repair
 	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=4 REPAIR_PARASITICS=$(ENGINE_REPAIR_PARASITICS)/parasitics \
-	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_repair.tcl RUN_LOG_NAME_STEM=7_repair
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair
 	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=4 SKIP_REPORT_METRICS=1 do-6_report do-gds
 	touch $@
 

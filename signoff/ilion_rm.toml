@@ -13,10 +13,15 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
+# The repair stage writes a flow variant of its own, which is judged with
+# -D variant=repair.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ilion_rm/synth.v"
-odb   = "build/ilion_rm/results/asap7/ilion_rm/base/6_final.odb"
-gds   = "build/ilion_rm/results/asap7/ilion_rm/base/6_final.gds"
+odb   = "build/ilion_rm/results/asap7/ilion_rm/$variant/6_final.odb"
+gds   = "build/ilion_rm/results/asap7/ilion_rm/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -69,6 +74,63 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_control.core_reset"]
+modes  = ["func"]
+reason = "the core reset flop, which the ring side samples through its own synchronizer to set the sticky reload bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_registers.core_ack", "u_core_registers.reload_pending", "u_register_ring.reload_ack", "u_register_ring.ring_req"]
+reason = "four-phase handshake and reload flags between the ring and core domains, each into a two-stage synchronizer"
+
+# Address, write data and write strobe stay steady while ring_req is high,
+# and the core loads them only after req_sync rises. The read data stays
+# steady while core_ack is high, and the ring loads it after ack_sync rises.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_ring.ring_address", "u_register_ring.ring_wdata", "u_register_ring.ring_write"]
+to     = ["u_core_registers.*"]
+reason = "handshake fields, held while ring_req is high and taken under req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_registers.core_rdata"]
+to     = ["u_register_ring.response_data"]
+reason = "read data, held while core_ack is high and taken under ack_sync"
+
+# The engines' scan multiplexers are inside their macros, where scan_en
+# holds them on the functional input in this mode.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_sector*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, which only shift with scan_en high in the shift mode"
+
+# ----------------------------------------------------------------------------
+# Reserved fields
+# ----------------------------------------------------------------------------
+
+# Bits 28:0 of each candidate word are reserved. The dispatcher passes them
+# to the engines, which do not read them.
+[[allow]]
+what   = "unread_input"
+reason = "reserved bits of the two candidate words, by the interface specification"
+names  = [
+  "cand_data[0]", "cand_data[1]", "cand_data[2]", "cand_data[3]", "cand_data[4]", "cand_data[5]",
+  "cand_data[6]", "cand_data[7]", "cand_data[8]", "cand_data[9]", "cand_data[10]", "cand_data[11]",
+  "cand_data[12]", "cand_data[13]", "cand_data[14]", "cand_data[15]", "cand_data[16]", "cand_data[17]",
+  "cand_data[18]", "cand_data[19]", "cand_data[20]", "cand_data[21]", "cand_data[22]", "cand_data[23]",
+  "cand_data[24]", "cand_data[25]", "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[64]",
+  "cand_data[65]", "cand_data[66]", "cand_data[67]", "cand_data[68]", "cand_data[69]", "cand_data[70]",
+  "cand_data[71]", "cand_data[72]", "cand_data[73]", "cand_data[74]", "cand_data[75]", "cand_data[76]",
+  "cand_data[77]", "cand_data[78]", "cand_data[79]", "cand_data[80]", "cand_data[81]", "cand_data[82]",
+  "cand_data[83]", "cand_data[84]", "cand_data[85]", "cand_data[86]", "cand_data[87]", "cand_data[88]",
+  "cand_data[89]", "cand_data[90]", "cand_data[91]", "cand_data[92]",
+]
 
 # ----------------------------------------------------------------------------
 # Scan

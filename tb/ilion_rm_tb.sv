@@ -1768,6 +1768,164 @@ module ilion_rm_tb;
   endtask
 
   // ==========================================================================
+  // Scrub passes against hit writes
+  // ==========================================================================
+
+  // A BCR sends the count back to 0, which raises a scrub wake at once. Old
+  // words are stored 40 crossings into the count before it, so that they
+  // stay older than 2,048 crossings for the whole pass that follows, and
+  // after the pass the count reaches their crossing again, where a word the
+  // pass failed to invalidate votes.
+  localparam int RACE_ROUNDS    = 3;
+  localparam int HOLD_ROUNDS    = 3;
+  localparam int OLD_CROSSING   = 40;
+  localparam int NEW_CROSSING   = 10;
+  localparam int PROBE_CROSSING = 40;
+
+  // Tubes 7, 15, ..., 63 keep their old words in a race round
+  function automatic bit kept_tube(input int tube);
+    return tube % 8 == 7;
+  endfunction
+
+  // Old words of a hold round on runs of three tubes, 6 to 8, 14 to 16 and
+  // so on, so that the runs cross a multiple of 8 in the address
+  function automatic bit held_tube(input int tube);
+    return tube % 8 == 6 || tube % 8 == 7 || tube % 8 == 0;
+  endfunction
+
+  // Race rounds: every tube of layer 0 and the kept tubes of layers 1 to 3.
+  // Hold rounds: the held tubes of every layer. One hit a cycle per lane
+  // stream, so one hit in three cycles per bank.
+  task automatic old_words(input bit hold, input logic [6:0] tag);
+    int group;
+    group = next_group++;
+    group_left[group] = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int n = 0; n < 4 * 64 * 3; n++) begin
+          int j;
+          int tube;
+          int bank;
+          j    = n / 192;
+          tube = (n / 3) % 64;
+          bank = 3 * h + n % 3;
+          if (hold ? held_tube(tube) : (j == 0 || kept_tube(tube)))
+            push_hit(s + 8 * h, layer_hit(s, 4 * bank + j, tube, 32 * tube + 4 * bank + j, tag), 1'b1, group);
+        end
+      end
+    end
+    wait_group(group);
+  endtask
+
+  // New words in four banks per race round. Each lane stream serves two
+  // banks in slots of 8 to 10 cycles, one group of eight tubes in address
+  // order with the kept tube left as the gap, so a bank takes at most 7 hits
+  // in 16 cycles. In layer 0 the slots move faster than a pass over old
+  // words and catch up with the scrub pointer from behind. In layers 1 to 3
+  // they hold the port while invalidating writes of the kept tubes wait.
+  task automatic race_words(input int round, input int offset, input logic [6:0] tag);
+    for (int s = 0; s < 8; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        int stream;
+        stream = s + 8 * h;
+        push_gap(stream, offset + (s + 3 * h) % 4);
+        for (int n = 0; n < 4 * 128; n++) begin
+          int j;
+          int tube;
+          int bank;
+          j    = n / 128;
+          tube = 8 * ((n / 16) % 8) + n % 8;
+          bank = 3 * h + (round + (n / 8) % 2) % 3;
+          if (kept_tube(tube))
+            push_gap(stream, 1 + $urandom_range(0, 2));
+          else
+            push_hit(stream, layer_hit(s, 4 * bank + j, tube, 1024 + 16 * tube + 4 * j + bank, tag), 1'b1, 0);
+        end
+      end
+    end
+  endtask
+
+  // New words on the other tubes of all six banks in a hold round, in
+  // bursts of 8 that hold the port while a run of old words waits for its
+  // invalidating writes. The random gaps keep the bursts from locking in
+  // step with the pass.
+  task automatic hold_words(input logic [6:0] tag);
+    for (int s = 0; s < 8; s++) begin
+      for (int h = 0; h < 2; h++) begin
+        int stream;
+        stream = s + 8 * h;
+        push_gap(stream, 8 + (s + 3 * h) % 4);
+        for (int n = 0; n < 3 * 160; n++) begin
+          int slot;
+          int bank;
+          int index;
+          int tube;
+          slot  = n / 8;
+          bank  = 3 * h + slot % 3;
+          index = 8 * (slot / 3) + n % 8;
+          tube  = 8 * ((index / 5) % 8) + 1 + index % 5;
+          push_hit(stream, layer_hit(s, 4 * bank + index / 40, tube, 1024 + 16 * tube + bank, tag), 1'b1, 0);
+          if (n % 8 == 7)
+            push_gap(stream, 1 + $urandom_range(0, 2));
+        end
+      end
+    end
+  endtask
+
+  // Pairs of level roads, each reading one tube in all 24 layers
+  task automatic tube_probes(input int first, input int step, input int pitch, input int pairs,
+                             input logic [6:0] tag);
+    int pair;
+    for (int k = 0; k < pairs; k++) begin
+      for (int s = 0; s < 8; s++) begin
+        int tube;
+        tube = first + pitch * k;
+        pair = send_pair(s, cand_word(s, tag, take_id(), 16 * tube + 8, 0, spare_bits()),
+                         cand_word(s, tag, take_id(), 16 * (tube + step) + 8, 0, spare_bits()), 1'b0);
+      end
+      wait_cycles(40);
+    end
+    drain_tracks(600);
+  endtask
+
+  task automatic scrub_rounds();
+    int offsets [RACE_ROUNDS] = '{30, 42, 54};
+
+    scrub_model = 1'b1;
+    reg_write(REG_CFG_WINDOW, 32'd31);
+    cfg_now.window = 5'd31;
+
+    for (int round = 0; round < RACE_ROUNDS + HOLD_ROUNDS; round++) begin
+      bit hold;
+      hold = round >= RACE_ROUNDS;
+
+      // Old words
+      pulse_bcr();
+      while (!(bx_m == OLD_CROSSING && phase_m == 2))
+        @(negedge clk_core);
+      old_words(hold, tag_now(0));
+
+      // Restart, new words during the passes
+      pulse_bcr();
+      if (hold)
+        hold_words(tag_now(0));
+      else
+        race_words(round, offsets[round], tag_now(0));
+      wait_streams_empty();
+
+      // Probes, where old words left valid vote and lost new words are missing
+      while (bx_m != PROBE_CROSSING)
+        @(negedge clk_core);
+      if (hold) begin
+        tube_probes(6, 1, 8, 8, tag_now(0));
+      end else begin
+        tube_probes(7, 8, 16, 4, tag_now(0));
+        tube_probes(5, 8, 16, 4, 7'(NEW_CROSSING));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: bunch-counter reset
   // ==========================================================================
 
@@ -1811,6 +1969,13 @@ module ilion_rm_tb;
       check_bx_count();
     end
     check_counter(REG_CNT_PAIRS, 1, 1, "pairs");
+
+    // Scrub wakes raised by BCRs
+    pairs_required = 0;
+    scrub_rounds();
+    check_counter(REG_CNT_PAIRS, 1 + pairs_required, 1 + pairs_required, "pairs");
+    check_counter(REG_CNT_STREAM_DROP, 0, 0, "stream drop");
+    check_counter(REG_CNT_BANK_DROP, 0, 0, "bank drop");
   endtask
 
   // ==========================================================================

@@ -1301,6 +1301,101 @@ module sector_engine_tb;
     end
   endtask
 
+  // Slot 1 holds a peak of 17 votes whose lowest hit has radius 0, and slot
+  // 0 crosses its road in that layer alone. Slot 0 wins the only award on
+  // the tie, so the peak gives back two votes and its row maximum steps down
+  // by two with no bin one below, judged on a copy of the model.
+  function automatic bit aim_step(input int row, input int crossing, input int id, output logic [63:0] cand0,
+                                  output logic [63:0] cand1, ref logic [31:0] words[$]);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      engine_model trial;
+      logic [63:0] track0;
+      logic [63:0] track1;
+      bit          overflow;
+      bit          one_shared;
+      int          bin;
+      int          votes;
+      int          first;
+      int          slope0;
+      int          pos0;
+      bin = rand_range(6, 24);
+      cand1 = make_cand(crossing, id + 1, rand_range(40, 980), rand_range(-6, 6));
+      words.delete();
+      votes = 0;
+      first = -1;
+      for (int layer = 0; layer < LAYERS && votes < 17; layer++) begin
+        int radius;
+        int address;
+        radius = aim_radius(cand1, layer, row, bin, chance(50));
+        if (road_outside(cand1, layer) || radius < 0 || (first < 0 && radius != 0)
+            || (radius == 0 && votes + 2 > 17) || !chance(80)) begin
+          continue;
+        end
+        if (first < 0) begin
+          first = layer;
+        end
+        address = road_address(cand1, layer);
+        words.push_back(make_hit(layer / 4, address / 64, address % 64, 256 * radius + rand_range(0, 255), crossing));
+        votes += (radius == 0) ? 2 : 1;
+      end
+      if (votes != 17) begin
+        continue;
+      end
+
+      slope0 = int'($signed(cand1[36:29])) + (chance(50) ? 24 : -24);
+      pos0 = int'(cand1[46:37]) - (slope0 - int'($signed(cand1[36:29]))) * first;
+      if (pos0 < 0 || pos0 > 1023) begin
+        continue;
+      end
+      cand0 = make_cand(crossing, id, pos0, slope0);
+      one_shared = road_address(cand0, first) == road_address(cand1, first);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (layer != first && road_address(cand0, layer) == road_address(cand1, layer)) begin
+          one_shared = 1'b0;
+        end
+      end
+      if (!one_shared) begin
+        continue;
+      end
+
+      trial = new model;
+      foreach (words[i]) begin
+        trial.write_hit(words[i], bx_count);
+      end
+      trial.fit_pair(cand0, cand1, 1'b1, bx_count, cfg_window, cfg_radius_max, cfg_min_votes, track0, track1, overflow);
+      if (trial.awards == 1 && track0[13:10] == 4'd1 && int'(track1[27:24]) == row && track1[33:28] == 6'd15) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_step_down();
+    int placed;
+    cfg_window = 5'd15;
+    cfg_radius_max = 11'd2047;
+    cfg_min_votes = 6'd3;
+    placed = 0;
+    for (int i = 0; i < 2 * ANGLE_BINS_DEFAULT; i++) begin
+      logic [31:0] words[$];
+      logic [63:0] cand0;
+      logic [63:0] cand1;
+      if (aim_step(i % ANGLE_BINS_DEFAULT, recent_crossing(), next_id, cand0, cand1, words)) begin
+        foreach (words[w]) begin
+          push_hit(words[w]);
+        end
+        push_pair(cand0, cand1, 1'b1);
+        drain(3000);
+        placed++;
+      end
+      next_id = (next_id + 2) % 128;
+    end
+    $display("INFO %0d peaks stepped down by two", placed);
+    if (placed < ANGLE_BINS_DEFAULT) begin
+      fail("too few peaks stepped down by two");
+    end
+  endtask
+
   // Idle until the count has passed the orbit end a number of times and
   // reached a crossing, with a scrub request every 1,024 crossings
   task automatic idle_until(input int crossing, input int orbits);
@@ -1902,6 +1997,7 @@ module sector_engine_tb;
         run_peaks();
         run_edge_peaks();
         run_award_spread();
+        run_step_down();
       end
       "stale":      run_stale();
       "crossings":  run_crossings();

@@ -196,3 +196,26 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.hash
 
 early-top: $(TOP_STAMPS)/synth.done
 	signoff run signoff/ilion_rm.toml --early build/ilion_rm/synth.v --out build/signoff/ilion_rm.early
+
+# ----------------------------------------------------------------------------
+# Top level: repair on the routed database
+# ----------------------------------------------------------------------------
+
+# As for the engine, setup, hold and slew are repaired with the sign-off
+# parasitics in a flow variant of its own, which stays out of the chain to
+# the sign-off run until it has passed DRC and LVS.
+.PHONY: repair-top
+
+TOP_REPAIR_PARASITICS := $(CURDIR)/build/signoff/ilion_rm.parasitics
+
+$(TOP_STAMPS)/repair.hash: HASH = $(call top_hash_of,flow/scripts/repair_routed.tcl)
+
+repair-top: $(TOP_STAMPS)/repair.done
+
+$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/repair.hash
+	signoff run signoff/ilion_rm.toml --only parasitics --out $(TOP_REPAIR_PARASITICS)
+	rm -rf $(TOP_WORK)/results/asap7/ilion_rm/repair $(TOP_WORK)/logs/asap7/ilion_rm/repair
+	$(TOP_ORFS) FLOW_VARIANT=repair NUM_CORES=$(TOP_ROUTE_CORES) REPAIR_PARASITICS=$(TOP_REPAIR_PARASITICS)/parasitics \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair
+	$(TOP_ORFS) FLOW_VARIANT=repair SKIP_REPORT_METRICS=1 do-6_report do-gds
+	touch $@

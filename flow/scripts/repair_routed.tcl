@@ -1,5 +1,5 @@
 # ============================================================================
-# sector_engine_repair.tcl : timing and slew repair on the routed engine
+# repair_routed.tcl : timing and slew repair on a routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
