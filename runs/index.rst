@@ -225,6 +225,39 @@ means that the stage did not produce the figure.
      - 0 (31 passes); final report -50.0 setup, -5.7 hold
      - --
 
+   * - r15a
+     - sector_engine
+     - rebuilt from synthesis, GDS and views, whole sign-off run
+     - 83,144 routed
+     - -7.1 (extracted)
+     - -0.02
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 12,361 (cells and banks)
+
+   * - r15b
+     - sector_engine
+     - repair on the routed database (beside the chain)
+     - 4 added
+     - -30.6 (extracted)
+     - -0.27
+     - +11.1 (FF)
+     - --
+     - 0
+     - --
+
+   * - r15c
+     - ilion_rm
+     - narrow grid stacks, chains ending on reset flops; routed, GDS, sign-off without its DRC verdict
+     - 64,060 at global route
+     - -59.9 (extracted)
+     - -0.20
+     - -11.2 (SS), -9.4 (FF)
+     - 0
+     - 0 (9 passes); DRC not judged
+     - 184,755 (with the engines)
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -245,3 +278,4 @@ The records below give the cause and the decision of each run.
 - *r12: top clock structure, placement spread and routing* (r12_top_clock_and_route.rst)
 - *r13: both levels rebuilt, the top routed, whole sign-off* (r13_second_pass.rst)
 - *r14: third pass, engine margins, one reset flop, chains by clock gate* (r14_third_pass.rst)
+- *r15: fourth pass, narrow grid stacks, chains ending on reset flops* (r15_fourth_pass.rst)

@@ -228,8 +228,12 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 verdict [expr {$unannotated ne "" && $partial ne ""}] "annotation report read"
 if {$failures > 0} { finish }
 
+# The eight engines and the top list about 6,000 drivers without loads
+# (the tree's dummy loads, unused bank outputs, reserved inputs), so each
+# name is looked up. Above 20,000 a whole netlist has no parasitics, and
+# every listed driver counts as loaded.
 set listed [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation] 1] "\n"] 0 end-1]
-if {$unannotated > 5000} {
+if {$unannotated > 20000} {
   set loaded $unannotated
   set unused "not counted"
 } else {
@@ -248,7 +252,7 @@ if {$unannotated > 5000} {
 }
 puts "NOTE  drivers without parasitics and without loads: $unused"
 verdict [expr {$loaded == 0 && $partial == 0}] \
-  "loaded drivers without parasitics: $loaded, partially annotated: $partial [expr {$loaded > 0 && $unannotated <= 5000 ? $examples : ""}]"
+  "loaded drivers without parasitics: $loaded, partially annotated: $partial [expr {$loaded > 0 && $unannotated <= 20000 ? $examples : ""}]"
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -9,84 +9,86 @@ sector engine (`sector_engine`, six `fakeram7_256x32` hit banks each), do the
 fitting under the top level (`ilion_rm`). The design is built on the ASAP7
 PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
-<img src="runs/sector_engine_routed.png" width="180" alt="routed sector engine">
+<img src="runs/ilion_rm_routed.png" width="360" alt="routed top level">
 
-The routed sector engine (run r09), with its banks in two stacks against
-the west and east edges and its pins on the south edge. The top level's
-pictures are in runs/.
+The routed top level (run r15): eight engines in two rows of four, with
+the top's logic in the band between the rows and its ports on the west,
+north, east and south edges. The engine's own pictures are in runs/.
 
 ## Status
 
-The design is not signed off. In the third pass (run r14, flow of commit
-b6a359c) the engine was rebuilt with a setup repair margin of 30 ps and
-more hold margin at the bank inputs. Its whole sign-off run gives SIGNOFF
-FAIL with 24 checks passed. Setup now passes (+15.4 ps), as do the rtl
-check and the bank hold paths. Hold misses by 2.0 ps on two hit-lane
-inputs, two fit-array pins see 320.4 ps of slew against 320, and three
-register clock pins see 79.8 ps of clock slew on a leaf that two banks
-share. The top was placed, given its clock tree (14 minutes) and routed
-globally without overflow. Its detailed routing on 8 threads ended with no
-violation after 31 passes (3 h 13 min, 38.3 GB), and the top has a routed
-database and GDS for the first time. The flow's final report reads setup
-at -50.0 ps (48 endpoints), hold at -5.7 ps (6 endpoints) and 155 slew
-violations. The top's whole sign-off run and the checks that need it have
-not been run yet. The sorter is dense with hold buffers because its gated
-branches are clocked 110 to 150 ps late at FF (run record r14).
+The design is not signed off. In the fourth pass (run r15, flow of commit
+1c80fd7) both levels were rebuilt from synthesis. The engine's whole
+sign-off run gives SIGNOFF FAIL with 25 checks passed. Hold, clock slew,
+scan shift and the four-state simulation now pass. Setup misses by 7.1 ps
+on five award-loop endpoints, and 42 pins exceed the slew limit at FF
+(375.5 ps), all on one net that drives the award's decrement enable to 102
+registers.
 
-Commits 405c65d (one bank per clock leaf, scan chains turned to end near
-their pins) and later take effect at the next build. The figures below
-predate them.
+The top routed clean in 9 passes and 1 h 34 min (3 h 13 min in r14), now
+that the grid's via stacks leave M3 free. Its first whole sign-off run on
+a routed database had not finished its DRC check (78 of 446 windows) when
+the session's runs were stopped. Before that it read setup at -59.9 ps,
+hold at -11.2 ps (SS) and -9.4 ps (FF), slew up to 503.9 ps on 145 pins,
+port skew of 56.7 ps, clock slew of 97.8 ps on the ring's output
+registers, and static IR drop of 3.11% against the top's share of 1.75%.
+The unread reserved inputs and the clock-domain crossings that it also
+reported are now listed in its configuration, and each check passes alone.
+The top's scan shift, four-state simulation, idle power (4.01%), SLVT
+share and channel checks pass on the final netlists. Flat timing fails
+(setup -152.1 ps, hold -24.3 ps at FF).
 
 RTL freeze is declared at commit cd03830. Later RTL changes need a reason
 from a report, a review or a failing test. One has been made since: the
 engines' reset now comes from the core reset flop, because the top's rtl
 check reported `only in the RTL: engine_reset[1]` to `[7]` and
 `core_reset`, copies that synthesis had merged (6,685 of 7,635 registers
-unproved). With one flop in the RTL the check passes 7 of 7 items on a
-floorplan database, and the top's testbench and coverage pass.
+unproved). The top's rtl check passes on the routed database of r15.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r14 come from the flow of commit b6a359c (sign-off figures
-of the engine in runs/signoff.csv), rows marked r13 from that of commit
-36f4cee. The testbench figures come from the RTL of commit b6a359c with
-the testbench of commit 36f4cee. A dash means that the figure does not
-exist yet.
+row. Rows marked r15 come from the flow of commit 1c80fd7 (sign-off
+figures of the engine in runs/signoff.csv). The testbench and mutant
+figures come from the RTL of commit b6a359c with the testbench of commit
+acbb71e. A dash means that the figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine setup, func, SS, extracted | 0 ps | +15.4 ps | r14, signoff slack |
-| Engine hold, func, FF | 0 ps | -2.0 ps (2 hit-lane inputs) | r14, signoff slack |
-| Engine setup and hold after the repair stage | 0 ps | -23.6 ps and met; router clean | r14, signoff slack on the repair variant |
-| Engine setup, shift, SS | 0 ps | +5,285 ps | r14, signoff slack |
-| Engine slew | 320 ps | 320.4 ps on 2 pins at FF | r14, signoff electrical |
-| Engine DRC, LVS, router violations | none | 0, clean, 0 | r14, signoff drc, lvs, routing |
-| Engine static IR drop | 0.75% | 0.47% | r14, signoff ir |
-| Engine power, workload, TT | -- | 55.4 mW | r14, signoff power |
-| Engine clock latency, skew, slew | 60 ps slew | 279 ps, 55 ps, 79.8 ps on 3 pins | r14, signoff clocks |
-| Engine utilization | 52% starting | 51.9% starting, 57.4% routed | r14, check-utilization |
-| Engine cells, size check | 50,000 | 75,721 synthesized (passes the size check) | r14, signoff size |
-| Engine scan chains | 4 on clk_core | 4 of 1,942 to 1,943 flops, shift simulation passes | r14, scan-shift-engine |
-| Four-state simulation, final netlist | no unknown control output | engine fails (scan_out unknown, a chain ends on a flop without reset); top not run | r14, four-state-engine |
-| Top setup after the tree, SS, flow SDC | 0 ps | -2.8 ps | r14 |
-| Top setup at global route, SS, flow SDC | 0 ps | +0.9 ps | r14 |
-| Top hold after the tree | 0 ps | repaired to the 15 ps margin, 7,514 buffers (608 more at global route) | r14 |
-| Top global routing overflow | none | none, 856,650 um | r14 |
-| Top detailed routing | no violation | 0 after 31 passes | r14 |
-| Top setup and hold, final flow report | 0 ps | -50.0 ps (48 endpoints), -5.7 ps (6 endpoints), 155 slew violations | r14, flow report, not sign-off |
-| Channels between engines | at most 12 um | 11.070 um | r14, check-utilization |
-| SLVT share, whole design | at most 32% | 19.5% (engine 19.7%, top 17.3% at global route) | r14, check-slvt |
-| Idle standard-cell power | 15% of full load | 5.29% (estimate from synthesized netlists) | r14, idle-power-estimate |
-| Top static IR drop | 1.75% | -- | not run |
+| Engine setup, func, SS, extracted | 0 ps | -7.1 ps (5 award-loop endpoints) | r15, signoff slack |
+| Engine hold, func, FF | 0 ps | +11.0 ps | r15, signoff slack |
+| Engine setup after the repair stage | 0 ps | -30.6 ps; router clean | r15, signoff slack on the repair variant |
+| Engine slew | 320 ps | 375.5 ps on 42 pins at FF, one net | r15, signoff electrical |
+| Engine DRC, LVS, router violations | none | passes, passes, 0 | r15, signoff drc, lvs, routing |
+| Engine static IR drop | 0.75% | 0.47% | r15, signoff ir |
+| Engine power, workload, TT | -- | 55.5 mW | r15, signoff power |
+| Engine clock slew | 60 ps | passes | r15, signoff clocks |
+| Engine cells, size check | 50,000 | 75,721 synthesized (passes the size check) | r15, signoff size |
+| Engine scan chains | 4 on clk_core | shift simulation passes, every chain ends on a reset flop | r15, scan-shift-engine |
+| Four-state simulation, final netlists | no unknown control output | engine and top pass | r15, four-state-engine, four-state-top |
+| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r15, scan-shift-top |
+| Top setup, func, SS, extracted | 0 ps | -59.9 ps (11 endpoints) | r15, signoff slack |
+| Top hold | 0 ps | -11.2 ps at SS (2), -9.4 ps at FF (73) | r15, signoff slack |
+| Top slew | 320 ps | 503.9 ps on 145 pins at SS | r15, signoff electrical |
+| Top port skew, clock slew | 52 ps, 60 ps | 56.7 ps, 97.8 ps | r15, signoff clocks |
+| Top static IR drop | 1.75% | 3.11% (VSS), 2.96% (VDD) | r15, signoff ir |
+| Top DRC | no class beyond a stock block's | not judged (run stopped at 78 of 446 windows) | r15, signoff drc |
+| Top LVS, routing | clean | passes, passes | r15, signoff lvs, routing |
+| Top detailed routing | no violation | 0 after 9 passes | r15 |
+| Top global routing overflow | none | none, 849,789 um | r15 |
+| Flat timing, whole hierarchy | 0 ps | setup -152.1 ps (func SS), hold -24.3 ps (func FF) | r15, flat-timing |
+| IR shares added | 2.5% | 3.58% from the runs' figures; the check itself has not run | r15 |
+| Channels between engines | at most 12 um | 11.070 um | r15, check-utilization |
+| SLVT share, whole design | at most 32% | 19.56% (engine 19.70%, top 17.67%) | r15, check-slvt |
+| Idle standard-cell power | 15% of full load | 4.01% (8.05 of 200.97 mW, typical corner) | r15, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
 | Top pair interval, slowest sector | 72 cycles | 66 | r14, top testbench, run workload |
 | Top gate-level runs, synthesized netlist | all pass | 11 of 11 from all four starts | signoff gatesim, RTL of commit cd03830 with the testbench of commit 36f4cee |
-| Mutants, engine | 26 of 30, 14 of 20 | 27, 18 | r14, signoff mutants |
-| Mutants, top | 26 of 30, 14 of 20 | 26, 15 | r14, signoff mutants (RTL of commit b6a359c) |
-| Coverage, engine | 90% of lines and branches | 100%, 100% | r14, signoff coverage |
-| Coverage, top (whole RTL) | 90% of lines and branches | 99.9%, 98.7% | r14, signoff coverage (RTL of commit b6a359c) |
+| Mutants, engine | 26 of 30, 14 of 20 | 28, 18 | signoff mutants, testbench of commit acbb71e |
+| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | signoff mutants, testbench of commit acbb71e |
+| Coverage, engine | 90% of lines and branches | 100%, 100% | r15, signoff coverage |
+| Coverage, top (whole RTL) | 90% of lines and branches | passes | r15, signoff coverage |
 
 ## What is closed and what is open
 
@@ -98,33 +100,35 @@ Closed:
 - Constraints for both levels in the `func` and `shift` modes.
 - Engine: scan insertion and stitching, clock tree, routing, GDS and views
   (LEF, Liberty per corner, netlist, SPEF), DRC and LVS clean, rebuilt in
-  r14. Setup passes at sign-off.
-- Top: the rtl check passes (7 of 7 items on a floorplan database of r14).
+  r15. Hold, clock slew, scan shift and four-state pass.
+- Top: placement, clock tree, routing and GDS (r15), with LVS, routing,
+  rtl, equivalence, power, grid and SDC checks passing in its whole run.
+  Its scan shift, four-state, idle power, SLVT and channel checks pass.
 - The project's own checks exist as make targets and have each been seen to
   fail on a bad input: scan shift simulation, four-state simulation, flat
   timing, utilization and channels, SLVT share, IR shares and idle power.
 
 Open (each miss with its figure in signoff/pending):
-- Engine: hold (-2.0 ps, two hit-lane inputs), slew (320.4 ps on two
-  pins) and clock slew (79.8 ps on one leaf). The leaf is fixed in the
-  tree hook from the next build. The repair stage on the routed database
-  now routes clean, but it traded the slew pins for 23.6 ps of setup on
-  the award loop, so it stays out of the chain.
-- Engine: the four-state check fails on the r14 netlist, because a chain
-  ends on a flop without reset and scan_out follows it. The stitch must
-  end each chain on a reset flop.
-- Top: the whole sign-off run on the routed database of r14, then flat
-  timing, the top's scan shift and four-state simulations, idle power on
-  final netlists and the IR-share sum. The flow's final report already
-  shows setup at -50.0 ps, hold at -5.7 ps and 155 slew violations.
-- Top: the track sorter at x 320 to 360 um holds 1,176 hold buffers
-  among 4,016 cells, on registers clocked 110 to 150 ps late at FF, and
-  its routing took 31 passes. The tree must balance those branches.
-- Top: scan_out[3] missed setup by 62 ps at global route before repair.
-  The chains now end at their flop nearer the scan_out pin.
-- Top mutants: 4 of 30 mutants and 5 of 20 control mutants survive. Both
-  scores are above their limits, and the survivors still need tests that
-  catch them.
+- Engine: setup (-7.1 ps) and slew (375.5 ps on 42 pins) on the award's
+  decrement enable, one BUFx24 to 102 registers. The repair stage on the
+  routed database splits the net but reads -30.6 ps of setup after its
+  reroute, so it stays out of the chain. The next build must replicate the
+  register or limit the net's fanout before placement.
+- Top: the DRC verdict and the checks that the whole run had not reached
+  (mutants, gatesim, levels, goals). Its DRC check takes about 2.5 hours
+  at this load.
+- Top: setup (-59.9 ps), hold (-11.2 ps), slew (145 pins, mostly in the
+  hit router), port skew (56.7 ps) and the ring's clock slew (97.8 ps).
+  The repair stage estimated setup +8.0 ps, hold +5.0 ps and 3 slew
+  violations with 247 cells, but its reroute has not been run to the end.
+- Top: static IR drop of 3.11% against its share of 1.75%. The grid over
+  the engines needs more M7 to M9 metal or more source points.
+- Flat timing: the engine's Liberty view hides the slow ramps that the
+  hit router drives into it (setup -152.1 ps flat) and 15 ps of hold at
+  FF. The check also reports 6,001 loaded drivers without parasitics.
+- Mutants: the top has 4 of 30 and 3 of 20 control survivors, the engine
+  2 and 2. Each was worked through by reasoning and changes no port value
+  under legal inputs (run record r15); none is proved.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's
   estimates. Both levels pass the size check.
 - The ECO revision.
