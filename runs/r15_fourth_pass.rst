@@ -152,6 +152,24 @@ chains. Both are now listed in the configuration, with their reasons, and
 a run of each check alone passes. The scan inputs are listed as static, so
 that entry is taken on its reason and not verified.
 
+A second run of the checks that come after DRC in the whole run
+(mutants, gatesim, levels, goals) gave:
+
+.. code-block:: text
+
+   OPEN  gatesim      11 of 22 items passed
+                      fail synth/test=idle: fails from seed1: BENCH FAIL [idle] cycle 1: trk_valid 1100
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       fail sector_engine: build/signoff/sector_engine/report.json says FAIL
+
+Every run passes on the final netlist from all four starts. On the
+synthesized netlist all eleven fail from the first random start in the
+same way: trk_valid reads 1100 in the first checked cycle, and tracks of
+sectors 3 and 7 come out without candidates. Those runs passed on the RTL
+of commit cd03830 with the testbench of commit 36f4cee. The cause was not
+found in this run. The levels check fails because the engine's own run
+fails. Goals were judged only in the whole run.
+
 The IR drop is the top's largest miss. The engines draw their current
 through the M7 straps at a 10.8 um pitch, and the worst points lie over
 the upper row of engines.

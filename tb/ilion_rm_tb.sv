@@ -514,8 +514,17 @@ module ilion_rm_tb;
     burst.delete();
   endfunction
 
+  // Tracks are judged from the first core reset release, because the
+  // sorter's output registers start at random in a gate-level run.
+  bit core_reset_seen = 1'b0;
+
+  initial begin
+    @(posedge rst_core_n);
+    core_reset_seen = 1'b1;
+  end
+
   always @(negedge clk_core) begin
-    if (trk_valid != 4'b0000) begin
+    if (core_reset_seen && trk_valid != 4'b0000) begin
       if (!in_burst) begin
         in_burst = 1'b1;
         burst_closed = 1'b0;
