@@ -249,13 +249,13 @@ means that the stage did not produce the figure.
 
    * - r15c
      - ilion_rm
-     - narrow grid stacks, chains ending on reset flops; routed, GDS, sign-off without its DRC verdict
+     - narrow grid stacks, chains ending on reset flops; routed, GDS, whole sign-off run
      - 64,060 at global route
      - -59.9 (extracted)
      - -0.20
      - -11.2 (SS), -9.4 (FF)
      - 0
-     - 0 (9 passes); DRC not judged
+     - 0 (9 passes); sign-off DRC passes
      - 184,755 (with the engines)
 
 Cell counts are the synthesis report's, buffers and ties included. Area is the

@@ -121,10 +121,9 @@ slew violations.
 Top sign-off
 ------------
 
-The top's first whole sign-off run on a routed database started at once.
-Its DRC check works through 446 windows of the GDS, about 3 per minute on
-this load, and it had not ended when the session's runs were stopped (see
-below). What it judged before that:
+The top's first whole sign-off run on a routed database took 79 minutes,
+most of them in its DRC check (446 sampled windows of 2,226), and gives
+SIGNOFF FAIL with 21 checks passed:
 
 .. code-block:: text
 
@@ -141,8 +140,10 @@ below). What it judged before that:
    FAIL  crossings    fail unlisted/func: 401 crossings with no [[crossing]] entry
 
 The lock, placement, size, grid, design, equiv, macros, parasitics,
-corners, coverage, routing, power, lvs, bench, exceptions, constrained, sdc
-and rtl checks pass.
+corners, coverage, routing, power, lvs, bench, exceptions, constrained,
+sdc, rtl, mutants, drc and goals checks pass. The DRC check reads 245,700
+markers in 18 rules that stock blocks break too, which it does not judge.
+The levels check fails while the engine's own run fails.
 
 The 58 unread inputs are the reserved bits 28:0 of both candidate words,
 which no engine reads. The crossings are the register ring's handshake
@@ -152,8 +153,8 @@ chains. Both are now listed in the configuration, with their reasons, and
 a run of each check alone passes. The scan inputs are listed as static, so
 that entry is taken on its reason and not verified.
 
-A second run of the checks that come after DRC in the whole run
-(mutants, gatesim, levels, goals) gave:
+A separate run of the mutants, gatesim, levels and goals checks, started
+while the DRC check ran, gave:
 
 .. code-block:: text
 
@@ -163,12 +164,14 @@ A second run of the checks that come after DRC in the whole run
    FAIL  levels       fail sector_engine: build/signoff/sector_engine/report.json says FAIL
 
 Every run passes on the final netlist from all four starts. On the
-synthesized netlist all eleven fail from the first random start in the
-same way: trk_valid reads 1100 in the first checked cycle, and tracks of
-sectors 3 and 7 come out without candidates. Those runs passed on the RTL
-of commit cd03830 with the testbench of commit 36f4cee. The cause was not
-found in this run. The levels check fails because the engine's own run
-fails. Goals were judged only in the whole run.
+synthesized netlist all eleven failed from the first random start in the
+same way: trk_valid read 1100 in the bench's first cycle, and tracks of
+sectors 3 and 7 came out without candidates. The bench's track monitor
+judged the outputs from time zero, before the reset had reached the
+sorter's output registers, which start at random. It now waits for the
+first release of rst_core_n, as the assertions did already, and the
+gatesim check then passes 22 of 22 runs (both netlists, all four starts). The whole run, whose gatesim check read the bench before the fix,
+reported the same eleven failures.
 
 The IR drop is the top's largest miss. The engines draw their current
 through the M7 straps at a 10.8 um pitch, and the worst points lie over
@@ -199,12 +202,22 @@ The worst setup path enters ``u_sector3`` from an INVx4 in the hit router
 that drives 85 fF, and the slow ramp costs the engine's first buffer
 715 ps. The engine's Liberty view does not show that, so the sign-off run
 reads -59.9 ps. Hold from ``u_sector7``'s track outputs reads 15 ps worse
-flat than through the view. The check also reports 6,001 loaded drivers
-without parasitics, whose cause was not looked into.
+flat than through the view.
 
-The IR-share check reads the top's report.json, which the unfinished run
-did not write. From the run's own lines the shares add to 3.58%, over
-2.5%.
+The first flat run also failed on 6,001 drivers without parasitics. The
+script looks up each such driver's loads only up to 5,000 and counts all of
+them as loaded above that. A look at each level alone showed that they are
+the tree's dummy loads (609 in each engine, 687 at the top), unused bank
+outputs, engine outputs that the top leaves open and unread reserved
+inputs, none with a load. The limit is now
+20,000, and the second run reads 0 loaded drivers without parasitics, with
+the same slacks.
+
+The IR-share check fails:
+
+.. code-block:: text
+
+   FAIL  summed static IR drop 0.3667% + 3.1081% = 3.4749%, at most 2.5%
 
 Repair on the routed top
 ------------------------
@@ -273,12 +286,13 @@ Top detailed routing                   3 h 13 min, 38.3 GB     1 h 34 min, 12.7 
 Top setup and hold (sign-off)          --                      -59.9 ps, -11.2 ps
 Top slew (sign-off)                    --                      503.9 ps on 145 pins
 Top static IR drop                     --                      3.11%
+Top DRC (sign-off)                     --                      passes
+IR shares added                        --                      3.47%
 Top scan shift, four-state             --                      pass, pass
 Idle power, final netlists             5.29% (estimate)        4.01%
 Mutants, top (all, control)            26, 15                  26, 17
 Mutants, engine (all, control)         27, 18                  28, 18
 =====================================  ======================  ======================
 
-Not checked in this run: the top's DRC verdict and the checks after it in
-the whole run (mutants, gatesim, levels, goals), the IR-share check, and
-the repaired top.
+Not checked in this run: the repaired top, and the gated branches'
+arrivals at global route.

@@ -27,13 +27,14 @@ registers.
 
 The top routed clean in 9 passes and 1 h 34 min (3 h 13 min in r14), now
 that the grid's via stacks leave M3 free. Its first whole sign-off run on
-a routed database had not finished its DRC check (78 of 446 windows) when
-the session's runs were stopped. Before that it read setup at -59.9 ps,
-hold at -11.2 ps (SS) and -9.4 ps (FF), slew up to 503.9 ps on 145 pins,
-port skew of 56.7 ps, clock slew of 97.8 ps on the ring's output
-registers, and static IR drop of 3.11% against the top's share of 1.75%.
-The unread reserved inputs and the clock-domain crossings that it also
-reported are now listed in its configuration, and each check passes alone.
+a routed database gives SIGNOFF FAIL with 21 checks passed, DRC, LVS and
+mutants among them. It reads setup at -59.9 ps, hold at -11.2 ps (SS) and
+-9.4 ps (FF), slew up to 503.9 ps on 145 pins, port skew of 56.7 ps, clock
+slew of 97.8 ps on the ring's output registers, and static IR drop of
+3.11% against the top's share of 1.75%. The unread reserved inputs and the
+clock-domain crossings that it also reported are now listed in its
+configuration, and each check passes alone, as does the gatesim check
+after a testbench fix.
 The top's scan shift, four-state simulation, idle power (4.01%), SLVT
 share and channel checks pass on the final netlists. Flat timing fails
 (setup -152.1 ps, hold -24.3 ps at FF).
@@ -60,7 +61,7 @@ acbb71e. A dash means that the figure does not exist yet.
 | Engine setup after the repair stage | 0 ps | -30.6 ps; router clean | r15, signoff slack on the repair variant |
 | Engine slew | 320 ps | 375.5 ps on 42 pins at FF, one net | r15, signoff electrical |
 | Engine DRC, LVS, router violations | none | passes, passes, 0 | r15, signoff drc, lvs, routing |
-| Engine static IR drop | 0.75% | 0.47% | r15, signoff ir |
+| Engine static IR drop | 0.75% | 0.37% | r15, signoff ir |
 | Engine power, workload, TT | -- | 55.5 mW | r15, signoff power |
 | Engine clock slew | 60 ps | passes | r15, signoff clocks |
 | Engine cells, size check | 50,000 | 75,721 synthesized (passes the size check) | r15, signoff size |
@@ -72,19 +73,19 @@ acbb71e. A dash means that the figure does not exist yet.
 | Top slew | 320 ps | 503.9 ps on 145 pins at SS | r15, signoff electrical |
 | Top port skew, clock slew | 52 ps, 60 ps | 56.7 ps, 97.8 ps | r15, signoff clocks |
 | Top static IR drop | 1.75% | 3.11% (VSS), 2.96% (VDD) | r15, signoff ir |
-| Top DRC | no class beyond a stock block's | not judged (run stopped at 78 of 446 windows) | r15, signoff drc |
+| Top DRC | no class beyond a stock block's | passes (446 sampled windows of 2,226) | r15, signoff drc |
 | Top LVS, routing | clean | passes, passes | r15, signoff lvs, routing |
 | Top detailed routing | no violation | 0 after 9 passes | r15 |
 | Top global routing overflow | none | none, 849,789 um | r15 |
 | Flat timing, whole hierarchy | 0 ps | setup -152.1 ps (func SS), hold -24.3 ps (func FF) | r15, flat-timing |
-| IR shares added | 2.5% | 3.58% from the runs' figures; the check itself has not run | r15 |
+| IR shares added | 2.5% | 3.47% (engine 0.37%, top 3.11%) | r15, check-ir-share |
 | Channels between engines | at most 12 um | 11.070 um | r15, check-utilization |
 | SLVT share, whole design | at most 32% | 19.56% (engine 19.70%, top 17.67%) | r15, check-slvt |
 | Idle standard-cell power | 15% of full load | 4.01% (8.05 of 200.97 mW, typical corner) | r15, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (77 worst case by derivation) | engine testbench |
 | Top pair interval, slowest sector | 72 cycles | 66 | r14, top testbench, run workload |
-| Top gate-level runs, synthesized netlist | all pass | 11 of 11 from all four starts | signoff gatesim, RTL of commit cd03830 with the testbench of commit 36f4cee |
+| Top gate-level runs, synthesized and final netlists | all pass | 22 of 22 from all four starts | r15, signoff gatesim with the testbench of commit d4addb2 |
 | Mutants, engine | 26 of 30, 14 of 20 | 28, 18 | signoff mutants, testbench of commit acbb71e |
 | Mutants, top | 26 of 30, 14 of 20 | 26, 17 | signoff mutants, testbench of commit acbb71e |
 | Coverage, engine | 90% of lines and branches | 100%, 100% | r15, signoff coverage |
@@ -101,8 +102,9 @@ Closed:
 - Engine: scan insertion and stitching, clock tree, routing, GDS and views
   (LEF, Liberty per corner, netlist, SPEF), DRC and LVS clean, rebuilt in
   r15. Hold, clock slew, scan shift and four-state pass.
-- Top: placement, clock tree, routing and GDS (r15), with LVS, routing,
-  rtl, equivalence, power, grid and SDC checks passing in its whole run.
+- Top: placement, clock tree, routing and GDS (r15), with DRC, LVS,
+  routing, rtl, equivalence, power, grid, SDC and mutant checks passing in
+  its whole run, and gatesim passing alone.
   Its scan shift, four-state, idle power, SLVT and channel checks pass.
 - The project's own checks exist as make targets and have each been seen to
   fail on a bad input: scan shift simulation, four-state simulation, flat
@@ -114,9 +116,7 @@ Open (each miss with its figure in signoff/pending):
   routed database splits the net but reads -30.6 ps of setup after its
   reroute, so it stays out of the chain. The next build must replicate the
   register or limit the net's fanout before placement.
-- Top: the DRC verdict and the checks that the whole run had not reached
-  (mutants, gatesim, levels, goals). Its DRC check takes about 2.5 hours
-  at this load.
+- Top: the levels check fails while the engine's own run fails.
 - Top: setup (-59.9 ps), hold (-11.2 ps), slew (145 pins, mostly in the
   hit router), port skew (56.7 ps) and the ring's clock slew (97.8 ps).
   The repair stage estimated setup +8.0 ps, hold +5.0 ps and 3 slew
@@ -125,7 +125,7 @@ Open (each miss with its figure in signoff/pending):
   the engines needs more M7 to M9 metal or more source points.
 - Flat timing: the engine's Liberty view hides the slow ramps that the
   hit router drives into it (setup -152.1 ps flat) and 15 ps of hold at
-  FF. The check also reports 6,001 loaded drivers without parasitics.
+  FF.
 - Mutants: the top has 4 of 30 and 3 of 20 control survivors, the engine
   2 and 2. Each was worked through by reasoning and changes no port value
   under legal inputs (run record r15); none is proved.
