@@ -296,3 +296,7 @@ Mutants, engine (all, control)         27, 18                  28, 18
 
 Not checked in this run: the repaired top, and the gated branches'
 arrivals at global route.
+
+The pictures ``sector_engine_routed.png`` and ``ilion_rm_routed.png`` are
+the routing views of this run's final databases, from the flow's final
+report.
