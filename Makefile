@@ -8,6 +8,7 @@ PYTHON    ?= python3
 ENGINE_WORK   := $(CURDIR)/build/sector_engine
 ENGINE_STAMPS := $(ENGINE_WORK)/stamps
 ENGINE_RESULT := $(ENGINE_WORK)/results/asap7/sector_engine/base
+ENGINE_REPAIR_RESULT := $(ENGINE_WORK)/results/asap7/sector_engine/repair
 ENGINE_LOGS   := $(ENGINE_WORK)/logs/asap7/sector_engine/base
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
@@ -163,17 +164,20 @@ $(ENGINE_STAMPS)/final.done: $(ENGINE_STAMPS)/route.done $(ENGINE_STAMPS)/final.
 # session of its own), the netlist, SPEF and GDS
 ENGINE_VIEWS := $(ENGINE_WORK)/views
 
-$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/views.hash
+# The views are written from the repaired database, which the sign-off
+# run also reads.
+$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/repair.done $(ENGINE_STAMPS)/views.hash
 	rm -rf $(ENGINE_VIEWS)
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) \
-	    $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	    $(ENGINE_ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
 	cat $(ENGINE_VIEWS)/sector_engine_latency_slow.txt $(ENGINE_VIEWS)/sector_engine_latency_fast.txt \
 	  > $(ENGINE_VIEWS)/sector_engine_latency.txt
-	cp $(ENGINE_RESULT)/6_final.spef $(ENGINE_VIEWS)/sector_engine.spef
-	cp $(ENGINE_RESULT)/6_final.gds $(ENGINE_VIEWS)/sector_engine.gds
+	cp $(ENGINE_REPAIR_RESULT)/6_final.spef $(ENGINE_VIEWS)/sector_engine.spef
+	cp $(ENGINE_REPAIR_RESULT)/6_final.gds $(ENGINE_VIEWS)/sector_engine.gds
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -181,24 +185,32 @@ $(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/views.
 # ----------------------------------------------------------------------------
 
 # Setup, hold and slew are repaired on the routed engine with the sign-off
-# parasitics, in a flow variant of its own. The views and the sign-off run
-# still read the base variant, until the repaired database has passed
-# DRC and LVS.
+# parasitics and the functional SDC, in a flow variant of its own. The
+# flow SDC's extra hold margins would add buffers that sign-off does not
+# need, and each buffer costs a reroute of the engine (70 minutes at
+# 25 GB in run r15). The views, the ECO stage and the sign-off run start
+# from this variant.
 .PHONY: repair-engine
 
 ENGINE_REPAIR_PARASITICS := $(CURDIR)/build/signoff/sector_engine.parasitics
-ENGINE_REPAIR_INPUTS     := flow/scripts/repair_routed.tcl flow/scripts/routed_route.tcl
+ENGINE_REPAIR_INPUTS     := flow/scripts/repair_routed.tcl flow/scripts/routed_route.tcl \
+                            constraints/sector_engine_func.sdc
+ENGINE_REPAIR_CORES      := 8
+ENGINE_REPAIR_SETTINGS    = REPAIR_SDC=$(CURDIR)/constraints/sector_engine_func.sdc REPAIR_SLEW_MARGIN=0
 
-$(ENGINE_STAMPS)/repair.hash: HASH = $(call hash_of,$(ENGINE_REPAIR_INPUTS))
+$(ENGINE_STAMPS)/repair.hash: HASH = $(call hash_of,$(ENGINE_REPAIR_INPUTS),echo $(ENGINE_REPAIR_CORES) $(ENGINE_REPAIR_SETTINGS))
 
 repair-engine: $(ENGINE_STAMPS)/repair.done
 
 $(ENGINE_STAMPS)/repair.done: $(ENGINE_STAMPS)/final.done $(ENGINE_STAMPS)/repair.hash
-	signoff run signoff/sector_engine.toml --only parasitics --out $(ENGINE_REPAIR_PARASITICS)
-	rm -rf $(ENGINE_WORK)/results/asap7/sector_engine/repair $(ENGINE_WORK)/logs/asap7/sector_engine/repair
-	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=4 REPAIR_PARASITICS=$(ENGINE_REPAIR_PARASITICS)/parasitics \
+	signoff run signoff/sector_engine.toml -D variant=base --only parasitics --out $(ENGINE_REPAIR_PARASITICS)
+	rm -rf $(ENGINE_REPAIR_RESULT) $(ENGINE_WORK)/logs/asap7/sector_engine/repair
+	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=$(ENGINE_REPAIR_CORES) $(ENGINE_REPAIR_SETTINGS) \
+	  REPAIR_PARASITICS=$(ENGINE_REPAIR_PARASITICS)/parasitics \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair
-	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=4 SKIP_REPORT_METRICS=1 do-6_report do-gds
+	$(ENGINE_ORFS) FLOW_VARIANT=repair NUM_CORES=$(ENGINE_REPAIR_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	IMAGE_STAGE=6_final $(ENGINE_ORFS) FLOW_VARIANT=repair \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -241,7 +253,7 @@ signoff-top-eco: $(SIGNOFF_STAMPS)/ilion_rm_eco.done
 $(SIGNOFF_STAMPS)/sector_engine.done: $(ENGINE_STAMPS)/views.done $(call SIGNOFF_CONFIGS,sector_engine)
 	$(call signoff_run,sector_engine)
 
-$(SIGNOFF_STAMPS)/ilion_rm.done: $(TOP_STAMPS)/final.done $(SIGNOFF_STAMPS)/sector_engine.done $(call SIGNOFF_CONFIGS,ilion_rm)
+$(SIGNOFF_STAMPS)/ilion_rm.done: $(TOP_STAMPS)/repair.done $(SIGNOFF_STAMPS)/sector_engine.done $(call SIGNOFF_CONFIGS,ilion_rm)
 	$(call signoff_run,ilion_rm)
 
 $(SIGNOFF_STAMPS)/sector_engine_eco.done: $(ENGINE_STAMPS)/views_eco.done $(call SIGNOFF_CONFIGS,sector_engine_eco)

@@ -51,12 +51,13 @@ $(ENGINE_ECO_STAMPS)/synth.done: $(ENGINE_ECO_STAMPS)/synth.hash
 	$(ENGINE_ECO_ORFS) synth
 	touch $@
 
-# The stage edits the base variant's 6_final.odb with the help of its
-# 1_2_yosys.v, so a rebuilt base starts it again.
-$(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/final.done $(ENGINE_ECO_STAMPS)/synth.done $(ENGINE_STAMPS)/eco.hash
+# The stage edits the repaired base engine's 6_final.odb with the help of
+# the base variant's 1_2_yosys.v, so a rebuilt or repaired base starts it
+# again.
+$(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/repair.done $(ENGINE_ECO_STAMPS)/synth.done $(ENGINE_STAMPS)/eco.hash
 	rm -rf $(ENGINE_ECO_RESULT) $(ENGINE_WORK)/logs/asap7/sector_engine/eco \
 	  $(ENGINE_WORK)/reports/asap7/sector_engine/eco
-	$(ENGINE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 ECO_NETLIST=$(ENGINE_ECO_NETLIST) \
+	$(ENGINE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 ECO_NETLIST=$(ENGINE_ECO_NETLIST) ECO_START_VARIANT=repair \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ENGINE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 SKIP_REPORT_METRICS=1 do-6_report do-gds
 	touch $@

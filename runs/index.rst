@@ -291,6 +291,28 @@ means that the stage did not produce the figure.
      - 0; sign-off DRC passes
      - --
 
+   * - r17a
+     - sector_engine
+     - repair stage on the routed r16a engine: scan_en input buffer swapped to SLVT, no route; whole sign-off run
+     - 75,733 synthesized
+     - +26.3 (extracted)
+     - 0
+     - +8.2
+     - 0
+     - 0; sign-off DRC passes
+     - 12,199 (cells and banks)
+
+   * - r17b
+     - ilion_rm
+     - repair stage on the routed r16b top; stopped with EST-0104 before repair_design
+     - --
+     - -61.4 (before repair)
+     - --
+     - -32.3 (before repair)
+     - 0
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -313,3 +335,4 @@ The records below give the cause and the decision of each run.
 - *r14: third pass, engine margins, one reset flop, chains by clock gate* (r14_third_pass.rst)
 - *r15: fourth pass, narrow grid stacks, chains ending on reset flops* (r15_fourth_pass.rst)
 - *r16: fifth pass, replicated decrement enable, balanced top branches, new top grid* (r16_fifth_pass.rst)
+- *r17: repair stages in the chain, Vt swap of the engine's scan_en buffer* (r17_routed_repair.rst)

@@ -13,10 +13,10 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
-# The repair stage writes a flow variant of its own, which is judged with
-# -D variant=repair.
+# The routed top is signed off after its repair stage, which writes a
+# flow variant of its own. The base variant is judged with -D variant=base.
 [vars]
-variant = "base"
+variant = "repair"
 
 [files]
 synth = "build/ilion_rm/synth.v"

@@ -9,10 +9,10 @@ design  = "designs/sector_engine.json"
 # Built files
 # ----------------------------------------------------------------------------
 
-# The repair stage writes a flow variant of its own, which is judged with
-# -D variant=repair.
+# The routed engine is signed off after its repair stage, which writes a
+# flow variant of its own. The base variant is judged with -D variant=base.
 [vars]
-variant = "base"
+variant = "repair"
 
 [files]
 synth = "build/sector_engine/results/asap7/sector_engine/base/1_2_yosys.v"

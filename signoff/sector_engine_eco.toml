@@ -24,7 +24,7 @@ gds   = "build/sector_engine/results/asap7/sector_engine/eco/6_final.gds"
 # their grant gates and gain one flop each on an existing clock leaf, which
 # the placement and clock tree items would count.
 [frozen]
-start  = "build/sector_engine/results/asap7/sector_engine/base/6_final.odb"
+start  = "build/sector_engine/results/asap7/sector_engine/repair/6_final.odb"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_scheduler/g_arbiter*"]
 reason = "the ECO replaces the bank arbiters' grant logic, so their old cells are removed"

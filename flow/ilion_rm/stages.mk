@@ -5,6 +5,7 @@
 TOP_WORK   := $(CURDIR)/build/ilion_rm
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULT := $(TOP_WORK)/results/asap7/ilion_rm/base
+TOP_REPAIR_RESULT := $(TOP_WORK)/results/asap7/ilion_rm/repair
 TOP_VIEWS  := $(TOP_WORK)/views
 TOP_CONFIG := flow/ilion_rm/config.mk
 
@@ -58,12 +59,13 @@ TOP_FLOORPLAN_INPUTS := $(TOP_FLOW_SDC) \
 TOP_PLACE_INPUTS := flow/scripts/scan_stitch.tcl \
                     flow/scripts/ilion_rm_pins.tcl
 
-# The clock tree is the first stage that times paths into the engines, so
-# it reruns when their views change.
+# The clock tree trims the engines' clock pins to their latency, so it
+# reruns when that changes. A change of the engines' data arcs alone is
+# taken up by the repair stage on the routed top, which hashes the views.
 TOP_CTS_INPUTS := flow/scripts/clock_tree_pre.tcl \
                   flow/scripts/ilion_rm_clock_pre.tcl \
                   flow/scripts/ilion_rm_clock.tcl \
-                  $(wildcard build/sector_engine/views/sector_engine_*.lib build/sector_engine/views/sector_engine_latency.txt)
+                  $(wildcard build/sector_engine/views/sector_engine_latency.txt)
 
 TOP_ROUTE_INPUTS := flow/scripts/ilion_rm_fastroute.tcl
 
@@ -172,7 +174,7 @@ grt-top: $(TOP_STAMPS)/grt.done
 route-top: $(TOP_STAMPS)/route.done
 final-top: $(TOP_STAMPS)/final.done
 
-$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/cts.hash
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.hash | $(ENGINE_STAMPS)/views.done
 	@test -f build/sector_engine/views/sector_engine_slow.lib -a -f build/sector_engine/views/sector_engine_fast.lib \
 	  || { echo "the engine's timing views are missing: run make views-engine first"; exit 1; }
 	$(TOP_ORFS) clean_cts
@@ -203,20 +205,34 @@ early-top: $(TOP_STAMPS)/synth.done
 # ----------------------------------------------------------------------------
 
 # As for the engine, setup, hold and slew are repaired with the sign-off
-# parasitics in a flow variant of its own, which stays out of the chain to
-# the sign-off run until it has passed DRC and LVS.
+# parasitics in a flow variant of its own, which the sign-off run and the
+# ECO revision then read. It also regroups the ring's clock leaves. The
+# flow SDC serves here, since it has no margins of its own and leaves the
+# shift paths free. The engines' views are read again, and their GDS is
+# merged into the repaired top.
 .PHONY: repair-top
 
 TOP_REPAIR_PARASITICS := $(CURDIR)/build/signoff/ilion_rm.parasitics
+TOP_REPAIR_CORES      := 10
+# After detailed routing 48 pins of the hit router read up to 399 ps of
+# slew at SS (run r16), so nets within 15% of the limit are buffered too.
+TOP_REPAIR_SETTINGS    = REPAIR_SDC=$(CURDIR)/$(TOP_FLOW_SDC) REPAIR_SLEW_MARGIN=15 RING_LEAF_REACH=30
+TOP_REPAIR_INPUTS     := flow/scripts/repair_routed.tcl \
+                         flow/scripts/routed_route.tcl \
+                         $(TOP_FLOW_SDC) \
+                         $(wildcard build/sector_engine/views/sector_engine_*.lib)
 
-$(TOP_STAMPS)/repair.hash: HASH = $(call top_hash_of,flow/scripts/repair_routed.tcl flow/scripts/routed_route.tcl)
+$(TOP_STAMPS)/repair.hash: HASH = $(call top_hash_of,$(TOP_REPAIR_INPUTS),echo $(TOP_REPAIR_CORES) $(TOP_REPAIR_SETTINGS))
 
 repair-top: $(TOP_STAMPS)/repair.done
 
-$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/repair.hash
-	signoff run signoff/ilion_rm.toml --only parasitics --out $(TOP_REPAIR_PARASITICS)
-	rm -rf $(TOP_WORK)/results/asap7/ilion_rm/repair $(TOP_WORK)/logs/asap7/ilion_rm/repair
-	$(TOP_ORFS) FLOW_VARIANT=repair NUM_CORES=$(TOP_ROUTE_CORES) REPAIR_PARASITICS=$(TOP_REPAIR_PARASITICS)/parasitics \
+$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/repair.hash
+	signoff run signoff/ilion_rm.toml -D variant=base --only parasitics --out $(TOP_REPAIR_PARASITICS)
+	rm -rf $(TOP_REPAIR_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/repair
+	$(TOP_ORFS) FLOW_VARIANT=repair NUM_CORES=$(TOP_REPAIR_CORES) $(TOP_REPAIR_SETTINGS) \
+	  REPAIR_PARASITICS=$(TOP_REPAIR_PARASITICS)/parasitics \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/repair_routed.tcl RUN_LOG_NAME_STEM=7_repair
-	$(TOP_ORFS) FLOW_VARIANT=repair SKIP_REPORT_METRICS=1 do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=repair NUM_CORES=$(TOP_REPAIR_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=repair \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@

@@ -237,8 +237,12 @@ proc chain_place {inst} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set source_dir [file join $::env(WORK_HOME) results $::env(PLATFORM) $::env(DESIGN_NICKNAME) base]
-log_cmd read_db $source_dir/6_final.odb
+# The routed engine is the repair variant. Its netlist before the flow and
+# its SDC are those of the base variant.
+set results    [file join $::env(WORK_HOME) results $::env(PLATFORM) $::env(DESIGN_NICKNAME)]
+set start_dir  [file join $results $::env(ECO_START_VARIANT)]
+set source_dir [file join $results base]
+log_cmd read_db $start_dir/6_final.odb
 log_cmd read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -638,14 +642,18 @@ close $handle
 # ----------------------------------------------------------------------------
 
 # The new grant gates lengthen the conflict path, so cells on any failing
-# path take a faster Vt. A changed net keeps the parasitics of its old pins
-# and a new net is timed without wire, so the warnings for pins that the
-# SPEF no longer matches are suppressed. Routed parasitics of the changed
-# nets exist only after detailed routing, and the sign-off run judges them.
+# path take a faster Vt. Placement estimates come first, so that a new net
+# is timed with a wire (in run r16 it had none, and the swap found nothing
+# on a path that missed by 20.9 ps at sign-off). The extracted parasitics
+# then replace them on every old net. A changed net keeps the parasitics of
+# its old pins, so the warnings for pins that the SPEF no longer matches
+# are suppressed. Routed parasitics of the changed nets exist only after
+# detailed routing, and the sign-off run judges them.
 suppress_message STA 1648
 suppress_message STA 1650
 suppress_message STA 1651
-log_cmd read_spef $source_dir/6_final.spef
+log_cmd estimate_parasitics -placement
+log_cmd read_spef $start_dir/6_final.spef
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max

@@ -18,7 +18,16 @@ own pictures are in runs/.
 
 ## Status
 
-The design is not signed off. In the fifth pass (run r16, flow of commits
+The design is not signed off. Since run r17 the views, the ECO stage and
+the sign-off runs start from the repair stage on each routed level. The
+repaired engine (r17, one Vt swap on the `scan_en` input buffer, no
+route) passes every timing, electrical, DRC and LVS item of its whole
+run. That run still gives SIGNOFF FAIL, on one item only: the pending row
+of the old slew miss, read before it was removed. The top's repair stage
+stopped with EST-0104 in r17 and has been fixed but not run again, so
+every top figure below is still from r16.
+
+In the fifth pass (run r16, flow of commits
 3fb6ce8 and 0223799) the engine was rebuilt from synthesis and the top from
 its floorplan. Every figure below comes from r16 unless its row says
 otherwise.
@@ -67,7 +76,7 @@ figure does not exist yet.
 |---|---|---|---|
 | Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r16, signoff slack |
 | Engine hold | 0 ps | +8.2 ps | r16, signoff slack |
-| Engine slew | 320 ps | 330.4 ps on 1 pin at SS (`scan_en` net); TT and FF pass | r16, signoff electrical |
+| Engine slew | 320 ps | passes at every corner after a Vt swap (r16: 330.4 ps on 1 pin at SS) | r17, signoff electrical |
 | Engine DRC, LVS, router violations | none | passes, passes, 0 | r16, signoff drc, lvs, routing |
 | Engine static IR drop | 0.6% | 0.34% | r16, signoff ir |
 | Engine power, workload, TT | -- | 55.7 mW (24.3 mW standard cells) | r16, signoff power |
@@ -127,7 +136,10 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- Engine: one pin over the slew limit at SS on the `scan_en` net (330.4 ps).
+- Engine: a whole sign-off run with the pending list as it now stands. The
+  r17 run failed only on the stale slew row.
+- Top: the repair stage on the routed database (`make repair-top`), then
+  its whole sign-off run.
 - Top setup: 107 endpoints, the worst from the hit router's stream entries
   across the band to the clock control's quiet counters. Global routing had
   left -0.6 ps, so the loss comes with the routed wires.
@@ -140,8 +152,9 @@ Open (each miss with its figure in signoff/pending):
   within 30 um of their leaf buffer keep a slow clock ramp.
 - Top slew: 48 pins in the hit router at SS, and 2 engine inputs over the
   80 ps ramp limit of the engine views.
-- ECO engine: setup -20.9 ps on 14 endpoints through the new grant gates,
-  and the base's slew pin. The ECO top's sign-off run, the own checks of
+- ECO engine: setup -20.9 ps on 14 endpoints through the new grant gates
+  (r16). The stage has been run again from the repaired engine, and its
+  sign-off run has not. The ECO top's sign-off run, the own checks of
   the ECO revision (`make checks-eco`) and `make views` have not been run.
 - Release 1.0: `make signoff` from a clean checkout and `signoff run
   --release` have not been run.
@@ -203,6 +216,7 @@ runs `make signoff-engine`, `make signoff-top`, `make signoff-engine-eco`,
 `make scan-shift-top`, `make four-state-engine`, `make four-state-top`,
 `make flat-timing`, `make check-utilization`, `make check-slvt`,
 `make check-ir-share`, `make idle-power`. The repair stages write flow
-variants of their own, which the views and `make signoff` do not read.
+variants of their own (`repair`), from which the views, the ECO stage and
+`make signoff` start.
 Each stage runs again when the content of its inputs changes. `build/` may
 be a link to a folder elsewhere.
