@@ -49,6 +49,10 @@ any more. Every timing, electrical, DRC and LVS item passes.
    setup/func/SS pass: 0.026268 ns
    hold/func/FF  pass: 0.008229 ns
 
+A run of the electrical check alone (``--only electrical``, no sign-off)
+with the row removed passed all 13 items. A whole run with the present
+pending list has not been made.
+
 The engine's latency file is unchanged by the swap. Its two Liberty views
 differ from r16 only in the arcs of ``scan_en``.
 
