@@ -81,6 +81,11 @@ foreach inst [$block getInsts] {
 set pins_before [net_pin_map]
 set relocated {}
 
+# The incremental router must see every edit of this stage. Started after
+# the ring edits, it kept the old segments of the moved leaf and stopped
+# with GRT-0703 in setup repair (run r18).
+log_cmd global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Slew by threshold voltage
 # ----------------------------------------------------------------------------
@@ -259,8 +264,6 @@ if {[info exists any_swapped] || [llength $relocated] > 0 || ([info exists ring_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-log_cmd global_route -start_incremental
 
 # The Vt swaps above take every violator at every corner. The margin then
 # decides how many nets near the limit are buffered as well, each of them
