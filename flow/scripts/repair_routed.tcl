@@ -81,11 +81,6 @@ foreach inst [$block getInsts] {
 set pins_before [net_pin_map]
 set relocated {}
 
-# The incremental router must see every edit of this stage. Started after
-# the ring edits, it kept the old segments of the moved leaf and stopped
-# with GRT-0703 in setup repair (run r18).
-log_cmd global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Slew by threshold voltage
 # ----------------------------------------------------------------------------
@@ -150,6 +145,13 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 report_stage "after Vt swaps"
+
+# The incremental router has to see the edits below. Started after the ring
+# edits, it kept the old segments of the moved leaf and stopped with
+# GRT-0703 in setup repair. Started before the Vt swaps, it took the wires
+# of the swapped cells' nets off, and the stage wrote them unrouted (both
+# in run r18).
+log_cmd global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Ring leaves
@@ -341,6 +343,19 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+
+# A cell swapped under the incremental router keeps its pins but can lose
+# its nets' wires, so every net left without a wire is routed again.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $dirty [$net getName]]} {
+    dict set dirty [$net getName] $net
+    incr unwired
+  }
+}
+puts "Repair nets: [dict size $dirty] changed, $unwired of them only unwired"
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
