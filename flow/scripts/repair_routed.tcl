@@ -276,7 +276,11 @@ report_stage "after repair_design"
 # Nets that repair changes are timed without wires (EST-0027) until they
 # are extracted again. A 10 ps margin still left 3 ps missing at sign-off,
 # on a new buffer that drives 78 loads.
-log_cmd repair_timing -setup -setup_margin 10 -verbose
+#
+# Removing a buffer merges two nets under the incremental router, and at
+# the top the merged route missed a pin position (GRT-0703, at the same
+# move in two runs of r18), so buffers stay.
+log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 report_stage "after setup repair"
 
 # With the sign-off parasitics read here, hold slack matched sign-off's
