@@ -658,7 +658,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 
-log_cmd repair_timing -setup -sequence vt_swap -skip_pin_swap
+# With these estimates the engine's worst path read +0.91 ps after the
+# swap, and the routed engine's sign-off read -20.7 ps on a grant path (run
+# r18). The margin covers that gap on the new nets, and the base engine's
+# own paths all have more slack (+26.3 ps).
+log_cmd repair_timing -setup -setup_margin 25 -sequence vt_swap -skip_pin_swap
 
 # repair_timing also sizes cells up. A wider cell stays where it stands if
 # the sites beside it are free, and its nets are routed again. Otherwise it
