@@ -168,6 +168,29 @@ of 80 ps. The views' setup and hold arcs are scalars, taken at the ramp of a
 BUFx4 driver (12 to 14 ps at SS), so the top must keep the ramps at the
 engine pins within that limit for the views to hold.
 
+Hold on paths launched inside the engines reads better through the views
+than in flat timing, by 15.4 ps at FF and 27.4 ps at SS on the worst such
+path of run r16 (``u_sector3/trk_data`` into the sorter's collect
+registers). Two effects of the views cause it. Each clock-to-output arc is
+taken from the late path behind the output, and the ASAP7 Liberty's pin
+capacitance ranges put the late path about 4% above the early one with no
+derate at all (9.1 ps at FF, 17.0 ps at SS). The views are also written
+after the engine has been timed in the same session, and every
+clock-to-output arc then keeps the output buffer's delay into the 5 fF port
+load of the views' SDC (6.2 ps at FF, 11.6 ps at SS), although the top adds
+its own load. A view written before any timing in its session, with an
+early derate of 0.912 on the eight engine instances in the top's timing
+through the views, came within 1.2 ps of flat timing at both corners on
+that path. Neither change is in the flow yet, so flat timing is the
+reference for hold on paths that the engines launch.
+
+The worst hold path through the views at SS in run r16 is an input path
+(``cand_data[39]`` into ``u_dispatcher/g_input[0].word[10]``), which reads
+8.8 ps worse flat. The port budgets count from the register clock pin
+nearest the mean arrival, and flat that pin is one of the engines'
+registers (621.5 ps), while through the views it is one of the hit
+router's (630.3 ps).
+
 The mean latency of the engine's registers behind its clock pin is written
 beside the views, and the top's clock tree allows for it. The table gives
 the figures of run r16 (base revision).
