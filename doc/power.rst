@@ -9,7 +9,8 @@ Ilion-RM draws about 324 mW at full load and about 129 mW at idle at the
 typical corner (0.7 V, 25 C), of which the 48 SRAMs account for 120 mW as
 an estimate. The standard cells draw 203.8 mW at full load and 8.9 mW at
 idle, 4.34% of full load against the specification's limit of 15%. The
-figures are from the base revision of run r16.
+figures are from the base revision of run r16. The ECO revision draws
+0.2 mW more at full load, and its idle share is 4.35% (section 4).
 
 2 Method
 ========
@@ -69,6 +70,35 @@ SRAMs at the specification's 2.5 mW each instead.
 ==============
 
 The ECO revision adds 123 cells to the read scheduler of each engine (the
-arbiters' compares, count buffers and count inverters) and no flop, and the
-top is unchanged. Its idle-power check (``make checks-eco``) has not been
-run in r16, so no figure of its own is given here.
+arbiters' compares, count buffers and count inverters) and no flop, and
+swaps 29 cells of the lengthened grant paths to a faster Vt. The top is the
+base revision's top of run r16 with the ECO engine's views. The table gives
+the power of each part in mW, from the idle-power check of the ECO
+revision (engine of run r18).
+
+================================  =========  =========  =========  =========
+Part                              Full load  Full load  Idle       Idle
+                                  clock      logic      clock      logic
+================================  =========  =========  =========  =========
+Sector engine, one copy           7.96       16.35      0.06       0.33
+Sector engines, eight copies      63.67      130.82     0.47       2.63
+Top, own cells                    4.36       5.09       4.08       1.69
+Standard cells, whole chip        68.03      135.91     4.55       4.32
+SRAMs, 6 per engine (estimate)    120.0                 120.0
+================================  =========  =========  =========  =========
+
+The totals are given below.
+
+================================  ===========  ===========  ===========
+Total                             Full load    Idle         Idle / full
+================================  ===========  ===========  ===========
+Standard cells, one engine        24.31 mW     0.39 mW      1.59%
+Standard cells, top               9.45 mW      5.76 mW      60.97%
+Standard cells, whole chip        203.94 mW    8.87 mW      4.35%
+Whole chip with SRAMs (estimate)  323.94 mW    128.87 mW
+================================  ===========  ===========  ===========
+
+The new logic adds 0.02 mW per engine at full load, all of it in the
+scheduler, and leaves the clock tree as it was, since the stage adds no
+clock buffer. The sign-off run of the ECO engine reads 55.7 mW at full
+load, as the base engine's does.

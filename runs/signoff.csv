@@ -43,8 +43,8 @@ sector_engine_eco,excepted_endpoints,0
 sector_engine_eco,exceptions,2
 sector_engine_eco,hold_slack_ns,0.008117
 sector_engine_eco,period_ns,1.04
-sector_engine_eco,power_mw,55.7151
-sector_engine_eco,setup_slack_ns,-0.020945
+sector_engine_eco,power_mw,55.7157
+sector_engine_eco,setup_slack_ns,0.008552
 sector_engine_eco,synth_cells,75823
 sector_engine_eco,timed_endpoints,39733
-sector_engine_eco,wire_length_um,480902
+sector_engine_eco,wire_length_um,480909
