@@ -313,6 +313,39 @@ means that the stage did not produce the figure.
      - --
      - --
 
+   * - r18a
+     - sector_engine
+     - repair stage again with the reordered router start (same result as r17a); whole sign-off run, SIGNOFF PASS
+     - 75,733 synthesized
+     - +26.3 (extracted)
+     - 0
+     - +8.2
+     - 0
+     - 0; sign-off DRC passes
+     - 12,199 (cells and banks)
+
+   * - r18b
+     - sector_engine_eco
+     - ECO stage with a 25 ps margin on its Vt swap: 123 cells added, 12 removed, 0 moved, 29 resized; whole sign-off run, SIGNOFF PASS
+     - 123 added
+     - +8.6 (extracted)
+     - 0
+     - +8.1
+     - --
+     - 0; sign-off DRC passes
+     - --
+
+   * - r18c
+     - ilion_rm
+     - repair stage on the routed r16b top; GRT-0703 twice in setup repair, then buffers kept: 615 cells added, 36 resized, 61 Vt swapped; incremental route stopped after DRT-1231 restarts, no database
+     - 615 added
+     - +10.0 (before route)
+     - 0
+     - +5.0 (before route)
+     - 0
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -336,3 +369,4 @@ The records below give the cause and the decision of each run.
 - *r15: fourth pass, narrow grid stacks, chains ending on reset flops* (r15_fourth_pass.rst)
 - *r16: fifth pass, replicated decrement enable, balanced top branches, new top grid* (r16_fifth_pass.rst)
 - *r17: repair stages in the chain, Vt swap of the engine's scan_en buffer* (r17_routed_repair.rst)
+- *r18: both engines signed off, the top's repair stage to its route* (r18_top_repair.rst)

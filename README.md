@@ -18,66 +18,52 @@ own pictures are in runs/.
 
 ## Status
 
-The design is not signed off. Since run r17 the views, the ECO stage and
-the sign-off runs start from the repair stage on each routed level. The
-repaired engine (r17, one Vt swap on the `scan_en` input buffer, no
-route) passes every timing, electrical, DRC and LVS item of its whole
-run. That run still gives SIGNOFF FAIL, on one item only: the pending row
-of the old slew miss, read before it was removed. The top's repair stage
-stopped with EST-0104 in r17 and has been fixed but not run again, so
-every top figure below is still from r16.
+The design is not signed off. Both engine revisions are: the whole
+sign-off runs of run r18 give SIGNOFF PASS on `sector_engine` (29 checks
+passed) and on `sector_engine_eco` (29 checks passed, frozen and
+equivalence among them), from the flow of commit 632e230. The top level
+has no sign-off run of its own build yet.
 
-In the fifth pass (run r16, flow of commits
-3fb6ce8 and 0223799) the engine was rebuilt from synthesis and the top from
-its floorplan. Every figure below comes from r16 unless its row says
-otherwise.
+In r18 the base engine's repair stage ran again with the reordered router
+start and gave the r17 result (one Vt swap on the `scan_en` input buffer,
+no route), with setup at +26.3 ps and hold at +8.2 ps. The ECO stage now
+swaps the Vt of cells on the lengthened grant paths with a 25 ps margin,
+which covers the gap between its placement estimates and the routed
+result. The ECO engine's setup went from -20.7 ps to +8.6 ps, with 123
+cells added, 0 moved and 29 resized.
 
-The engine's whole sign-off run gives SIGNOFF OPEN with 27 checks passed.
-Setup (+26.3 ps) and hold (+8.2 ps) now pass, after the award's decrement
-enable was replicated in the RTL. One pin exceeds the slew limit at SS
-(330.4 ps against 320 ps), the farthest load of the `scan_en` input
-buffer, and stands in signoff/pending.
+The top's repair stage on the routed r16 top ran to the end of repair for
+the first time in r18, after two fixes to the stage (GRT-0703 at a buffer
+removal, and swapped cells left without wires). Before its reroute it
+estimates +10.0 ps of setup and +5.0 ps of hold, with 615 cells added.
+Its detailed route of the 1,359 changed nets did not finish: the router
+stops with DRT-1231 (a flop pin without an access point), and the stage's
+retry starts it again from its first pass. That route, and then the whole
+sign-off runs of the top and of the ECO top, are the next steps.
 
-The top routed clean in 12 passes. Its new grid brings the static IR drop
-to 1.52% (VDD) and 1.21% (VSS) against its share of 1.9%, and the balanced
-clock branches cut the port registers over the skew limit from 133 to 4 at
-SS. Its whole sign-off run still misses setup (-61.4 ps on 107 endpoints),
-hold (-32.0 ps at SS, -28.0 ps at FF), slew (48 pins at SS, and 2 engine
-inputs over the views' 80 ps ramp limit at TT and FF), port skew (55.8 ps
-at SS, 61.5 ps at FF) and the ring's clock slew (85.2 ps at TT). The run
-gives SIGNOFF FAIL with 25 checks passed, DRC among them: the ring's clock
-slew was not on the pending list when the run started, and now is. The
-levels check stays open while the engine's own run is open.
-
-The ECO revision exists: its patch, benches and configurations, the ECO
-stage on the routed engine (123 cells added, 12 removed, 0 moved, router
-clean) and the frozen top merged with the ECO engine. The ECO engine's
-whole sign-off run gives SIGNOFF FAIL with 27 checks passed, equivalence
-and the frozen layout among them. The new grant gates miss setup by
-20.9 ps on 14 scheduler endpoints, and it keeps the base's slew miss. The
-ECO top has not had its sign-off run.
-
-RTL freeze is declared at commit cd03830. Later RTL changes need a reason
-from a report, a review or a failing test. Two have been made since: the
-engines' reset comes from the core reset flop, because the top's rtl check
-reported copies that synthesis had merged, and the award's decrement flops
-have copies per angle row, because the r15 sign-off read -7.1 ps of setup
-and 42 slew violations on the one net that drove all 102 loads.
+The cause of the port skew miss and of the ring's clock slew is known,
+and a clock change on the routed top that closes both was evaluated in an
+OpenSTA session on the r16 database, but it is not yet in the flow. The
+difference between flat hold timing and hold through the engine's views is
+explained in the integration notes (section 8). Every other top figure
+below is still from r16.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r16 come from the flow of commits 3fb6ce8 and 0223799
-(sign-off figures in runs/signoff.csv). The testbench, mutant and coverage
+row. Rows marked r18 come from the flow of commit 632e230 and rows marked
+r16 from the flow of commits 3fb6ce8 and 0223799 (sign-off figures in
+runs/signoff.csv). The testbench, mutant and coverage
 figures come from the CI run of commit 0223799. A dash means that the
 figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r16, signoff slack |
-| Engine hold | 0 ps | +8.2 ps | r16, signoff slack |
-| Engine slew | 320 ps | passes at every corner after a Vt swap (r16: 330.4 ps on 1 pin at SS) | r17, signoff electrical |
-| Engine DRC, LVS, router violations | none | passes, passes, 0 | r16, signoff drc, lvs, routing |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, whole run |
+| Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r18, signoff slack |
+| Engine hold | 0 ps | +8.2 ps | r18, signoff slack |
+| Engine slew | 320 ps | passes at every corner after a Vt swap (r16: 330.4 ps on 1 pin at SS) | r18, signoff electrical |
+| Engine DRC, LVS, router violations | none | passes, passes, 0 | r18, signoff drc, lvs, routing |
 | Engine static IR drop | 0.6% | 0.34% | r16, signoff ir |
 | Engine power, workload, TT | -- | 55.7 mW (24.3 mW standard cells) | r16, signoff power |
 | Engine clock slew | 60 ps | passes | r16, signoff clocks |
@@ -108,9 +94,12 @@ figure does not exist yet.
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
 | Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
-| ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 5 resized) | r16, signoff frozen of sector_engine_eco |
-| ECO engine setup, func, SS | 0 ps | -20.9 ps (14 scheduler endpoints) | r16, signoff slack of sector_engine_eco |
-| ECO engine hold | 0 ps | +8.1 ps | r16, signoff slack of sector_engine_eco |
+| ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, whole run of sector_engine_eco |
+| ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, signoff frozen of sector_engine_eco |
+| ECO engine setup, func, SS | 0 ps | +8.6 ps (r16: -20.9 ps) | r18, signoff slack of sector_engine_eco |
+| ECO engine hold | 0 ps | +8.1 ps | r18, signoff slack of sector_engine_eco |
+| ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, scan-shift-engine of the ECO revision |
+| ECO engine four-state simulation | no unknown control output | passes | r18, four-state-engine of the ECO revision |
 
 ## What is closed and what is open
 
@@ -121,46 +110,52 @@ Closed:
   reason from a report, the reference model and the two self-checking
   testbenches.
 - Constraints for both levels in the `func` and `shift` modes.
-- Engine (base revision): setup, hold, clock slew, IR drop, DRC, LVS,
-  equivalence, gatesim, mutants and coverage pass in its whole run; scan
-  shift and four-state pass.
+- Engine, base revision: SIGNOFF PASS in its whole run (r18). Its scan
+  shift and four-state checks pass (r16, same netlist).
+- Engine, ECO revision: SIGNOFF PASS in its whole run (r18), with 123
+  cells added and none moved. Its scan shift and four-state checks pass
+  (r18).
 - Top: placement, clock tree, routing and GDS (r16), with IR drop, DRC,
   LVS, routing, rtl, equivalence, gatesim, power, grid, SDC and mutant
   checks passing in its whole run. Its scan shift, four-state, SLVT,
-  channel, IR share and idle power checks pass.
+  channel, IR share and idle power checks pass (r16).
 - Power note (doc/power.rst) for the base revision.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`).
+- The cause of the difference between flat hold timing and hold through
+  the engine's views (integration notes, section 8).
 - The project's own checks exist as make targets and have each been seen to
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- Engine: a whole sign-off run with the pending list as it now stands. The
-  r17 run failed only on the stale slew row.
-- Top: the repair stage on the routed database (`make repair-top`), then
-  its whole sign-off run.
-- Top setup: 107 endpoints, the worst from the hit router's stream entries
-  across the band to the clock control's quiet counters. Global routing had
-  left -0.6 ps, so the loss comes with the routed wires.
-- Top hold: input paths into the dispatcher's gated input registers at SS
-  (the minimum input delay counts from one register's clock pin, with no
-  common-path credit), and the engines' track outputs into the sorter's
-  late collect branches at FF.
-- Top clocks: 75 of 156 gated branches stay outside the 8 ps tolerance of
-  the branch balance, which sets the port skew at FF, and 7 ring registers
-  within 30 um of their leaf buffer keep a slow clock ramp.
-- Top slew: 48 pins in the hit router at SS, and 2 engine inputs over the
-  80 ps ramp limit of the engine views.
-- ECO engine: setup -20.9 ps on 14 endpoints through the new grant gates
-  (r16). The stage has been run again from the repaired engine, and its
-  sign-off run has not. The ECO top's sign-off run, the own checks of
-  the ECO revision (`make checks-eco`) and `make views` have not been run.
-- Release 1.0: `make signoff` from a clean checkout and `signoff run
-  --release` have not been run.
-- Flat timing: setup -61.4 ps at SS, the top's own miss, and hold -43.8 ps
-  at SS and -43.4 ps at FF, 11.8 and 15.4 ps worse flat than through the
-  engine's views. The cause of that difference is not yet found.
+- Top: the repaired top's detailed route, which stops with DRT-1231 on
+  flop pins without an access point (r18), then the whole sign-off run.
+  Until then the top's figures are those of r16, below.
+- Top setup (r16): 107 endpoints, the worst from the hit router's stream
+  entries across the band to the clock control's quiet counters. The
+  repair stage estimates +10.0 ps before its reroute (r18).
+- Top hold (r16): input paths into the dispatcher's gated input registers
+  at SS, and the engines' track outputs into the sorter's late collect
+  branches at FF. The repair stage estimates +5.0 ps before its reroute.
+- Top clocks (r16): port skew at FF from the `g_stream[3]` branch of the hit
+  ingest, fed from a leaf buffer 236 um away and behind a balance buffer, and
+  the ring's clock slew on one leaf's two distant groups and on
+  `overflow_q[7]`. The clock change that closes both on the r16 database
+  is not yet in the repair stage.
+- Top slew (r16): 48 pins in the hit router at SS, and 2 engine inputs over
+  the 80 ps ramp limit of the engine views. The repair stage leaves one pin
+  over before its reroute.
+- Flat timing (r16): setup -61.4 ps at SS, the top's own miss, and hold
+  -43.8 ps at SS and -43.4 ps at FF. Through the views, hold on paths that
+  the engines launch reads 15.4 ps (FF) to 27.4 ps (SS) too well, for the
+  reasons in the integration notes. The views' flow is not yet changed.
+- ECO top: its whole sign-off run and its own checks, after the base top's.
+  The ECO revision's power figures and `make views` have not been run.
+- Release 1.0: `make signoff` from a clean checkout of commit 632e230
+  ran up to the engine's detailed route, stopped once to give its memory
+  to the runs above and resumed. `signoff run --release` has not been
+  run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
@@ -191,7 +186,8 @@ It runs the lock, design, testbench, mutant and coverage checks of both
 levels, the lock, design and testbench checks of both ECO configurations,
 the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
-33 minutes on 6 cores in a clean clone (commit 0223799).
+28 minutes on 5 cores in a clean clone with an empty HOME (commit
+632e230).
 
     make signoff
 
