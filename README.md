@@ -21,8 +21,9 @@ own pictures are in runs/.
 The design is not signed off. Both engine revisions are: the whole
 sign-off runs of run r18 give SIGNOFF PASS on `sector_engine` (29 checks
 passed) and on `sector_engine_eco` (29 checks passed, frozen and
-equivalence among them), from the flow of commit 632e230. The top level
-has no sign-off run of its own build yet.
+equivalence among them), from the flow of commit 632e230. The top
+level's last whole sign-off run is that of r16 (SIGNOFF FAIL, 25 checks
+passed), made before its repair stage.
 
 In r18 the base engine's repair stage ran again with the reordered router
 start and gave the r17 result (one Vt swap on the `scan_en` input buffer,
