@@ -288,8 +288,16 @@ checks-eco:
 # Both revisions side by side: the base top's route (about 13 GB) and the
 # ECO engine's route (about 25 GB) fit together in 47 GB. The checks follow
 # the sign-off runs they read.
+#
+# The two chains run as two serial makes after the engine chain that they
+# share. Under make -j2 the flow's own make inherited the job slots and ran
+# the engine's fill step beside its detailed route, before the routed
+# database existed (ORD-0007 in the release run of r18).
 signoff:
-	-$(MAKE) --no-print-directory -j2 -k signoff-top signoff-engine-eco
+	-$(MAKE) --no-print-directory views-engine
+	-{ $(MAKE) --no-print-directory -k signoff-top & \
+	   $(MAKE) --no-print-directory signoff-engine-eco & \
+	   wait ; }
 	-$(MAKE) --no-print-directory signoff-top-eco
 	-$(MAKE) --no-print-directory -k checks
 	$(MAKE) --no-print-directory -k checks-eco

@@ -233,3 +233,23 @@ the ring's clock slew, and the views' change for flat hold, were evaluated
 in OpenSTA sessions only. The release's ``make signoff`` from a clean
 checkout resumed up to the engine's detailed route, and ``signoff run
 --release`` was not run.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit 632e230 built the engine to
+its detailed route and the top to its placement. The engine's route
+converged as in the main build (24,856 violations after the first pass,
+the same figures pass by pass), but the stage failed:
+
+.. code-block:: text
+
+   [ERROR ORD-0007] .../sector_engine/base/5_2_route.odb does not exist.
+   Error: fillcell.tcl, 16 ORD-0007
+   make[2]: *** [/opt/orfs/flow/Makefile:555: do-5_3_fillcell] Error 1
+
+The target ran its two chains under ``make -j2``, and the flow's own make
+inherited the job slots and ran the fill step beside the detailed route.
+The target now builds the shared engine chain first and then runs the two
+chains as two serial makes side by side. The release run was stopped at
+the landing, during the route's second run.

@@ -154,9 +154,10 @@ Open (each miss with its figure in signoff/pending):
 - ECO top: its whole sign-off run and its own checks, after the base top's.
   The ECO revision's power figures and `make views` have not been run.
 - Release 1.0: `make signoff` from a clean checkout of commit 632e230
-  ran up to the engine's detailed route, stopped once to give its memory
-  to the runs above and resumed. `signoff run --release` has not been
-  run.
+  ran up to the engine's detailed route, where the fill step ran beside
+  the route under `make -j2` and failed. The target now runs its chains as
+  serial makes side by side, and has not been run again. `signoff run
+  --release` has not been run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
