@@ -188,8 +188,8 @@ It runs the lock, design, testbench, mutant and coverage checks of both
 levels, the lock, design and testbench checks of both ECO configurations,
 the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
-28 minutes on 5 cores in a clean clone with an empty HOME (commit
-632e230).
+24 minutes on 15 cores in a clean clone with an empty HOME (commit
+dd38b4c).
 
     make signoff
 
