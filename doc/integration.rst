@@ -174,15 +174,23 @@ path of run r16 (``u_sector3/trk_data`` into the sorter's collect
 registers). Two effects of the views cause it. Each clock-to-output arc is
 taken from the late path behind the output, and the ASAP7 Liberty's pin
 capacitance ranges put the late path about 4% above the early one with no
-derate at all (9.1 ps at FF, 17.0 ps at SS). The views are also written
-after the engine has been timed in the same session, and every
-clock-to-output arc then keeps the output buffer's delay into the 5 fF port
+derate at all (9.1 ps at FF, 17.0 ps at SS). The views of run r16 were also
+written after the engine had been timed in the same session, and every
+clock-to-output arc then kept the output buffer's delay into the 5 fF port
 load of the views' SDC (6.2 ps at FF, 11.6 ps at SS), although the top adds
 its own load. A view written before any timing in its session, with an
 early derate of 0.912 on the eight engine instances in the top's timing
 through the views, came within 1.2 ps of flat timing at both corners on
-that path. Neither change is in the flow yet, so flat timing is the
-reference for hold on paths that the engines launch.
+that path.
+
+Both changes are in the flow from run r19. ``sector_engine_views.tcl``
+writes each model before any other timing in its session (the arc of
+``trk_data[83]`` at FF fell from 240.8 to 234.0 ps). The top's repair stage
+reads ``ilion_rm_repair.sdc``, which adds the early cell derate of 0.912 on
+the engine instances to the flow SDC, so that hold is repaired as flat
+timing reads it. The sign-off SDC keeps the derate of 0.95 everywhere: the
+derate is a repair margin, and flat timing stays the reference for hold on
+paths that the engines launch.
 
 The worst hold path through the views at SS in run r16 is an input path
 (``cand_data[39]`` into ``u_dispatcher/g_input[0].word[10]``), which reads

@@ -208,18 +208,27 @@ early-top: $(TOP_STAMPS)/synth.done
 # parasitics in a flow variant of its own, which the sign-off run and the
 # ECO revision then read. It also regroups the ring's clock leaves. The
 # flow SDC serves here, since it has no margins of its own and leaves the
-# shift paths free. The engines' views are read again, and their GDS is
-# merged into the repaired top.
+# shift paths free, with the engines' early derate of the repair SDC on
+# top. The engines' views are read again, and their GDS is merged into the
+# repaired top.
 .PHONY: repair-top
 
 TOP_REPAIR_PARASITICS := $(CURDIR)/build/signoff/ilion_rm.parasitics
 TOP_REPAIR_CORES      := 10
 # After detailed routing 48 pins of the hit router read up to 399 ps of
 # slew at SS (run r16), so nets within 15% of the limit are buffered too.
-TOP_REPAIR_SETTINGS    = REPAIR_SDC=$(CURDIR)/$(TOP_FLOW_SDC) REPAIR_SLEW_MARGIN=15 RING_LEAF_REACH=30
+# The repair SDC adds the engines' early derate to the flow SDC. The
+# incremental route stopped with DRT-1231 in run r18, so every wire is
+# routed again, and hold keeps 8 ps of margin for the new wires. The clock
+# ECO then moves the port registers' arrivals and splits slow clock pins.
+TOP_REPAIR_SDC        := constraints/ilion_rm_repair.sdc
+TOP_REPAIR_SETTINGS    = REPAIR_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) REPAIR_SLEW_MARGIN=15 RING_LEAF_REACH=30 \
+                         REPAIR_HOLD_MARGIN=8 REPAIR_REROUTE_ALL=1 \
+                         REPAIR_CLOCK_ECO=$(CURDIR)/flow/scripts/ilion_rm_clock_eco.tcl
 TOP_REPAIR_INPUTS     := flow/scripts/repair_routed.tcl \
                          flow/scripts/routed_route.tcl \
-                         $(TOP_FLOW_SDC) \
+                         flow/scripts/ilion_rm_clock_eco.tcl \
+                         $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC) \
                          $(wildcard build/sector_engine/views/sector_engine_*.lib)
 
 $(TOP_STAMPS)/repair.hash: HASH = $(call top_hash_of,$(TOP_REPAIR_INPUTS),echo $(TOP_REPAIR_CORES) $(TOP_REPAIR_SETTINGS))

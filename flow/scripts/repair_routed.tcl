@@ -286,8 +286,20 @@ report_stage "after setup repair"
 # With the sign-off parasitics read here, hold slack matched sign-off's
 # within 2 ps (run r13), so a small margin serves and the reroute stays
 # small.
-log_cmd repair_timing -hold -hold_margin 5 -verbose
+#
+# REPAIR_HOLD_MARGIN (default 5 ps) is larger where every wire is routed
+# again below (REPAIR_REROUTE_ALL), since the new wires move hold as well.
+set hold_margin [expr {[env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 5}]
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage "after hold repair"
+
+# An optional clock change on the repaired tree (REPAIR_CLOCK_ECO names the
+# script), after the repairs, since none of them would see what it changes.
+# It checks its own work against the slacks of this session.
+if {[env_var_exists_and_non_empty REPAIR_CLOCK_ECO]} {
+  source $::env(REPAIR_CLOCK_ECO)
+  report_stage "after the clock ECO"
+}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
@@ -360,6 +372,25 @@ foreach net [$block getNets] {
   }
 }
 puts "Repair nets: [dict size $dirty] changed, $unwired of them only unwired"
+
+# With REPAIR_REROUTE_ALL = 1 every signal wire is destroyed and routed again
+# from the guides. The top's incremental route stopped with DRT-1231 (a
+# flop pin without access point, on a net not changed) at the start and
+# again in pass 2, each time on another pin, and each retry began again at
+# pass 0 (run r18). The top's first route from guides ended clean.
+if {[env_var_equals REPAIR_REROUTE_ALL 1]} {
+  set kept [dict size $dirty]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set dirty [$net getName] $net
+  }
+  puts "Repair nets: all [dict size $dirty] signal nets routed again ($kept changed)"
+}
+
+# The legalized, globally routed database before detailed routing, for
+# diagnosis of a route that stops (names are the session's plain ones).
+orfs_write_db $::env(RESULTS_DIR)/7_repair_placed.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill

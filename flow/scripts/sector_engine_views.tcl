@@ -27,6 +27,13 @@ if {$stage eq "6_final"} {
 }
 set_propagated_clock [all_clocks]
 
+# The model is written before any other timing in the session. Written
+# after report_checks, every clock-to-output arc kept the output buffer's
+# delay into the 5 fF port load of the views' SDC (6.2 ps at FF, 11.6 ps
+# at SS on u_sector3/trk_data in run r16), although the top adds its own
+# load, and hold from the engines read better through the views than flat.
+write_timing_model -library_name sector_engine_$corner $out_dir/sector_engine_$corner.lib.tmp
+
 # Mean latency of the engine's registers, which the top's tree allows for
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -37,8 +44,6 @@ puts $handle [format "%s %.1f" $corner $latency]
 close $handle
 
 report_checks -path_delay min_max -format end -group_path_count 5
-
-write_timing_model -library_name sector_engine_$corner $out_dir/sector_engine_$corner.lib.tmp
 
 # Input ramps
 # The model's setup and hold arcs are scalars, taken at the ramp of the
