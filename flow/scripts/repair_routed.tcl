@@ -252,12 +252,27 @@ if {[env_var_exists_and_non_empty RING_LEAF_REACH]} {
   report_stage "after ring leaves"
 }
 
+# An optional clock change on the routed tree (REPAIR_CLOCK_ECO names the
+# script). It comes before the repairs, so that hold and setup repair time
+# the registers at their new arrivals. Placed after hold repair in run r19,
+# its bypass of a balance buffer left 32 registers about 48 ps earlier and
+# the paths that they launch into the hit router at -24 ps of hold at SS.
+# The bypassed branch's new net keeps its old extraction, which has no node
+# for the gate's clock pin, so hold repair may add buffers there that a
+# fresh extraction would not need.
+if {[env_var_exists_and_non_empty REPAIR_CLOCK_ECO]} {
+  source $::env(REPAIR_CLOCK_ECO)
+  report_stage "after the clock ECO"
+  set clock_changed 1
+}
+
 # After replace_cell or an edit of the database, repair_design stopped with
 # EST-0104 (inconsistent parasitics state). Estimating and reading the
 # parasitics again clears it. A Vt swap leaves every net's pins as they
 # were. The ring's changed nets keep their old parasitics, and its new
 # nets are estimated.
-if {[info exists any_swapped] || [llength $relocated] > 0 || ([info exists ring_buffers] && $ring_buffers > 0)} {
+if {[info exists any_swapped] || [info exists clock_changed] || [llength $relocated] > 0 ||
+    ([info exists ring_buffers] && $ring_buffers > 0)} {
   log_cmd estimate_parasitics -placement
   read_signoff_parasitics
   report_stage "after the parasitics are read again"
@@ -292,14 +307,6 @@ report_stage "after setup repair"
 set hold_margin [expr {[env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 5}]
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage "after hold repair"
-
-# An optional clock change on the repaired tree (REPAIR_CLOCK_ECO names the
-# script), after the repairs, since none of them would see what it changes.
-# It checks its own work against the slacks of this session.
-if {[env_var_exists_and_non_empty REPAIR_CLOCK_ECO]} {
-  source $::env(REPAIR_CLOCK_ECO)
-  report_stage "after the clock ECO"
-}
 
 # ----------------------------------------------------------------------------
 # Placement of new and resized cells
