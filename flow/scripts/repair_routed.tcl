@@ -380,20 +380,6 @@ foreach net [$block getNets] {
 }
 puts "Repair nets: [dict size $dirty] changed, $unwired of them only unwired"
 
-# With REPAIR_REROUTE_ALL = 1 every signal wire is destroyed and routed again
-# from the guides. The top's incremental route stopped with DRT-1231 (a
-# flop pin without access point, on a net not changed) at the start and
-# again in pass 2, each time on another pin, and each retry began again at
-# pass 0 (run r18). The top's first route from guides ended clean.
-if {[env_var_equals REPAIR_REROUTE_ALL 1]} {
-  set kept [dict size $dirty]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    dict set dirty [$net getName] $net
-  }
-  puts "Repair nets: all [dict size $dirty] signal nets routed again ($kept changed)"
-}
 
 # The legalized, globally routed database before detailed routing, for
 # diagnosis of a route that stops (names are the session's plain ones).
@@ -404,8 +390,14 @@ orfs_write_db $::env(RESULTS_DIR)/7_repair_placed.odb
 # ----------------------------------------------------------------------------
 
 # With only Vt swaps no wire changes, and the fill stays.
+# With REPAIR_REROUTE_ALL = 1 every signal wire is routed again from the
+# guides, once the incremental global route of the changed nets has ended.
+# The top's incremental detailed route stopped with DRT-1231 (a flop pin
+# without access point, on a net not changed) at the start and again in
+# pass 2, each time on another pin, and each retry began again at pass 0
+# (run r18). The top's first route from guides ended clean.
 if {[dict size $dirty] > 0} {
-  route_changed_nets repair [dict values $dirty]
+  route_changed_nets repair [dict values $dirty] [env_var_equals REPAIR_REROUTE_ALL 1]
 } else {
   puts "Repair nets: none changed, no route"
 }

@@ -46,8 +46,10 @@ proc legalize_only {movable} {
 
 # Destroys the wires of the changed nets, ends the incremental global route
 # and routes them, then fills. The stem names the stage's reports
-# (7_STEM_route_drc.rpt).
-proc route_changed_nets {stem nets} {
+# (7_STEM_route_drc.rpt). With all_wires set, every other signal wire is
+# destroyed too once the global route has ended, and the detailed router
+# starts from the guides alone.
+proc route_changed_nets {stem nets {all_wires 0}} {
   set block [ord::get_db_block]
   set destroyed 0
   foreach net $nets {
@@ -60,6 +62,23 @@ proc route_changed_nets {stem nets} {
   puts "[llength $nets] nets changed, $destroyed wires destroyed"
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${stem}.rpt
+
+  # Destroyed before the incremental global route ends, every net counted
+  # as changed, and that route stopped with GRT-0232 (congestion) at the
+  # top in run r19. Destroyed after it, the guides of the unchanged nets
+  # stay those of the first global route.
+  if {$all_wires} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "All signal wires: $destroyed more destroyed, routed from the guides"
+  }
 
   set route_args [list \
     -output_drc $::env(REPORTS_DIR)/7_${stem}_route_drc.rpt \
