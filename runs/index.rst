@@ -346,6 +346,50 @@ means that the stage did not produce the figure.
      - --
      - --
 
+   * - r19a
+     - ilion_rm
+     - repair stage with the rebuilt engine views, the engines' early derate and the clock ECO after hold repair; stopped before detailed route, since the ECO's buffer bypass left hold at -24.0 ps
+     - 1,129 added
+     - +10.0 (before route)
+     - 0
+     - -24.0 (before route)
+     - --
+     - --
+     - --
+
+   * - r19b
+     - ilion_rm
+     - clock ECO before the repairs (976 hold buffers); every wire destroyed before the incremental global route ended, which stopped with GRT-0232
+     - 1,116 added
+     - +10.0 (before route)
+     - 0
+     - +8.0 (before route)
+     - GRT-0232
+     - --
+     - --
+
+   * - r19c
+     - ilion_rm
+     - as r19b, wires destroyed after the incremental global route; full detailed route, 10 passes; whole sign-off run, SIGNOFF FAIL (setup and slew)
+     - 51,322 placed (1,116 added)
+     - -27.3 (extracted)
+     - -0.117
+     - passes
+     - 0
+     - 0; sign-off DRC passes
+     - 184,925 (engines included)
+
+   * - r19d
+     - ilion_rm_eco
+     - r19c top with the ECO engine's views and GDS; whole sign-off run, SIGNOFF FAIL (setup, slew, one LVS short)
+     - --
+     - -27.3 (extracted)
+     - -0.117
+     - passes
+     - --
+     - sign-off DRC passes; LVS 1 short
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -370,3 +414,4 @@ The records below give the cause and the decision of each run.
 - *r16: fifth pass, replicated decrement enable, balanced top branches, new top grid* (r16_fifth_pass.rst)
 - *r17: repair stages in the chain, Vt swap of the engine's scan_en buffer* (r17_routed_repair.rst)
 - *r18: both engines signed off, the top's repair stage to its route* (r18_top_repair.rst)
+- *r19: the top's repair with the views fix, the clock ECO and a full reroute* (r19_top_closure.rst)

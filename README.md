@@ -11,43 +11,42 @@ PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
 <img src="runs/ilion_rm_routed.png" width="360" alt="routed top level">
 
-The routed top level (run r16), shown with its routing congestion: eight
-engines in two rows of four, with the top's logic in the band between the
-rows and its ports on the west, north, east and south edges. The engine's
-own pictures are in runs/.
+The routed top level after its repair stage (run r19), shown with its
+routing congestion: eight engines in two rows of four, with the top's logic
+in the band between the rows and its ports on the west, north, east and
+south edges. The engine's own pictures are in runs/.
 
 ## Status
 
 The design is not signed off. Both engine revisions are: the whole
 sign-off runs of run r18 give SIGNOFF PASS on `sector_engine` (29 checks
 passed) and on `sector_engine_eco` (29 checks passed, frozen and
-equivalence among them), from the flow of commit 632e230. The top
-level's last whole sign-off run is that of r16 (SIGNOFF FAIL, 25 checks
-passed), made before its repair stage.
+equivalence among them). Their repair and ECO stages ran again in r19
+under the flow of commit 40985d7 and gave the same netlists, DEF and
+extraction, so those runs stand.
 
-In r18 the base engine's repair stage ran again with the reordered router
-start and gave the r17 result (one Vt swap on the `scan_en` input buffer,
-no route), with setup at +26.3 ps and hold at +8.2 ps. The ECO stage now
-swaps the Vt of cells on the lengthened grant paths with a 25 ps margin,
-which covers the gap between its placement estimates and the routed
-result. The ECO engine's setup went from -20.7 ps to +8.6 ps, with 123
-cells added, 0 moved and 29 resized.
+The top's repair stage ran to the end for the first time in r19 (flow of
+commit 40985d7), and its whole sign-off run (SIGNOFF FAIL) now has two
+misses left, against six in r16:
 
-The top's repair stage on the routed r16 top ran to the end of repair for
-the first time in r18, after two fixes to the stage (GRT-0703 at a buffer
-removal, and swapped cells left without wires). Before its reroute it
-estimates +10.0 ps of setup and +5.0 ps of hold, with 615 cells added.
-Its detailed route of the 1,359 changed nets did not finish: the router
-stops with DRT-1231 (a flop pin without an access point), and the stage's
-retry starts it again from its first pass. That route, and then the whole
-sign-off runs of the top and of the ECO top, are the next steps.
+- setup at SS: -27.3 ps on 18 of 17,101 endpoints (-0.117 ns in all), from
+  the hit router's stream counters across the band to the clock control's
+  quiet counters;
+- slew: 3 pins over at every corner, `u_hit_router/wire17071/A` at
+  393.4 ps (limit 320 ps) and `u_sector5/hit_data[58]` at 87.9 ps (the
+  views' limit is 80 ps).
 
-The cause of the port skew miss and of the ring's clock slew is known,
-and a clock change on the routed top that closes both was evaluated in an
-OpenSTA session on the r16 database, but it is not yet in the flow. The
-difference between flat hold timing and hold through the engine's views is
-explained in the integration notes (section 8). Every other top figure
-below is still from r16.
+Hold, port skew and the clock-pin slew now pass at every corner, and IR
+drop, DRC, LVS, routing, equivalence and the other checks pass. The
+repair stage added 1,116 cells, of them 976 hold buffers, and changed the
+clock on the port registers and the ring's slow clock pins; every wire was
+then routed again from the guides in 10 passes to 0 violations. The run
+record is runs/r19_top_closure.rst.
+
+The ECO revision's top (the same layout with the ECO engine's views) reads
+the same setup and slew misses, and its LVS finds one short between the
+inside of `u_sector5` and the top's net `u_hit_router/net23534`, which the
+base top does not have. Its cause is not yet known.
 
 ## Targets and measured results
 
