@@ -158,7 +158,8 @@ extraction) reads setup -27.3 ps at SS, as through the views, and hold
 (through the views the worst hold is +6.1 ps, 7.9 ps from the flat
 figure, against 11.8 to 15.4 ps in r16). Scan shift (top and engine
 chains) and four-state pass; channels 11.070 um; SLVT 20.03% of the
-whole design; summed static IR drop 0.34% + 1.54% = 1.87% (limit 2.5%).
+whole design; summed static IR drop 0.34% + 1.54% = 1.87% (limit 2.5%); idle
+standard-cell power 4.35% of full load (8.86 of 203.79 mW, limit 15%).
 
 Two whole top runs and ``make checks`` beside each other were ended by
 the kernel's OOM killer (one sign-off process held 13 GB); the two whole

@@ -51,8 +51,10 @@ base top does not have. Its cause is not yet known.
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r18 come from the flow of commit 632e230 and rows marked
-r16 from the flow of commits 3fb6ce8 and 0223799 (sign-off figures in
+row. Rows marked r19 come from the flow of commit 40985d7 (records in
+commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
+engine results the r19 flow reproduced, and rows marked r16 from the flow
+of commits 3fb6ce8 and 0223799 (sign-off figures in
 runs/signoff.csv). The testbench, mutant and coverage
 figures come from the CI run of commit 0223799. A dash means that the
 figure does not exist yet.
@@ -70,27 +72,28 @@ figure does not exist yet.
 | Engine cells | 152,000 | 75,733 synthesized | r16, signoff size |
 | Engine die area | 22,400 um2 | 22,161 um2 | r16, signoff goals |
 | Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, scan-shift-engine |
-| Four-state simulation, final netlists | no unknown control output | engine and top pass | r16, four-state-engine, four-state-top |
-| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r16, scan-shift-top |
-| Top setup, func, SS, extracted | 0 ps | -61.4 ps (107 endpoints, -1.65 ns in all) | r16, signoff slack |
-| Top hold | 0 ps | -32.0 ps at SS (43), -19.4 ps at TT (80), -28.0 ps at FF (158) | r16, signoff slack |
-| Top slew | 320 ps; 80 ps at engine inputs | 399.4 ps on 48 pins at SS; 92.7 ps on 2 engine inputs at TT and FF | r16, signoff electrical |
-| Top port skew | 52 ps | 55.8 ps at SS (4 of 864), 53.0 ps at TT (24), 61.5 ps at FF (32) | r16, signoff clocks |
-| Top clock slew, TT | 60 ps | 85.2 ps on 7 ring registers | r16, signoff clocks |
-| Top static IR drop | 1.9% | 1.52% (VDD), 1.21% (VSS) | r16, signoff ir |
-| Top LVS, routing | clean | passes | r16, signoff lvs, routing |
-| Top detailed routing | no violation | 0 after 12 passes | r16 |
+| Four-state simulation, final netlists | no unknown control output | engine and top pass | r19, four-state-engine, four-state-top |
+| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r19, scan-shift-top |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed (setup and slew missed) | r19, whole run |
+| Top setup, func, SS, extracted | 0 ps | -27.3 ps (18 of 17,101 endpoints, -0.117 ns in all) | r19, signoff slack |
+| Top hold | 0 ps | +6.1 ps, passes at every corner | r19, signoff slack |
+| Top slew | 320 ps; 80 ps at engine inputs | 393.4 ps at `u_hit_router/wire17071/A` and 87.9 ps at `u_sector5/hit_data[58]` (3 pins at every corner) | r19, signoff electrical |
+| Top port skew | 52 ps | passes at every corner | r19, signoff clocks |
+| Top clock slew, TT | 60 ps | passes | r19, signoff clocks |
+| Top static IR drop | 1.9% | 1.54% (VDD) | r19, signoff ir |
+| Top LVS, routing | clean | passes | r19, signoff lvs, routing |
+| Top detailed routing | no violation | 0 after 10 passes (every wire routed again after repair) | r19 |
 | Top global routing overflow | none | none, 852,797 um | r16 |
-| Channels between engines | at most 12 um | 11.070 um | r16, check-utilization |
-| SLVT share, whole design | at most 32% | 20.05% (engine 20.28%, top 17.10%) | r16, check-slvt |
-| Top DRC | no class beyond a stock block's | passes | r16, signoff drc |
-| IR shares added | 2.5% | 1.86% (engine 0.34%, top 1.52%) | r16, check-ir-share |
-| Flat timing, whole hierarchy | 0 ps | setup -61.4 ps (func SS); hold -43.8 ps (SS), -43.4 ps (FF); shift setup met | r16, flat-timing |
-| Idle standard-cell power | 15% of full load | 4.34% (8.85 of 203.75 mW, typical corner) | r16, idle-power |
+| Channels between engines | at most 12 um | 11.070 um | r19, check-utilization |
+| SLVT share, whole design | at most 32% | 20.03% | r19, check-slvt |
+| Top DRC | no class beyond a stock block's | passes | r19, signoff drc |
+| IR shares added | 2.5% | 1.87% (engine 0.34%, top 1.54%) | r19, check-ir-share |
+| Flat timing, whole hierarchy | 0 ps | setup -27.3 ps (func SS); hold -1.8 ps (SS) and -0.9 ps (FF) on one endpoint each, both modes; shift setup met | r19, flat-timing |
+| Idle standard-cell power | 15% of full load | 4.35% (8.86 of 203.79 mW, typical corner) | r19, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Gate-level runs | all pass | 22 of 22 (engine and top) | r16, signoff gatesim |
+| Gate-level runs | all pass | passes (engine r18, top r19) | signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
 | Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
@@ -100,6 +103,7 @@ figure does not exist yet.
 | ECO engine hold | 0 ps | +8.1 ps | r18, signoff slack of sector_engine_eco |
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, four-state-engine of the ECO revision |
+| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: the base top's setup and slew misses, 1 LVS short at `u_sector5`, frozen and its goal stopped (tool) | r19, whole run of ilion_rm_eco |
 
 ## What is closed and what is open
 
@@ -115,48 +119,48 @@ Closed:
 - Engine, ECO revision: SIGNOFF PASS in its whole run (r18), with 123
   cells added and none moved. Its scan shift and four-state checks pass
   (r18).
-- Top: placement, clock tree, routing and GDS (r16), with IR drop, DRC,
-  LVS, routing, rtl, equivalence, gatesim, power, grid, SDC and mutant
-  checks passing in its whole run. Its scan shift, four-state, SLVT,
-  channel, IR share and idle power checks pass (r16).
+- Top: repair stage on the routed top, with the clock change on the port
+  registers and the ring's slow clock pins and a route of every wire (r19).
+  Hold, port skew, clock-pin slew, IR drop, DRC, LVS, routing, rtl,
+  equivalence, gatesim, power, grid, SDC and mutant checks pass in its
+  whole run. Its scan shift, four-state, SLVT, channel, IR share and idle
+  power checks pass (r19).
 - Power note (doc/power.rst) for the base revision.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`).
-- The cause of the difference between flat hold timing and hold through
-  the engine's views (integration notes, section 8).
+- The difference between flat hold timing and hold through the engine's
+  views: cause found, views now written before any timing, and an early
+  derate on the engines in the top's repair (integration notes, section
+  8). Flat hold went from -43.8 ps to -1.8 ps (r19).
 - The project's own checks exist as make targets and have each been seen to
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- Top: the repaired top's detailed route, which stops with DRT-1231 on
-  flop pins without an access point (r18), then the whole sign-off run.
-  Until then the top's figures are those of r16, below.
-- Top setup (r16): 107 endpoints, the worst from the hit router's stream
-  entries across the band to the clock control's quiet counters. The
-  repair stage estimates +10.0 ps before its reroute (r18).
-- Top hold (r16): input paths into the dispatcher's gated input registers
-  at SS, and the engines' track outputs into the sorter's late collect
-  branches at FF. The repair stage estimates +5.0 ps before its reroute.
-- Top clocks (r16): port skew at FF from the `g_stream[3]` branch of the hit
-  ingest, fed from a leaf buffer 236 um away and behind a balance buffer, and
-  the ring's clock slew on one leaf's two distant groups and on
-  `overflow_q[7]`. The clock change that closes both on the r16 database
-  is not yet in the repair stage.
-- Top slew (r16): 48 pins in the hit router at SS, and 2 engine inputs over
-  the 80 ps ramp limit of the engine views. The repair stage leaves one pin
-  over before its reroute.
-- Flat timing (r16): setup -61.4 ps at SS, the top's own miss, and hold
-  -43.8 ps at SS and -43.4 ps at FF. Through the views, hold on paths that
-  the engines launch reads 15.4 ps (FF) to 27.4 ps (SS) too well, for the
-  reasons in the integration notes. The views' flow is not yet changed.
-- ECO top: its whole sign-off run and its own checks, after the base top's.
-  The ECO revision's power figures and `make views` have not been run.
+- Top setup (r19): -27.3 ps on 18 endpoints, from the hit router's stream
+  counters across the band to the clock control's quiet counters. The
+  repair stage estimated +10.0 ps before its reroute of every wire. A
+  Vt-swap ECO on the routed database, timed with the sign-off parasitics,
+  is the next step.
+- Top slew (r19): 3 pins at every corner, one in the hit router at 393.4 ps
+  and one engine input (`u_sector5/hit_data[58]`) at 87.9 ps against the
+  views' 80 ps.
+- Flat timing (r19): the same setup miss, and hold -1.8 ps at SS and
+  -0.9 ps at FF on one endpoint each.
+- ECO top (r19): the base top's misses, and one LVS short between the
+  inside of `u_sector5` and the top's net `u_hit_router/net23534` with the
+  ECO engine's GDS merged, cause not yet found. Its frozen check and the
+  goal on added and moved cells stop because its database is the base
+  top's byte for byte; they are pending with a 'tool:' reason, and cmp of
+  the two databases and netlists stands in. Its own checks
+  (`make checks-eco`), the ECO revision's power figures and `make views`
+  have not been run on the r19 top.
 - Release 1.0: `make signoff` from a clean checkout of commit 632e230
   ran up to the engine's detailed route, where the fill step ran beside
   the route under `make -j2` and failed. The target now runs its chains as
   serial makes side by side, and has not been run again. `signoff run
-  --release` has not been run.
+  --release` has not been run. Two whole top runs beside `make checks`
+  were ended by the OOM killer in r19 (one sign-off process held 13 GB).
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
