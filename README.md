@@ -191,8 +191,8 @@ It runs the lock, design, testbench, mutant and coverage checks of both
 levels, the lock, design and testbench checks of both ECO configurations,
 the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
-24 minutes on 15 cores in a clean clone with an empty HOME (commit
-dd38b4c).
+23 minutes on 15 cores in a clean clone with an empty HOME (commit
+682d7fa).
 
     make signoff
 
