@@ -11,15 +11,15 @@ TOP_ECO_RESULT := $(TOP_WORK)/results/asap7/ilion_rm/eco
 # ECO revision of the top
 # ----------------------------------------------------------------------------
 
-# The top is frozen in the ECO revision. Its repaired routed database is
+# The top is frozen in the ECO revision. Its closed routed database is
 # copied unchanged into a variant of its own, and the GDS is merged again
 # with the ECO engine's GDS view.
 eco-top: $(TOP_STAMPS)/eco.done
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/repair.done $(ENGINE_STAMPS)/views_eco.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/closure.done $(ENGINE_STAMPS)/views_eco.done
 	rm -rf $(TOP_ECO_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/eco
 	mkdir -p $(TOP_ECO_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/eco
-	cd $(TOP_REPAIR_RESULT) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef $(TOP_ECO_RESULT)/
+	cd $(TOP_CLOSURE_RESULT) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef $(TOP_ECO_RESULT)/
 	cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO_RESULT)/
 	$(TOP_ORFS) FLOW_VARIANT=eco ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) do-gds
 	touch $@
@@ -46,8 +46,8 @@ handoff_copy = rm -rf $(HANDOFF)/$(1) && \
 
 views: views-base views-eco
 
-views-base: $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/repair.done
-	$(call handoff_copy,base,$(ENGINE_VIEWS),$(TOP_REPAIR_RESULT))
+views-base: $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/closure.done
+	$(call handoff_copy,base,$(ENGINE_VIEWS),$(TOP_CLOSURE_RESULT))
 
 views-eco: $(ENGINE_STAMPS)/views_eco.done $(TOP_STAMPS)/eco.done
 	$(call handoff_copy,eco,$(ENGINE_ECO_VIEWS),$(TOP_ECO_RESULT))

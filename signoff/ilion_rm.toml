@@ -13,10 +13,11 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
-# The routed top is signed off after its repair stage, which writes a
-# flow variant of its own. The base variant is judged with -D variant=base.
+# The routed top is signed off after its closure stage, which writes a
+# flow variant of its own after the repair stage's. Earlier variants are
+# judged with -D variant=repair or -D variant=base.
 [vars]
-variant = "repair"
+variant = "closure"
 
 [files]
 synth = "build/ilion_rm/synth.v"

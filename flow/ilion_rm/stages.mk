@@ -245,3 +245,43 @@ $(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(ENGINE_STAMPS)/views.done 
 	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=repair \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Top level: closure ECO on the repaired database
+# ----------------------------------------------------------------------------
+
+# The repaired top is extracted as sign-off extracts it, and a last ECO in
+# a flow variant of its own obstructs each engine's full outline on M1 to
+# M6 and routes the nets found inside it again, splits the long wires whose
+# pins are over their slew limit, and takes the last setup paths by faster
+# twins of their cells. The sign-off run, the checks and the ECO revision
+# read this variant.
+.PHONY: closure-top
+
+TOP_CLOSURE_RESULT      := $(TOP_WORK)/results/asap7/ilion_rm/closure
+TOP_CLOSURE_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_repair
+TOP_CLOSURE_CORES       := 10
+# A setup margin of 15 ps covers the nets that are routed again, and the
+# hold guard is taken with the repair SDC's early derate on the engines.
+# As in the repair stage, every wire is routed again from the guides.
+TOP_CLOSURE_SETTINGS     = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
+                           CLOSURE_HOLD_GUARD=5 CLOSURE_PIN_BUFFER=BUFx4f_ASAP7_75t_L \
+                           CLOSURE_REROUTE_ALL=1
+TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
+                           flow/scripts/routed_route.tcl \
+                           $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
+
+$(TOP_STAMPS)/closure.hash: HASH = $(call top_hash_of,$(TOP_CLOSURE_INPUTS),echo $(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS))
+
+closure-top: $(TOP_STAMPS)/closure.done
+
+$(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
+	signoff run signoff/ilion_rm.toml -D variant=repair --only parasitics --out $(TOP_CLOSURE_PARASITICS)
+	rm -rf $(TOP_CLOSURE_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/closure
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) \
+	  CLOSURE_PARASITICS=$(TOP_CLOSURE_PARASITICS)/parasitics \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=closure \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
+	touch $@

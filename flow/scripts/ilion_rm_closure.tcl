@@ -1,0 +1,497 @@
+# ============================================================================
+# ilion_rm_closure.tcl : keep-out, slew and setup ECO on the repaired top
+# ============================================================================
+
+source [file join [file dirname [info script]] routed_route.tcl]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc report_stage {title} {
+  puts "Closure $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "Closure $title: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# ----------------------------------------------------------------------------
+# Repaired database
+# ----------------------------------------------------------------------------
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir [file join $::env(WORK_HOME) results $::env(PLATFORM) $::env(DESIGN_NICKNAME) repair]
+log_cmd read_db $source_dir/6_final.odb
+set block [ord::get_db_block]
+
+# Escaped slashes in tree names are made plain for the sign-off
+# parasitics, and restored before the database is written (as in the
+# repair stage).
+set escaped {}
+foreach kind {Inst Net} {
+  foreach object [$block get${kind}s] {
+    set name [$object getName]
+    if {[regsub -all {\\/} $name / plain]} {
+      $object rename $plain
+      lappend escaped $kind $plain $name
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+log_cmd estimate_parasitics -placement
+sta::set_path_divider |
+log_cmd read_spef -corner slow $::env(CLOSURE_PARASITICS)/SS.spef
+log_cmd read_spef -corner fast $::env(CLOSURE_PARASITICS)/FF.spef
+sta::set_path_divider /
+
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(CLOSURE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_stage "before closure"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pin_map]
+
+# ----------------------------------------------------------------------------
+# Keep-out over the engines' outlines
+# ----------------------------------------------------------------------------
+
+# The engine's abstract obstructs M1 to M6 over its core only, and leaves
+# the 1.08 um between core and outline open on three sides. The top routed
+# 173 signal nets there, clock feeds and scan-in lines along the south edge
+# among them, and the engine routes there too: the ECO engine's wires met
+# the top's net u_hit_router/net23534 inside u_sector5 (one LVS short, run
+# r19). Each engine's outline is therefore obstructed in full at the top,
+# and the nets inside it are routed again.
+
+# Outline box minus the box that the master obstructs, as rectangles
+proc margin_rectangles {inst layer_name} {
+  set master [$inst getMaster]
+  set covered {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+      set covered [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+    }
+  }
+  set outline [$inst getBBox]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set left   [$outline xMin]
+  set bottom [$outline yMin]
+  if {$covered eq ""} {
+    return [list [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]]
+  }
+  lassign $covered x0 y0 x1 y1
+  set orient [$inst getOrient]
+  if {$orient in {MY R180}} {
+    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+  }
+  if {$orient in {MX R180}} {
+    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+  }
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 982 "[$inst getName] has orientation $orient"
+  }
+  set x0 [expr {$left + $x0}]
+  set x1 [expr {$left + $x1}]
+  set y0 [expr {$bottom + $y0}]
+  set y1 [expr {$bottom + $y1}]
+  set rectangles {}
+  foreach rectangle [list \
+      [list [$outline xMin] [$outline yMin] $x0 [$outline yMax]] \
+      [list $x1 [$outline yMin] [$outline xMax] [$outline yMax]] \
+      [list $x0 [$outline yMin] $x1 $y0] \
+      [list $x0 $y1 $x1 [$outline yMax]]] {
+    lassign $rectangle a b c d
+    if {$c > $a && $d > $b} { lappend rectangles $rectangle }
+  }
+  return $rectangles
+}
+
+set engine_layers {M1 M2 M3 M4 M5 M6}
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend engines $inst }
+}
+if {[llength $engines] != 8} {
+  utl::error FLW 983 "[llength $engines] engine instances, 8 expected"
+}
+
+set margins {}
+foreach inst $engines {
+  foreach layer_name $engine_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach rectangle [margin_rectangles $inst $layer_name] {
+      lassign $rectangle a b c d
+      odb::dbObstruction_create $block $layer $a $b $c $d
+      lappend margins [list $layer_name $a $b $c $d]
+    }
+  }
+}
+puts "Closure keep-out: [llength $margins] obstructions over [llength $engines] engine outlines"
+
+# Segments of a net's wire as {layer x0 y0 x1 y1}. After a via the path
+# goes on in the via's top layer.
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set layer ""
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+        $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        lappend segments [list $layer {*}$last {*}$point]
+      }
+      set last $point
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [[$via getTopLayer] getName]
+    }
+  }
+  return $segments
+}
+
+# Signal nets with a wire segment inside an engine's margin, by name
+proc nets_in_margins {margins} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
+      if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+      foreach margin $margins {
+        lassign $margin margin_layer a b c d
+        if {$layer eq $margin_layer && $x1 > $a && $x0 < $c && $y1 > $b && $y0 < $d} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $found [$net getName]]} break
+    }
+  }
+  return $found
+}
+
+# The incremental router has to see every edit below, and the resizer's
+# Vt swaps stopped with signal 11 in the router's callback when it had not
+# been started. A swapped cell's nets can lose their wires under it, and
+# are then routed again with the rest.
+log_cmd global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Setup by threshold voltage
+# ----------------------------------------------------------------------------
+
+# The repaired top misses setup by up to 27 ps on its extracted wires, on
+# paths whose cells are mostly RVT. A faster twin keeps the footprint and
+# the pins, so no wire changes.
+log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint \
+  -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp -verbose
+
+# A faster cell also shortens the short paths through it. Swaps that leave
+# a hold slack under the guard at the cell's output are undone.
+set hold_guard $::env(CLOSURE_HOLD_GUARD)
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend swapped $name
+  }
+}
+set undone 0
+foreach name $swapped {
+  set cell [get_cells $name]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $output] != 1} {
+    utl::error FLW 980 "Vt swap of $name, a cell without exactly one output"
+  }
+  if {[get_property $output slack_min] < $hold_guard} {
+    replace_cell $cell [dict get $masters $name]
+    incr undone
+  }
+}
+puts "Closure Vt: [llength $swapped] cells swapped, $undone of them undone for hold"
+
+foreach name $swapped {
+  regsub {_75t_[A-Z]+$} [dict get $masters $name] {} old_footprint
+  regsub {_75t_[A-Z]+$} [[[$block findInst $name] getMaster] getName] {} new_footprint
+  if {$old_footprint ne $new_footprint} {
+    utl::error FLW 981 "$name changed from [dict get $masters $name] to another footprint"
+  }
+}
+
+report_stage "after Vt swaps"
+
+
+set margin_nets [nets_in_margins $margins]
+puts "Closure keep-out: [dict size $margin_nets] signal nets with wires inside engine outlines"
+
+# ----------------------------------------------------------------------------
+# Slew on long routed nets
+# ----------------------------------------------------------------------------
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
+    utl::error FLW 984 "slew violations, none read from the violator report"
+  }
+  return [lsort -unique $pins]
+}
+
+# The wire point nearest to the centre of a pin
+proc pin_point {iterm points} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $point]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > 2000} {
+    utl::error FLW 985 "no wire point within 2 um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lindex $best 1]
+}
+
+# Points of a routed net's path from one pin to another, in order
+proc route_path {net from to} {
+  set segments [wire_segments [$net getWire]]
+  set neighbours [dict create]
+  foreach segment $segments {
+    lassign $segment layer x0 y0 x1 y1
+    dict lappend neighbours "$x0 $y0" "$x1 $y1"
+    dict lappend neighbours "$x1 $y1" "$x0 $y0"
+  }
+  set start [pin_point $from [dict keys $neighbours]]
+  set goal  [pin_point $to [dict keys $neighbours]]
+  set previous [dict create $start ""]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue point]
+    if {$point eq $goal} break
+    foreach next [dict get $neighbours $point] {
+      if {![dict exists $previous $next]} {
+        dict set previous $next $point
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $previous $goal]} {
+    utl::error FLW 986 "[$net getName]: no wire path between its pins"
+  }
+  set path [list $goal]
+  while {[dict get $previous [lindex $path 0]] ne ""} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  return $path
+}
+
+proc inside_engine {x y engines} {
+  foreach inst $engines {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point of a path at the given fraction of its length, or the nearest
+# point of it outside every engine
+proc point_along {path fraction engines} {
+  set length 0
+  set previous ""
+  foreach point $path {
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    }
+    set previous $point
+  }
+  set target [expr {$fraction * $length}]
+  set step 1000
+  set best ""
+  set travelled 0
+  set previous ""
+  foreach point $path {
+    if {$previous eq ""} {
+      set previous $point
+      continue
+    }
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set offset 0} {$offset <= $span} {incr offset $step} {
+      set share [expr {$span == 0 ? 0.0 : double($offset) / $span}]
+      set x [expr {round($x0 + ($x1 - $x0) * $share)}]
+      set y [expr {round($y0 + ($y1 - $y0) * $share)}]
+      if {[inside_engine $x $y $engines]} continue
+      set distance [expr {abs($travelled + $offset - $target)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    set travelled [expr {$travelled + $span}]
+    set previous $point
+  }
+  if {$best eq ""} {
+    utl::error FLW 987 "no point of the path lies outside the engines"
+  }
+  return [lrange $best 1 2]
+}
+
+# A pin over its limit on a long wire is fixed by a buffer on the wire.
+# At an engine pin (80 ps in the views) the buffer stands next to the pin
+# and drives only the last micrometres, and its own input takes the slow
+# ramp against the 320 ps limit of a cell. Between two cells the buffer,
+# a copy of the driver, splits the route at its middle, at the nearest
+# point outside the engines. A Vt twin cannot help here: the drivers are
+# BUFx16f and BUFx24 cells, and the ramp comes from the wire.
+set added {}
+set split_nets {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    utl::error FLW 988 "slew violator $name is not an input pin"
+  }
+  set load_iterm [sta::sta_to_db_pin $pin]
+  set net [$load_iterm getNet]
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    utl::error FLW 989 "slew violator $name: net [$net getName] is not a two-pin net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver_iterm $iterm }
+  }
+  set load_inst [$load_iterm getInst]
+  if {[[$load_inst getMaster] isBlock]} {
+    set fraction 1.0
+    set master_name $::env(CLOSURE_PIN_BUFFER)
+  } else {
+    set fraction 0.5
+    set master_name [[[$driver_iterm getInst] getMaster] getName]
+  }
+  set path [route_path $net $driver_iterm $load_iterm]
+  lassign [point_along $path $fraction $engines] x y
+
+  set index [llength $added]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] closure_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block closure_net_$index]
+  $load_iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $load_iterm connect $new_net
+  lappend added $buffer
+  lappend split_nets $net $new_net
+  puts [format "Closure slew: %s on %s, %s at (%.1f, %.1f) um" $name [$net getName] $master_name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# ----------------------------------------------------------------------------
+# Placement of new cells
+# ----------------------------------------------------------------------------
+
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - [llength $added])}]
+puts "Closure cells: [llength $added] added,\
+  [expr {[llength $swapped] - $undone}] Vt swapped, $removed removed"
+
+if {[llength $added] > 0} {
+  log_cmd remove_fillers
+  legalize_only $added
+}
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+
+set dirty $margin_nets
+foreach net $split_nets {
+  dict set dirty [$net getName] $net
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $dirty [$net getName]]} {
+    dict set dirty [$net getName] $net
+    incr unwired
+  }
+}
+puts "Closure nets: [dict size $dirty] to route, $unwired of them only unwired"
+
+orfs_write_db $::env(RESULTS_DIR)/8_closure_placed.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+# With CLOSURE_REROUTE_ALL = 1 every signal wire is routed again from the
+# guides. Routed incrementally, the top's detailed route stopped with
+# DRT-1231 on u_track_sorter/g_lane[3].lane_word[44] (as in run r18), and
+# its retry read 46,728 violations after the first pass, against 29,416
+# for a route of every wire in run r19.
+route_changed_nets closure [dict values $dirty] [env_var_equals CLOSURE_REROUTE_ALL 1]
+
+set left_inside [nets_in_margins $margins]
+if {[dict size $left_inside] > 0} {
+  utl::error FLW 990 "[dict size $left_inside] nets still have wires inside engine outlines,\
+    first [lindex [dict keys $left_inside] 0]"
+}
+puts "Closure keep-out: no signal wire inside an engine outline"
+
+foreach {kind plain name} $escaped {
+  set object [$block find$kind $plain]
+  if {$object ne "NULL"} {
+    $object rename $name
+  }
+}
+
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
