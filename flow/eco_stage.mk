@@ -17,6 +17,7 @@ ENGINE_ECO_ORFS = $(ENGINE_ORFS) WORK_HOME=$(ENGINE_ECO_WORK) NUM_CORES=3 \
 
 ENGINE_ECO_INPUTS := flow/scripts/sector_engine_eco.tcl \
                      flow/scripts/routed_route.tcl \
+                     flow/scripts/outline_keep_out.tcl \
                      flow/scripts/sector_engine_legalize.tcl
 
 .PHONY: eco-synth-engine eco-engine views-engine-eco
@@ -54,10 +55,13 @@ $(ENGINE_ECO_STAMPS)/synth.done: $(ENGINE_ECO_STAMPS)/synth.hash
 # The stage edits the repaired base engine's 6_final.odb with the help of
 # the base variant's 1_2_yosys.v, so a rebuilt or repaired base starts it
 # again.
-$(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/repair.done $(ENGINE_ECO_STAMPS)/synth.done $(ENGINE_STAMPS)/eco.hash
+# The top's abstract of the engine bounds the ECO's wires.
+$(ENGINE_STAMPS)/eco.done: $(ENGINE_STAMPS)/repair.done $(ENGINE_ECO_STAMPS)/synth.done $(ENGINE_STAMPS)/eco.hash \
+                           $(TOP_ENGINE_LEF)
 	rm -rf $(ENGINE_ECO_RESULT) $(ENGINE_WORK)/logs/asap7/sector_engine/eco \
 	  $(ENGINE_WORK)/reports/asap7/sector_engine/eco
 	$(ENGINE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 ECO_NETLIST=$(ENGINE_ECO_NETLIST) ECO_START_VARIANT=repair \
+	  ECO_ABSTRACT_LEF=$(TOP_ENGINE_LEF) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/sector_engine_eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ENGINE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 SKIP_REPORT_METRICS=1 do-6_report do-gds
 	touch $@

@@ -251,10 +251,8 @@ $(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(ENGINE_STAMPS)/views.done 
 # ----------------------------------------------------------------------------
 
 # The repaired top is extracted as sign-off extracts it, and a last ECO in
-# a flow variant of its own obstructs each engine's full outline on M1 to
-# M6 and routes the nets found inside it again, splits the long wires whose
-# pins are over their slew limit, and takes the last setup paths by faster
-# twins of their cells. The sign-off run, the checks and the ECO revision
+# a flow variant of its own splits the long wires whose pins are over their
+# slew limit and takes the last setup paths by faster twins of their cells. The sign-off run, the checks and the ECO revision
 # read this variant.
 .PHONY: closure-top
 
@@ -263,11 +261,14 @@ TOP_CLOSURE_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_repair
 TOP_CLOSURE_CORES       := 10
 # A setup margin of 15 ps covers the nets that are routed again, and the
 # hold guard is taken with the repair SDC's early derate on the engines.
-# As in the repair stage, every wire is routed again from the guides.
+# As in the repair stage, every wire is routed again from the guides. The
+# keep-out over the engines' outlines left 18 shorts against it in run r20,
+# and the ECO stage keeps the engine inside its abstract instead.
 TOP_CLOSURE_SETTINGS     = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
                            CLOSURE_HOLD_GUARD=5 CLOSURE_PIN_BUFFER=BUFx4f_ASAP7_75t_L \
-                           CLOSURE_REROUTE_ALL=1
+                           CLOSURE_REROUTE_ALL=1 CLOSURE_KEEP_OUT=0
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
+                           flow/scripts/outline_keep_out.tcl \
                            flow/scripts/routed_route.tcl \
                            $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 

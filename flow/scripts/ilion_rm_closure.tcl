@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] routed_route.tcl]
+source [file join [file dirname [info script]] outline_keep_out.tcl]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -71,12 +72,16 @@ set pins_before [net_pin_map]
 # ----------------------------------------------------------------------------
 
 # The engine's abstract obstructs M1 to M6 over its core only, and leaves
-# the 1.08 um between core and outline open on three sides. The top routed
+# the 1.08 um between core and outline open on three sides. The top routes
 # 173 signal nets there, clock feeds and scan-in lines along the south edge
-# among them, and the engine routes there too: the ECO engine's wires met
-# the top's net u_hit_router/net23534 inside u_sector5 (one LVS short, run
-# r19). Each engine's outline is therefore obstructed in full at the top,
-# and the nets inside it are routed again.
+# among them. The ECO engine's wires met the top's net
+# u_hit_router/net23534 there (one LVS short, run r19), and the ECO stage
+# now keeps the engine inside its abstract instead.
+#
+# With CLOSURE_KEEP_OUT = 1 each engine's whole outline is obstructed here
+# and the nets inside it are routed again. In run r20 the route of every
+# wire then ended with 18 shorts against the obstructions after 56 passes
+# (via stacks to M7 over the engines at their edges), so the option is off.
 
 # Outline box minus the box that the master obstructs, as rectangles
 proc margin_rectangles {inst layer_name} {
@@ -94,7 +99,7 @@ proc margin_rectangles {inst layer_name} {
   set left   [$outline xMin]
   set bottom [$outline yMin]
   if {$covered eq ""} {
-    return [list [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]]
+    return [list [list $layer_name [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]]
   }
   lassign $covered x0 y0 x1 y1
   set orient [$inst getOrient]
@@ -111,16 +116,7 @@ proc margin_rectangles {inst layer_name} {
   set x1 [expr {$left + $x1}]
   set y0 [expr {$bottom + $y0}]
   set y1 [expr {$bottom + $y1}]
-  set rectangles {}
-  foreach rectangle [list \
-      [list [$outline xMin] [$outline yMin] $x0 [$outline yMax]] \
-      [list $x1 [$outline yMin] [$outline xMax] [$outline yMax]] \
-      [list $x0 [$outline yMin] $x1 $y0] \
-      [list $x0 $y1 $x1 [$outline yMax]]] {
-    lassign $rectangle a b c d
-    if {$c > $a && $d > $b} { lappend rectangles $rectangle }
-  }
-  return $rectangles
+  return [box_less_box $layer_name [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] [list $x0 $y0 $x1 $y1]]
 }
 
 set engine_layers {M1 M2 M3 M4 M5 M6}
@@ -135,67 +131,15 @@ if {[llength $engines] != 8} {
 set margins {}
 foreach inst $engines {
   foreach layer_name $engine_layers {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    foreach rectangle [margin_rectangles $inst $layer_name] {
-      lassign $rectangle a b c d
-      odb::dbObstruction_create $block $layer $a $b $c $d
-      lappend margins [list $layer_name $a $b $c $d]
-    }
+    lappend margins {*}[margin_rectangles $inst $layer_name]
   }
 }
-puts "Closure keep-out: [llength $margins] obstructions over [llength $engines] engine outlines"
-
-# Segments of a net's wire as {layer x0 y0 x1 y1}. After a via the path
-# goes on in the via's top layer.
-proc wire_segments {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set segments {}
-  set layer ""
-  set last ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
-        $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
-      set layer [[$decoder getLayer] getName]
-      set last ""
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$last ne ""} {
-        lappend segments [list $layer {*}$last {*}$point]
-      }
-      set last $point
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-      set layer [[$via getTopLayer] getName]
-    }
-  }
-  return $segments
-}
-
-# Signal nets with a wire segment inside an engine's margin, by name
-proc nets_in_margins {margins} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach segment [wire_segments $wire] {
-      lassign $segment layer x0 y0 x1 y1
-      if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
-      if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
-      foreach margin $margins {
-        lassign $margin margin_layer a b c d
-        if {$layer eq $margin_layer && $x1 > $a && $x0 < $c && $y1 > $b && $y0 < $d} {
-          dict set found [$net getName] $net
-          break
-        }
-      }
-      if {[dict exists $found [$net getName]]} break
-    }
-  }
-  return $found
+puts "Closure keep-out: [llength $margins] rectangles beside the engines' cores,\
+  [dict size [nets_in_rectangles $margins]] signal nets with wires there"
+if {[env_var_equals CLOSURE_KEEP_OUT 1]} {
+  obstruct_rectangles $margins
+} else {
+  set margins {}
 }
 
 # The incremental router has to see every edit below, and the resizer's
@@ -251,8 +195,10 @@ foreach name $swapped {
 report_stage "after Vt swaps"
 
 
-set margin_nets [nets_in_margins $margins]
-puts "Closure keep-out: [dict size $margin_nets] signal nets with wires inside engine outlines"
+set margin_nets [nets_in_rectangles $margins]
+if {[llength $margins] > 0} {
+  puts "Closure keep-out: [dict size $margin_nets] signal nets to route out of the engines' outlines"
+}
 
 # ----------------------------------------------------------------------------
 # Slew on long routed nets
@@ -478,12 +424,14 @@ orfs_write_db $::env(RESULTS_DIR)/8_closure_placed.odb
 # for a route of every wire in run r19.
 route_changed_nets closure [dict values $dirty] [env_var_equals CLOSURE_REROUTE_ALL 1]
 
-set left_inside [nets_in_margins $margins]
-if {[dict size $left_inside] > 0} {
-  utl::error FLW 990 "[dict size $left_inside] nets still have wires inside engine outlines,\
-    first [lindex [dict keys $left_inside] 0]"
+if {[llength $margins] > 0} {
+  set left_inside [nets_in_rectangles $margins]
+  if {[dict size $left_inside] > 0} {
+    utl::error FLW 990 "[dict size $left_inside] nets still have wires inside engine outlines,\
+      first [lindex [dict keys $left_inside] 0]"
+  }
+  puts "Closure keep-out: no signal wire inside an engine outline"
 }
-puts "Closure keep-out: no signal wire inside an engine outline"
 
 foreach {kind plain name} $escaped {
   set object [$block find$kind $plain]

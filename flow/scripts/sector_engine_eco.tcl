@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] routed_route.tcl]
+source [file join [file dirname [info script]] outline_keep_out.tcl]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -287,6 +288,35 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [net_pin_map]
+
+# ----------------------------------------------------------------------------
+# Keep-out beside the core
+# ----------------------------------------------------------------------------
+
+# The top is placed with the engine's floorplan abstract, which obstructs
+# M1 to M6 over the core only, and routes its own wires beside it. The
+# ECO's route had put about 100 wire shapes there, and one met a top wire
+# in the ECO top's LVS (run r19). The die outside the abstract's
+# obstruction is therefore obstructed on those layers before the route.
+set abstract [read_text $::env(ECO_ABSTRACT_LEF)]
+if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\M} $abstract match obstructions]} {
+  utl::error FLW 992 "no OBS section in $::env(ECO_ABSTRACT_LEF)"
+}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set keep_out {}
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  if {![regexp "LAYER $layer_name ;\\s*RECT\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s*;" \
+      $obstructions match x0 y0 x1 y1]} {
+    utl::error FLW 993 "no $layer_name obstruction in $::env(ECO_ABSTRACT_LEF)"
+  }
+  set covered [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+  lappend keep_out {*}[box_less_box $layer_name $die_box $covered]
+}
+obstruct_rectangles $keep_out
+set outside [nets_in_rectangles $keep_out]
+puts "ECO keep-out: [llength $keep_out] rectangles beside the core,\
+  [dict size $outside] signal nets of the base route with wires there"
 
 log_cmd global_route -start_incremental
 
@@ -764,7 +794,14 @@ foreach net [$block getNets] {
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
-route_changed_nets eco $dirty
+route_changed_nets eco [concat $dirty [dict values $outside]]
+
+set left_outside [nets_in_rectangles $keep_out]
+if {[dict size $left_outside] > 0} {
+  utl::error FLW 994 "[dict size $left_outside] nets have wires beside the core,\
+    first [lindex [dict keys $left_outside] 0]"
+}
+puts "ECO keep-out: no signal wire beside the core"
 
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
