@@ -163,6 +163,17 @@ SDC of both levels           ``*_func.sdc``,             the sdc and constrained
                              ``*_shift.sdc``             of both sign-off runs
 ===========================  ==========================  ================================
 
+The engine's LEF obstructs M1 to M6 over the engine's core only, which
+leaves the 1.08 um between core and outline open on the three sides
+without pins, and the top routes there (173 signal nets in run r19). The
+engine must therefore keep its own wires inside the obstruction. The base
+engine has two nets whose M3 wires pass it by 0.03 to 0.07 um
+(``u_writer/net11141`` and ``u_writer/net11158``, east side); the top's DRC
+and LVS with the merged GDS are the check that no top wire meets them. The
+ECO stage obstructs the die outside the abstract's obstruction before its
+route, since its first route put about 100 wire shapes there and one met a
+top wire (run r19).
+
 Every data input of the engine's Liberty views carries ``max_transition``
 of 80 ps. The views' setup and hold arcs are scalars, taken at the ramp of a
 BUFx4 driver (12 to 14 ps at SS), so the top must keep the ramps at the

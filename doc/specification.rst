@@ -693,7 +693,9 @@ clock control and ring. A strip along the west edge holds the hit ingest and
 one along the east edge the track output registers. Candidates enter through
 the middle channel from the north edge, and clock, reset, ring and scan from
 the south edge. The top routes signals on M1 to M7 and straps power on M7 to
-M9 over the engines.
+M9 over the engines. The engine's abstract obstructs M1 to M6 over its
+core, and the top may route in the 1.08 um between core and outline, so the
+engine keeps its own wires inside the obstruction.
 
 The grid over the engines is sized from their current, 55.5 mW each at full
 load (about 79 mA at 0.7 V, run r15). The M7 straps are 0.544 um wide at a

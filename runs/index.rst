@@ -390,6 +390,28 @@ means that the stage did not produce the figure.
      - sign-off DRC passes; LVS 1 short
      - --
 
+   * - r20a
+     - ilion_rm
+     - closure stage with the keep-out over the engines' outlines: 116 Vt twins, 3 slew splits, 172 nets out of the outlines; incremental detailed route stopped with DRT-1231 and was stopped after the retry's first pass
+     - 3 added
+     - +5.6 (extracted, before route)
+     - 0
+     - +4.8 (before route)
+     - --
+     - 46,728 after pass 1
+     - --
+
+   * - r20b
+     - ilion_rm
+     - as r20a, every wire routed again from the guides; stopped after 56 passes with 18 shorts against the keep-out, which is then turned off
+     - 3 added
+     - +5.6 (extracted, before route)
+     - 0
+     - +4.8 (before route)
+     - --
+     - 18
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -415,3 +437,4 @@ The records below give the cause and the decision of each run.
 - *r17: repair stages in the chain, Vt swap of the engine's scan_en buffer* (r17_routed_repair.rst)
 - *r18: both engines signed off, the top's repair stage to its route* (r18_top_repair.rst)
 - *r19: the top's repair with the views fix, the clock ECO and a full reroute* (r19_top_closure.rst)
+- *r20: the top's closure ECO and the engine's keep-out beside its core* (r20_top_closure_eco.rst)
