@@ -261,12 +261,15 @@ TOP_CLOSURE_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_repair
 TOP_CLOSURE_CORES       := 10
 # A setup margin of 15 ps covers the nets that are routed again, and the
 # hold guard is taken with the repair SDC's early derate on the engines.
-# As in the repair stage, every wire is routed again from the guides. The
-# keep-out over the engines' outlines left 18 shorts against it in run r20,
-# and the ECO stage keeps the engine inside its abstract instead.
+# The Vt twins are chosen in a first run and swapped by odb in the second,
+# which keeps their wires, so only the nets split for slew are routed
+# again, incrementally. The keep-out over the engines' outlines left 18
+# shorts against it in run r20, and the ECO stage keeps the engine inside
+# its abstract instead.
 TOP_CLOSURE_SETTINGS     = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
                            CLOSURE_HOLD_GUARD=5 CLOSURE_PIN_BUFFER=BUFx4f_ASAP7_75t_L \
-                           CLOSURE_REROUTE_ALL=1 CLOSURE_KEEP_OUT=0
+                           CLOSURE_REROUTE_ALL=0 CLOSURE_KEEP_OUT=0 \
+                           CLOSURE_VT_LIST=$(TOP_CLOSURE_RESULT)/8_closure_vt.txt
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
                            flow/scripts/outline_keep_out.tcl \
                            flow/scripts/routed_route.tcl \
@@ -279,6 +282,9 @@ closure-top: $(TOP_STAMPS)/closure.done
 $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 	signoff run signoff/ilion_rm.toml -D variant=repair --only parasitics --out $(TOP_CLOSURE_PARASITICS)
 	rm -rf $(TOP_CLOSURE_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/closure
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) \
+	  CLOSURE_PARASITICS=$(TOP_CLOSURE_PARASITICS)/parasitics CLOSURE_STEP=select \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure_select
 	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) \
 	  CLOSURE_PARASITICS=$(TOP_CLOSURE_PARASITICS)/parasitics \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure

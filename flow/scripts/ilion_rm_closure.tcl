@@ -16,6 +16,17 @@ proc report_stage {title} {
     [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+# Signal nets of two or more pins without a wire
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
 # ----------------------------------------------------------------------------
 # Repaired database
 # ----------------------------------------------------------------------------
@@ -142,47 +153,85 @@ if {[env_var_equals CLOSURE_KEEP_OUT 1]} {
   set margins {}
 }
 
-# The incremental router has to see every edit below, and the resizer's
-# Vt swaps stopped with signal 11 in the router's callback when it had not
-# been started. A swapped cell's nets can lose their wires under it, and
-# are then routed again with the rest.
-log_cmd global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Setup by threshold voltage
 # ----------------------------------------------------------------------------
 
 # The repaired top misses setup by up to 27 ps on its extracted wires, on
 # paths whose cells are mostly RVT. A faster twin keeps the footprint and
-# the pins, so no wire changes.
-log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint \
-  -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-  -skip_buffer_removal -skip_last_gasp -verbose
+# the pins, so no wire changes. The stage runs twice. The first run
+# (CLOSURE_STEP = select) lets the resizer choose the twins on the
+# extracted route and writes them to CLOSURE_VT_LIST. Under the resizer
+# 353 nets of swapped cells lost their wires (run r20), and were then
+# routed again with the rest. The second run reads the routed database
+# afresh and swaps the listed cells by odb alone, which keeps every wire,
+# so that only the nets that the slew buffers split are routed again.
+set vt_list $::env(CLOSURE_VT_LIST)
+set unwired_before [unwired_nets]
+if {[env_var_equals CLOSURE_STEP select]} {
+  # The resizer stopped with signal 11 in the global router's callback
+  # when the incremental global route had not been started.
+  log_cmd global_route -start_incremental
+  log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint \
+    -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -verbose
 
-# A faster cell also shortens the short paths through it. Swaps that leave
-# a hold slack under the guard at the cell's output are undone.
-set hold_guard $::env(CLOSURE_HOLD_GUARD)
+  # A faster cell also shortens the short paths through it. Swaps that
+  # leave a hold slack under the guard at the cell's output are undone.
+  set hold_guard $::env(CLOSURE_HOLD_GUARD)
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend swapped $name
+    }
+  }
+  set undone 0
+  foreach name $swapped {
+    set cell [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1} {
+      utl::error FLW 980 "Vt swap of $name, a cell without exactly one output"
+    }
+    if {[get_property $output slack_min] < $hold_guard} {
+      replace_cell $cell [dict get $masters $name]
+      incr undone
+    }
+  }
+  puts "Closure Vt: [llength $swapped] cells swapped, $undone of them undone for hold"
+  report_stage "after Vt swaps"
+  puts "Closure Vt: [expr {[llength [unwired_nets]] - [llength $unwired_before]}] nets lost their wires under the resizer"
+
+  set handle [open $vt_list w]
+  foreach name $swapped {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {$master ne [dict get $masters $name]} {
+      puts $handle "$name $master"
+    }
+  }
+  close $handle
+  puts "Closure Vt: list written to $vt_list"
+  exit
+}
+
 set swapped {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend swapped $name
+set handle [open $vt_list]
+foreach line [split [string trim [read $handle]] \n] {
+  if {[llength $line] != 2} {
+    utl::error FLW 995 "unreadable line in $vt_list: $line"
   }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 996 "Vt list: no cell $name or master $master_name"
+  }
+  $inst swapMaster $master
+  lappend swapped $name
 }
+close $handle
 set undone 0
-foreach name $swapped {
-  set cell [get_cells $name]
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength $output] != 1} {
-    utl::error FLW 980 "Vt swap of $name, a cell without exactly one output"
-  }
-  if {[get_property $output slack_min] < $hold_guard} {
-    replace_cell $cell [dict get $masters $name]
-    incr undone
-  }
-}
-puts "Closure Vt: [llength $swapped] cells swapped, $undone of them undone for hold"
 
 foreach name $swapped {
   regsub {_75t_[A-Z]+$} [dict get $masters $name] {} old_footprint
@@ -191,8 +240,15 @@ foreach name $swapped {
     utl::error FLW 981 "$name changed from [dict get $masters $name] to another footprint"
   }
 }
-
+set lost [expr {[llength [unwired_nets]] - [llength $unwired_before]}]
+if {$lost != 0} {
+  utl::error FLW 997 "$lost nets lost their wires under the Vt swaps"
+}
+puts "Closure Vt: [llength $swapped] cells swapped by odb, every wire kept"
 report_stage "after Vt swaps"
+
+# The incremental router has to see every edit below.
+log_cmd global_route -start_incremental
 
 
 set margin_nets [nets_in_rectangles $margins]
