@@ -412,6 +412,39 @@ means that the stage did not produce the figure.
      - 18
      - --
 
+   * - r21a
+     - sector_engine
+     - rebuilt from a clean checkout to its views and repair stage; route, timing, views and repair repeat r16 and r18; whole sign-off run SIGNOFF PASS
+     - 75,733
+     - +26.3 (extracted)
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 22,161
+
+   * - r21b
+     - sector_engine_eco
+     - ECO stage with the engine kept inside its abstract (2 base nets moved out of the strip), route 1,256 to 0 violations in 4 passes; whole sign-off run SIGNOFF PASS
+     - 123 added
+     - +7.5 (extracted)
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 22,161
+
+   * - r21c
+     - ilion_rm
+     - rebuilt from a clean checkout through global routing; detailed route not started
+     - 49,523 placed
+     - -66.6 (global route, scan_out[0])
+     - -0.097
+     - +15.0
+     - none, 847,789 um
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -438,3 +471,4 @@ The records below give the cause and the decision of each run.
 - *r18: both engines signed off, the top's repair stage to its route* (r18_top_repair.rst)
 - *r19: the top's repair with the views fix, the clock ECO and a full reroute* (r19_top_closure.rst)
 - *r20: the top's closure ECO and the engine's keep-out beside its core* (r20_top_closure_eco.rst)
+- *r21: both levels rebuilt from a clean checkout, the ECO engine inside its abstract* (r21_rebuild.rst)

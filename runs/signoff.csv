@@ -42,7 +42,7 @@ sector_engine,excepted_endpoints,0
 sector_engine,exceptions,2
 sector_engine,hold_slack_ns,0.008229
 sector_engine,period_ns,1.04
-sector_engine,power_mw,55.6922
+sector_engine,power_mw,55.6923
 sector_engine,setup_slack_ns,0.026268
 sector_engine,synth_cells,75733
 sector_engine,timed_endpoints,39733
@@ -59,8 +59,8 @@ sector_engine_eco,excepted_endpoints,0
 sector_engine_eco,exceptions,2
 sector_engine_eco,hold_slack_ns,0.008117
 sector_engine_eco,period_ns,1.04
-sector_engine_eco,power_mw,55.7157
-sector_engine_eco,setup_slack_ns,0.008552
+sector_engine_eco,power_mw,55.7162
+sector_engine_eco,setup_slack_ns,0.007534
 sector_engine_eco,synth_cells,75823
 sector_engine_eco,timed_endpoints,39733
-sector_engine_eco,wire_length_um,480909
+sector_engine_eco,wire_length_um,480905

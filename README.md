@@ -21,13 +21,16 @@ south edges. The engine's own pictures are in runs/.
 The design is not signed off. Both engine revisions are: the whole
 sign-off runs of run r18 give SIGNOFF PASS on `sector_engine` (29 checks
 passed) and on `sector_engine_eco` (29 checks passed, frozen and
-equivalence among them). Their repair and ECO stages ran again in r19
-under the flow of commit 40985d7 and gave the same netlists, DEF and
-extraction, so those runs stand.
+equivalence among them). Run r21 rebuilt both engines from a clean
+checkout of commit 19b15dc in an empty build folder: the base engine
+repeated the route, timing and views of r18, and the ECO engine now keeps
+its wires inside the engine's abstract. Their whole sign-off runs of r21
+give SIGNOFF PASS again (27 and 28 checks passed; the lock check was not
+applicable in that clone), and scan shift and
+four-state simulation pass on both netlists.
 
-The top's repair stage ran to the end for the first time in r19 (flow of
-commit 40985d7), and its whole sign-off run (SIGNOFF FAIL) now has two
-misses left, against six in r16:
+The top's last whole sign-off run is that of run r19 (flow of commit
+40985d7), SIGNOFF FAIL with two misses:
 
 - setup at SS: -27.3 ps on 18 of 17,101 endpoints (-0.117 ns in all), from
   the hit router's stream counters across the band to the clock control's
@@ -36,23 +39,33 @@ misses left, against six in r16:
   393.4 ps (limit 320 ps) and `u_sector5/hit_data[58]` at 87.9 ps (the
   views' limit is 80 ps).
 
-Hold, port skew and the clock-pin slew now pass at every corner, and IR
-drop, DRC, LVS, routing, equivalence and the other checks pass. The
-repair stage added 1,116 cells, of them 976 hold buffers, and changed the
-clock on the port registers and the ring's slow clock pins; every wire was
-then routed again from the guides in 10 passes to 0 violations. The run
-record is runs/r19_top_closure.rst.
+Hold, port skew and the clock-pin slew pass at every corner, and IR drop,
+DRC, LVS, routing, equivalence and the other checks pass (record
+runs/r19_top_closure.rst).
 
-The ECO revision's top (the same layout with the ECO engine's views) reads
-the same setup and slew misses, and its LVS finds one short between the
-inside of `u_sector5` and the top's net `u_hit_router/net23534`, which the
-base top does not have. Its cause is not yet known.
+Run r20 added a closure stage after the top's repair stage. On the
+extracted r19 route it took the setup estimate to +5.6 ps by 116 faster
+Vt twins and
+split the three slow wires with a buffer each, but its route did not end:
+with the engines' outlines kept out it stopped at 18 shorts after 56
+passes. The same run found the cause of the ECO top's LVS short: the
+engine's abstract leaves 1.08 um beside its core open, the top routes
+there, and the ECO engine's route had put wires there too. The ECO stage
+now keeps the engine inside its abstract (record
+runs/r20_top_closure_eco.rst). The closure stage now swaps the twins by
+odb, which keeps their wires, and routes only the split nets (commit
+371d7e4); it has not yet run.
+
+The r20 databases were lost with their machine. In run r21 the top was
+rebuilt through global routing; its route, repair and closure stages have not
+yet run in that build (record runs/r21_rebuild.rst).
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r19 come from the flow of commit 40985d7 (records in
-commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
+row. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
+commit 5dad5c9) in an empty build folder, rows marked r19 from the flow
+of commit 40985d7 (records in commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
 engine results the r19 flow reproduced, and rows marked r16 from the flow
 of commits 3fb6ce8 and 0223799 (sign-off figures in
 runs/signoff.csv). The testbench, mutant and coverage
@@ -61,9 +74,9 @@ figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, whole run |
-| Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r18, signoff slack |
-| Engine hold | 0 ps | +8.2 ps | r18, signoff slack |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r21: 27, lock not applicable in that clone) | r18, r21, whole run |
+| Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r18, r21, signoff slack |
+| Engine hold | 0 ps | +8.2 ps | r18, r21, signoff slack |
 | Engine slew | 320 ps | passes at every corner after a Vt swap (r16: 330.4 ps on 1 pin at SS) | r18, signoff electrical |
 | Engine DRC, LVS, router violations | none | passes, passes, 0 | r18, signoff drc, lvs, routing |
 | Engine static IR drop | 0.6% | 0.34% | r16, signoff ir |
@@ -71,7 +84,7 @@ figure does not exist yet.
 | Engine clock slew | 60 ps | passes | r16, signoff clocks |
 | Engine cells | 152,000 | 75,733 synthesized | r16, signoff size |
 | Engine die area | 22,400 um2 | 22,161 um2 | r16, signoff goals |
-| Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, scan-shift-engine |
+| Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, r21, scan-shift-engine |
 | Four-state simulation, final netlists | no unknown control output | engine and top pass | r19, four-state-engine, four-state-top |
 | Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r19, scan-shift-top |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed (setup and slew missed) | r19, whole run |
@@ -97,12 +110,12 @@ figure does not exist yet.
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
 | Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
-| ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | r18, whole run of sector_engine_eco |
-| ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, signoff frozen of sector_engine_eco |
-| ECO engine setup, func, SS | 0 ps | +8.6 ps (r16: -20.9 ps) | r18, signoff slack of sector_engine_eco |
-| ECO engine hold | 0 ps | +8.1 ps | r18, signoff slack of sector_engine_eco |
-| ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, scan-shift-engine of the ECO revision |
-| ECO engine four-state simulation | no unknown control output | passes | r18, four-state-engine of the ECO revision |
+| ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the engine inside its abstract (r18: 29 passed) | r21, whole run of sector_engine_eco |
+| ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, r21, signoff frozen of sector_engine_eco |
+| ECO engine setup, func, SS | 0 ps | +7.5 ps (r18: +8.6 ps, before the keep-out) | r21, signoff slack of sector_engine_eco |
+| ECO engine hold | 0 ps | +8.1 ps | r18, r21, signoff slack of sector_engine_eco |
+| ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
+| ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
 | ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: the base top's setup and slew misses, 1 LVS short at `u_sector5`, frozen and its goal stopped (tool) | r19, whole run of ilion_rm_eco |
 
 ## What is closed and what is open
@@ -114,11 +127,12 @@ Closed:
   reason from a report, the reference model and the two self-checking
   testbenches.
 - Constraints for both levels in the `func` and `shift` modes.
-- Engine, base revision: SIGNOFF PASS in its whole run (r18). Its scan
-  shift and four-state checks pass (r16, same netlist).
-- Engine, ECO revision: SIGNOFF PASS in its whole run (r18), with 123
-  cells added and none moved. Its scan shift and four-state checks pass
-  (r18).
+- Engine, base revision: SIGNOFF PASS in its whole run (r18, and again
+  in r21 from a clean checkout). Its scan shift and four-state checks pass
+  (r16, r21).
+- Engine, ECO revision: SIGNOFF PASS in its whole run (r18, and again in
+  r21 with the engine kept inside its abstract), with 123 cells added and
+  none moved. Its scan shift and four-state checks pass (r18, r21).
 - Top: repair stage on the routed top, with the clock change on the port
   registers and the ring's slow clock pins and a route of every wire (r19).
   Hold, port skew, clock-pin slew, IR drop, DRC, LVS, routing, rtl,
@@ -139,28 +153,33 @@ Closed:
 Open (each miss with its figure in signoff/pending):
 - Top setup (r19): -27.3 ps on 18 endpoints, from the hit router's stream
   counters across the band to the clock control's quiet counters. The
-  repair stage estimated +10.0 ps before its reroute of every wire. A
-  Vt-swap ECO on the routed database, timed with the sign-off parasitics,
-  is the next step.
+  closure stage estimated +5.6 ps by Vt twins on the extracted r19 route
+  (r20); its form that keeps the twins' wires has not yet run.
 - Top slew (r19): 3 pins at every corner, one in the hit router at 393.4 ps
   and one engine input (`u_sector5/hit_data[58]`) at 87.9 ps against the
-  views' 80 ps.
+  views' 80 ps. The cause is wire resistance (2,137 and 7,065 ohm), and the
+  closure stage splits each wire with a buffer (r20, not yet routed).
 - Flat timing (r19): the same setup miss, and hold -1.8 ps at SS and
   -0.9 ps at FF on one endpoint each.
 - ECO top (r19): the base top's misses, and one LVS short between the
   inside of `u_sector5` and the top's net `u_hit_router/net23534` with the
-  ECO engine's GDS merged, cause not yet found. Its frozen check and the
-  goal on added and moved cells stop because its database is the base
+  ECO engine's GDS merged. Its cause is found and the ECO stage changed
+  (r20, r21); the ECO top has not been built again. Its frozen check and
+  the goal on added and moved cells stop because its database is the base
   top's byte for byte; they are pending with a 'tool:' reason, and cmp of
   the two databases and netlists stands in. Its own checks
   (`make checks-eco`), the ECO revision's power figures and `make views`
-  have not been run on the r19 top.
-- Release 1.0: `make signoff` from a clean checkout of commit 632e230
-  ran up to the engine's detailed route, where the fill step ran beside
-  the route under `make -j2` and failed. The target now runs its chains as
-  serial makes side by side, and has not been run again. `signoff run
-  --release` has not been run. Two whole top runs beside `make checks`
-  were ended by the OOM killer in r19 (one sign-off process held 13 GB).
+  have not been run.
+- The base engine has two nets (`u_writer/net11141`, `u_writer/net11158`)
+  whose M3 wires pass the abstract's obstruction by 0.03 to 0.07 um. The
+  top's DRC and LVS with the merged GDS passed in r19; a top wire beside
+  them would not be seen by the top's router.
+- Release 1.0: run r21 is a rebuild from a clean checkout of commit
+  19b15dc, stage by stage, and has reached the top's global routing. On
+  this machine the stages take about twice as long as before, so the
+  top's route and repair stage (each a route of every wire, about 3 hours
+  here) and its closure need sessions of their own. `signoff run --release` has not
+  been run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
@@ -191,8 +210,8 @@ It runs the lock, design, testbench, mutant and coverage checks of both
 levels, the lock, design and testbench checks of both ECO configurations,
 the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
-23 minutes on 15 cores in a clean clone with an empty HOME (commit
-682d7fa).
+20 minutes on 15 cores in a clean clone with an empty HOME (commit
+5dad5c9).
 
     make signoff
 
