@@ -214,7 +214,10 @@ early-top: $(TOP_STAMPS)/synth.done
 .PHONY: repair-top
 
 TOP_REPAIR_PARASITICS := $(CURDIR)/build/signoff/ilion_rm.parasitics
-TOP_REPAIR_CORES      := 10
+# The engine stages have ended long before this stage, which routes every
+# wire again, so it takes 14 of the 15 cores. At 10 threads that route
+# peaked at 16.7 GB (run r19).
+TOP_REPAIR_CORES      := 14
 # After detailed routing 48 pins of the hit router read up to 399 ps of
 # slew at SS (run r16), so nets within 15% of the limit are buffered too.
 # The repair SDC adds the engines' early derate to the flow SDC. The
