@@ -445,6 +445,39 @@ means that the stage did not produce the figure.
      - --
      - --
 
+   * - r22a
+     - sector_engine
+     - second rebuild from a clean checkout to its views; route, timing, views and repair repeat r21; whole sign-off run SIGNOFF PASS
+     - 75,733
+     - +26.3 (extracted)
+     - 0
+     - +8.2
+     - --
+     - 0
+     - 22,161
+
+   * - r22b
+     - sector_engine_eco
+     - ECO stage in the second rebuild, route 1,256 to 0 violations in 5 passes; whole sign-off run SIGNOFF PASS
+     - 123 added
+     - +7.5 (extracted)
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 22,161
+
+   * - r22c
+     - ilion_rm
+     - second rebuild through detailed routing and the final report, 0 violations in 10 passes; repair stage started, not finished in this run
+     - 65,275 instances (15,744 taps)
+     - -31.5 (flow's extraction)
+     - -1.285
+     - -59.7
+     - none, 847,789 um
+     - 0
+     - 184,977 (engines included)
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -472,3 +505,4 @@ The records below give the cause and the decision of each run.
 - *r19: the top's repair with the views fix, the clock ECO and a full reroute* (r19_top_closure.rst)
 - *r20: the top's closure ECO and the engine's keep-out beside its core* (r20_top_closure_eco.rst)
 - *r21: both levels rebuilt from a clean checkout, the ECO engine inside its abstract* (r21_rebuild.rst)
+- *r22: second rebuild from a clean checkout, the top through detailed routing* (r22_rebuild.rst)

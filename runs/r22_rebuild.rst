@@ -1,0 +1,113 @@
+r22: second rebuild from a clean checkout, the top through detailed routing
+===========================================================================
+
+The build folder of run r21 was lost with its machine. Run r22 rebuilds
+the design again from a clean clone of commit a4dfab2 (flow of commit
+371d7e4) into an empty build folder, on 15 cores and 47 GB, with the
+stages run side by side as in r21. On this machine the stages took about
+the times of runs r13 to r16, half those of r21.
+
+Sector engine, both revisions
+-----------------------------
+
+The base engine went from synthesis to its views in 2 h 4 min on 8
+threads, 1 h 45 min of it to the final report. Its route, timing, repair
+and views repeat runs r16, r18 and r21:
+
+.. code-block:: text
+
+   routing passes    24856  4067  3053  97  1  1  0 (7 passes)
+   final report      worst slack max 26.27   worst slack min 8.23
+   views             register latency slow 254.1 ps, fast 160.5 ps
+
+The ECO stage took 42 minutes to its views (peak 25.5 GB) and repeats
+r21:
+
+.. code-block:: text
+
+   ECO keep-out: 18 rectangles beside the core, 2 signal nets of the base route with wires there
+   ECO cells: 123 added, 12 removed, 0 moved, 29 resized
+   Number of violations = 1256, 138, 145, 18, 0
+   ECO keep-out: no signal wire beside the core
+
+Both revisions were signed off again in whole runs on the rebuilt
+databases (``-j 5 --record``). Every figure equals r21, so
+runs/signoff.csv is unchanged. As in r21 the lock check reported itself
+not applicable in the clone, whose parent folder holds no lock.
+
+.. code-block:: text
+
+   SIGNOFF PASS sector_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+     setup_slack_ns=0.026268 hold_slack_ns=0.008229 power_mw=55.692
+   SIGNOFF PASS sector_engine_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+     setup_slack_ns=0.007534 hold_slack_ns=0.008117 power_mw=55.716 eco_cells_changed=123
+
+Scan shift (four chains of 1,946 and 1,947 flops, 7,787 in all) and
+four-state simulation pass on the final netlists of both revisions
+(``make scan-shift-engine four-state-engine``, and the same with the ECO
+netlist into build/checks/eco).
+
+Top level
+---------
+
+Synthesis, floorplan and placement ran beside the engine. The tree step
+(14 minutes) and global routing (41 minutes) repeat r21: 6,347 hold buffers
+in the tree step, no overflow at 847,789 um, 361 hold buffers and
+``scan_out[0]`` left at -66.6 ps on the global-route estimate. The global
+route step's time splits as follows:
+
+.. code-block:: text
+
+   Took 298 seconds: pin_access
+   Took 413 seconds: global_route ...
+   [INFO RSZ-0038] Inserted 1182 buffers in 482 nets.
+   Took 1031 seconds: repair_design -verbose
+   [INFO RSZ-0032] Inserted 361 hold buffers.
+   Took 442 seconds: repair_timing -setup_margin 0 -hold_margin 15 ...
+
+Detailed routing took 1 h 43 min on 12 threads (peak 15.0 GB) and ended
+with 0 violations and 0 antenna violations in 10 passes, as the route of
+every wire did in r19 (29,416 in the first pass there):
+
+.. code-block:: text
+
+   Number of violations = 28747, 6717, 5169, 553, 159, 92, 35, 5, 5, 0
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 759419 um.
+   Design area 184977 um^2 85% utilization.
+
+The flow's final report (flow SDC, the flow's own extraction) reads
+before the repair stage:
+
+.. code-block:: text
+
+   tns max -1285.03
+   wns max -31.52    u_clock_control/g_sector[3].quiet_count[1] to
+                     u_hit_router/g_sector[2].g_lane[0].lane_valid_q
+   hold    -59.70    u_dispatcher/g_sector[2].pin_word[0][30] to u_sector2
+   max slew          87 pins over 320 ps, worst wire19927/A at 452.4 ps
+
+These are the misses that the repair stage takes on with the sign-off
+extraction (r19 started from -61.4 ps and 48 slew pins). The repair
+stage was started after the final report (14 threads, commit a47870d)
+and had not finished when these records were written, so this run gives
+no figure of it.
+
+Open
+----
+
+The build folder holds the routed base top (``final.done``), both engine
+revisions with their views and sign-off stamps, and the engine checks.
+If it survives, the next stages are the top's repair (extraction, repair
+and a route of every wire, about 2 h 30 min), its closure (extraction, Vt
+selection, odb swap and an incremental route of the split nets), the whole
+sign-off runs of both top revisions, and the checks. If it is lost, the
+chain to this point takes about 4 h 50 min again.
+
+The global-route step spends 17 minutes in ``repair_design`` (1,182
+buffers in 482 nets) and 7 in ``repair_timing``, which ends on
+``scan_out[0]`` at -66.6 ps: the flow SDC times the engines' chain ends
+to the scan outputs at the core period, which no top cell can meet. A
+false path for setup to the scan outputs, as for the scan inputs, would
+save that time, but it is an input of the floorplan stage, so it waits for
+the next rebuild that starts there.

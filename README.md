@@ -56,15 +56,19 @@ runs/r20_top_closure_eco.rst). The closure stage now swaps the twins by
 odb, which keeps their wires, and routes only the split nets (commit
 371d7e4); it has not yet run.
 
-The r20 databases were lost with their machine. In run r21 the top was
-rebuilt through global routing; its route, repair and closure stages have not
-yet run in that build (record runs/r21_rebuild.rst).
+The r20 and r21 databases were lost with their machines. Run r22 rebuilt
+the design once more from a clean checkout of commit a4dfab2: both engine
+revisions repeat r21 to the figure and pass their whole sign-off runs,
+scan shift and four-state simulation again, and the top is routed with
+0 violations in 10 passes. Its repair, closure and sign-off stages have not
+yet run in that build (record runs/r22_rebuild.rst).
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
 row. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
-commit 5dad5c9) in an empty build folder, rows marked r19 from the flow
+commit 5dad5c9) in an empty build folder, whose engine figures the
+rebuild of run r22 (commit a4dfab2) repeated, rows marked r19 from the flow
 of commit 40985d7 (records in commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
 engine results the r19 flow reproduced, and rows marked r16 from the flow
 of commits 3fb6ce8 and 0223799 (sign-off figures in
@@ -174,12 +178,12 @@ Open (each miss with its figure in signoff/pending):
   whose M3 wires pass the abstract's obstruction by 0.03 to 0.07 um. The
   top's DRC and LVS with the merged GDS passed in r19; a top wire beside
   them would not be seen by the top's router.
-- Release 1.0: run r21 is a rebuild from a clean checkout of commit
-  19b15dc, stage by stage, and has reached the top's global routing. On
-  this machine the stages take about twice as long as before, so the
-  top's route and repair stage (each a route of every wire, about 3 hours
-  here) and its closure need sessions of their own. `signoff run --release` has not
-  been run.
+- Release 1.0: run r22 is a rebuild from a clean checkout of commit
+  a4dfab2, stage by stage, and has reached the top's detailed route and
+  final report in 4 h 50 min. The top's repair stage (a route of every
+  wire, about 2 h 30 min), its closure and the whole sign-off runs of both
+  top revisions (about 1 h 30 min each) remain. `signoff run --release`
+  has not been run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
