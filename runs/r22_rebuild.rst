@@ -20,8 +20,8 @@ and views repeat runs r16, r18 and r21:
    final report      worst slack max 26.27   worst slack min 8.23
    views             register latency slow 254.1 ps, fast 160.5 ps
 
-The ECO stage took 42 minutes to its views (peak 25.5 GB) and repeats
-r21:
+The ECO stage took 42 minutes to its views (peak 25.5 GB) and gives the
+cells and keep-out lines of r21:
 
 .. code-block:: text
 
