@@ -88,10 +88,39 @@ before the repair stage:
    max slew          87 pins over 320 ps, worst wire19927/A at 452.4 ps
 
 These are the misses that the repair stage takes on with the sign-off
-extraction (r19 started from -61.4 ps and 48 slew pins). The repair
-stage was started after the final report (14 threads, commit a47870d)
-and had not finished when these records were written, so this run gives
-no figure of it.
+extraction (r19 started from -61.4 ps and 48 slew pins). Repair stage
+------------
+
+The repair stage was started after the final report (14 threads, commit
+a47870d). Its extraction and repairs took 15 minutes, and its route of
+every wire had not ended when these records were written, so the figures
+below are the stage's estimates on the sign-off extraction, before the new
+route:
+
+.. code-block:: text
+
+   Repair before repair
+   worst slack max -31.52
+   worst slack min -55.93
+   Clock ECO: port registers before, fast -37.4 to +81.2 ps, slow -51.9 to +84.8 ps
+   Clock ECO: 4 cells given a Vt twin, 0 balance buffers removed, 2 registers moved
+   Clock ECO: port registers after bypasses, removed branches as predicted, fast -34.0 to +74.7 ps, slow -43.3 to +69.1 ps
+   [INFO RSZ-0032] Inserted 407 hold buffers.
+   Repair after hold repair
+   worst slack max -0.42
+   worst slack min 8.03
+   Repair after hold repair: 1 slew and 0 capacitance violations
+   Repair cells: 743 added, 78 resized, 153 Vt swapped, 1 moved, 0 removed
+
+Against r19 (+10.0 ps of setup, 976 hold buffers, 1,116 cells added) the
+stage reads -0.4 ps of setup and needs fewer hold buffers. The clock ECO
+found no balance buffer to remove this time: in r19 it removed
+``branch_delay_8`` ahead of the ``g_stream[3]`` gate and brought every port
+register within the 52 ps limit, while here the port registers still
+spread to +74.7 ps at FF after its Vt twins. Port skew is therefore
+expected to fail at sign-off on this tree. Which registers are late has
+not been read from this run; the ``g_stream[3]`` branch at the west edge,
+the late group of r18, is the first suspect.
 
 Open
 ----
@@ -99,7 +128,8 @@ Open
 The build folder holds the routed base top (``final.done``), both engine
 revisions with their views and sign-off stamps, and the engine checks.
 If it survives, the next stages are the top's repair (extraction, repair
-and a route of every wire, about 2 h 30 min), its closure (extraction, Vt
+and a route of every wire, about 2 h), the port skew left by the clock
+ECO, the closure (extraction, Vt
 selection, odb swap and an incremental route of the split nets), the whole
 sign-off runs of both top revisions, and the checks. If it is lost, the
 chain to this point takes about 4 h 50 min again.

@@ -180,10 +180,12 @@ Open (each miss with its figure in signoff/pending):
   them would not be seen by the top's router.
 - Release 1.0: run r22 is a rebuild from a clean checkout of commit
   a4dfab2, stage by stage, and has reached the top's detailed route and
-  final report in 4 h 50 min. The top's repair stage (a route of every
-  wire, about 2 h 30 min), its closure and the whole sign-off runs of both
-  top revisions (about 1 h 30 min each) remain. `signoff run --release`
-  has not been run.
+  final report in 4 h 50 min. On that route the repair stage estimated
+  -0.4 ps of setup and +8.0 ps of hold with 407 hold buffers, but its clock
+  ECO left the port registers spread to +74.7 ps at FF (limit 52 ps),
+  where in r19 it had met the limit. The repair's route of every wire,
+  the closure and the whole sign-off runs of both top revisions (about
+  1 h 30 min each) remain. `signoff run --release` has not been run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
