@@ -118,9 +118,34 @@ found no balance buffer to remove this time: in r19 it removed
 ``branch_delay_8`` ahead of the ``g_stream[3]`` gate and brought every port
 register within the 52 ps limit, while here the port registers still
 spread to +74.7 ps at FF after its Vt twins. Port skew is therefore
-expected to fail at sign-off on this tree. Which registers are late has
-not been read from this run; the ``g_stream[3]`` branch at the west edge,
-the late group of r18, is the first suspect.
+expected to fail at sign-off on this tree. A separate OpenROAD session on the routed base top (before the repair
+stage's changes) with the same extraction, the repair SDC and the clock
+ECO's own procedures for port registers and arrivals named the late
+registers. Eleven are over the limit, all of them the ungated
+``u_hit_ingest/stream_valid`` registers on two leaves behind one buffer
+that the flow's wire repair (``repair_design``, which names its buffers
+``wire*``) put into the tree's clock net:
+
+.. code-block:: text
+
+   PROBE port registers: 863
+   PROBE late +84.8 ps u_hit_ingest/stream_valid[9]   slow +84.8 fast +81.2
+         via clkbuf_leaf_0_clk_core_regs wire12410 clkbuf_3_2_1_clk_core_regs ...
+   ... 10 more stream_valid registers on clkbuf_leaf_0 and clkbuf_leaf_2, +84.3 ps and up
+   PROBE late +49.9 ps u_hit_ingest/stream_valid[10]  via clkbuf_leaf_3_clk_core_regs wire12412 ...
+   PROBE late +41.1 ps u_track_sorter/g_lane[0].lane_valid  via clkbuf_leaf_91_clk_core_regs ...
+   PROBE over 52 ps late: 11
+
+The clock ECO gave both leaves an SLVT twin, which took them to +69.1 ps
+at SS and +74.7 ps at FF, and it has no other move for them: it removes
+only the tree step's own balance buffers. The cause is the same as the
+stream_valid group of r18 (then +52.3 ps): these registers sit at the
+west edge, far from their branch, and the buffers ``wire12410`` and
+``wire12412`` that the wire repair put on the clock nets add
+their delay to these leaves alone. The fix belongs in the tree step, as
+the plan asks for the hit ingest's port registers: a branch of their own,
+balanced to the mean, so that no repair buffer lands on it. A bypass of
+such a buffer in the clock ECO is the fallback on a routed database.
 
 Open
 ----
@@ -128,11 +153,13 @@ Open
 The build folder holds the routed base top (``final.done``), both engine
 revisions with their views and sign-off stamps, and the engine checks.
 If it survives, the next stages are the top's repair (extraction, repair
-and a route of every wire, about 2 h), the port skew left by the clock
-ECO, the closure (extraction, Vt
+and a route of every wire, about 2 h), the closure (extraction, Vt
 selection, odb swap and an incremental route of the split nets), the whole
 sign-off runs of both top revisions, and the checks. If it is lost, the
 chain to this point takes about 4 h 50 min again.
+
+Port skew will fail on this tree (above), so the top's tree step must
+change before the top can pass, and that reruns the top from its tree.
 
 The global-route step spends 17 minutes in ``repair_design`` (1,182
 buffers in 482 nets) and 7 in ``repair_timing``, which ends on

@@ -183,7 +183,11 @@ Open (each miss with its figure in signoff/pending):
   final report in 4 h 50 min. On that route the repair stage estimated
   -0.4 ps of setup and +8.0 ps of hold with 407 hold buffers, but its clock
   ECO left the port registers spread to +74.7 ps at FF (limit 52 ps),
-  where in r19 it had met the limit. The repair's route of every wire,
+  where in r19 it had met the limit. The late ones are the 11 ungated
+  `u_hit_ingest/stream_valid` registers, whose two clock leaves sit behind
+  a buffer that the flow's wire repair put on the tree's net; the fix
+  (a balanced branch of their own in the tree step) reruns the top from
+  its tree. The repair's route of every wire,
   the closure and the whole sign-off runs of both top revisions (about
   1 h 30 min each) remain. `signoff run --release` has not been run.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
