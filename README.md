@@ -221,8 +221,8 @@ levels, the lock, design and testbench checks of both ECO configurations,
 the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
 20 minutes on 15 cores in a clean clone with an empty HOME (commit
-5dad5c9), and 32 minutes on the slower machine of run r21 (commit
-8aa0f33).
+5dad5c9), 32 minutes on the slower machine of run r21 (commit
+8aa0f33), and 27 minutes beside a running top route (commit 259620d).
 
     make signoff
 
