@@ -255,6 +255,210 @@ puts "Clock ECO: [llength [lmap name [dict keys $port_names] { if {![dict exists
 report_port_skew before
 
 # ----------------------------------------------------------------------------
+# Far leaves of late port registers
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a leaf far from the rest of its net. On the
+# rebuilt top of run r22, clkbuf_leaf_0 and clkbuf_leaf_2 of the hit
+# ingest's ungated stream_valid registers stood 110 um west of the wire
+# buffer that drives their net (wire12410, which the flow's repair of long
+# wires put on the clock net), and 13 loads shared that net. Their inputs
+# ramped in 279 ps at SS, and the registers arrived +84.8 ps after the mean
+# (limit 52 ps). A Vt twin of each leaf gained 15 ps, and nothing else in
+# this stage moved them.
+#
+# A late port register whose leaf buffer ramps slower than twice the
+# clock-pin slew limit, and lies more than split_reach from its net's
+# driver, gets a branch of its own: one buffer on that net, between the
+# far leaves and the driver, drives those leaves alone. The
+# shared net then ends short of them. Both nets are renamed, so that the
+# extracted parasitics of the old net, which still hold the far wire, are
+# not read onto them again, and both are timed by the placement estimate
+# with the clock wires on M5, as the tree step times them. The branch is
+# kept when the registers below it come within the split goal at every
+# corner and no setup slack of theirs falls under the slack floor. Hold is
+# repaired after this script.
+set split_reach 50.0
+# Candidates from the slowest, so that the branch lands as near the goal
+# as it can. A branch of BUFx12f in SLVT took the stream_valid registers
+# from +84.8 to -15.3 ps at SS on the r22 route (placement estimate), and
+# their capture setup from +75 to -25 ps: the flow's hold repair had put 13
+# buffers on each input from the west strip while the registers were late,
+# and an early capture clock costs them the same. BUFx2 in RVT gave +3.6 ps
+# and -8.7 ps, so the slowest candidate also gives the far leaves their
+# slower Vt twin. The goal keeps 18 ps below the target for the difference
+# between the estimate and the extraction of the new wires.
+set split_candidates {{BUFx2_ASAP7_75t_R 1}}
+foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL} {
+  lappend split_candidates [list $master 0]
+}
+set split_goal [expr {$skew_target - 18e-12}]
+set split_slew [expr {2 * 60.0}]
+
+proc inside_block {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
+# A point reach um from the group towards the driver, further while on a
+# block, or none short of the driver
+proc branch_location {group_x group_y driver_x driver_y reach} {
+  set length [expr {hypot($driver_x - $group_x, $driver_y - $group_y)}]
+  set step [ord::microns_to_dbu $reach]
+  while {$step < $length} {
+    set x [expr {int($group_x + ($driver_x - $group_x) * $step / $length)}]
+    set y [expr {int($group_y + ($driver_y - $group_y) * $step / $length)}]
+    if {![inside_block $x $y]} { return [list $x $y] }
+    incr step [ord::microns_to_dbu 10.0]
+  }
+  return ""
+}
+
+proc late_offsets {names} {
+  set worst {}
+  foreach name $names {
+    dict for {corner offset} [dict get $::offsets $name] {
+      if {![dict exists $worst $corner] || $offset > [dict get $worst $corner]} { dict set worst $corner $offset }
+    }
+  }
+  return $worst
+}
+
+proc estimate_clock_nets {} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  read_signoff_parasitics
+}
+
+map_tree
+set far_leaves {}
+foreach entry [outliers] {
+  lassign $entry name side
+  if {$side != 1} continue
+  set leaf [lindex [dict get $cell_path $name] 0]
+  if {$leaf eq "" || [dict exists $macro_cells [$leaf getName]]} continue
+  set input [$leaf findITerm A]
+  if {$input eq "NULL" || [get_property [sta_pin $input] slew_max] < $split_slew} continue
+  set net [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [pin_centre $driver] driver_x driver_y
+  lassign [pin_centre $input] leaf_x leaf_y
+  set distance [ord::dbu_to_microns [expr {abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y)}]]
+  if {$distance <= $split_reach} continue
+  if {[llength [$net getITerms]] <= 2} continue
+  dict set far_leaves [$net getName] [$leaf getName] $input
+}
+
+set branches 0
+dict for {net_name leaves} $far_leaves {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  set names {}
+  dict for {leaf_name input} $leaves {
+    lassign [pin_centre $input] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend names {*}[dict get $registers_below $leaf_name]
+  }
+  set group_x [expr {$sum_x / [dict size $leaves]}]
+  set group_y [expr {$sum_y / [dict size $leaves]}]
+  set before_offsets [late_offsets $names]
+  set before_timing [register_timing $names]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_branch_$branches]
+  $buffer setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block port_branch_net_$branches]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  dict for {leaf_name input} $leaves {
+    $input disconnect
+    $input connect $branch_net
+  }
+  set old_name [$net getName]
+  $net rename ${old_name}_near
+
+  # Slowest candidate first, until the registers lie within the split goal
+  set location [branch_location $group_x $group_y $driver_x $driver_y $split_reach]
+  set chosen ""
+  set tried {}
+  set leaf_masters {}
+  dict for {leaf_name input} $leaves {
+    dict set leaf_masters $leaf_name [[[$input getInst] getMaster] getName]
+  }
+  if {$location ne ""} {
+    lassign $location x y
+    $buffer setLocation $x $y
+    estimate_clock_nets
+  }
+  foreach candidate [expr {$location eq "" ? {} : $split_candidates}] {
+    lassign $candidate master slower_leaves
+    if {$master ne [[$buffer getMaster] getName]} { replace_cell [sta_instance $buffer] $master }
+    set leaf_note ""
+    dict for {leaf_name input} $leaves {
+      set leaf [$input getInst]
+      set twin [expr {$slower_leaves ? [vt_twin [dict get $leaf_masters $leaf_name] -1] : ""}]
+      if {$twin eq ""} { set twin [dict get $leaf_masters $leaf_name] }
+      if {$twin ne [[$leaf getMaster] getName]} { replace_cell [sta_instance $leaf] $twin }
+      if {$twin ne [dict get $leaf_masters $leaf_name]} { set leaf_note ", leaves to their slower twin" }
+    }
+    set offsets [arrival_offsets]
+    set after_offsets [late_offsets $names]
+    set after_timing [register_timing $names]
+    set line [join [lmap corner [dict keys $after_offsets] {
+      format "%s %+.1f to %+.1f ps" $corner [expr {[dict get $before_offsets $corner] * 1e12}] [expr {[dict get $after_offsets $corner] * 1e12}]
+    }] ", "]
+    set setup_kept 1
+    foreach key {capture_max launch_max} {
+      if {[dict get $after_timing $key] < min([dict get $before_timing $key], $slack_floor)} { set setup_kept 0 }
+    }
+    lappend tried [format "%s%s: %s, setup %.1f/%.1f ps" $master $leaf_note $line [dict get $after_timing capture_max] [dict get $after_timing launch_max]]
+    if {$setup_kept && [tcl::mathfunc::max {*}[dict values $after_offsets]] <= $split_goal} {
+      set chosen $master$leaf_note
+      break
+    }
+  }
+  foreach entry $tried { puts "Clock ECO: port_branch_$branches tried $entry" }
+  if {$chosen ne ""} {
+    incr branches
+    puts [format "Clock ECO: port_branch_%d (%s) at (%.1f, %.1f) um drives %s of %s, %d registers, latest %s" [expr {$branches - 1}] \
+      $chosen [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [dict keys $leaves] $old_name [llength $names] $line]
+    continue
+  }
+  # Undone
+  dict for {leaf_name input} $leaves {
+    set leaf [$input getInst]
+    if {[[$leaf getMaster] getName] ne [dict get $leaf_masters $leaf_name]} {
+      replace_cell [sta_instance $leaf] [dict get $leaf_masters $leaf_name]
+    }
+    $input disconnect
+    $input connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $branch_net
+  $net rename $old_name
+  estimate_clock_nets
+  set offsets [arrival_offsets]
+  puts "Clock ECO: far leaves of $old_name kept, no candidate brought them within [format %.1f [expr {$split_goal * 1e12}]] ps with setup kept"
+}
+report_port_skew "after $branches far-leaf branches"
+
+# ----------------------------------------------------------------------------
 # Port registers by threshold voltage
 # ----------------------------------------------------------------------------
 
@@ -472,4 +676,4 @@ set vt_cells [llength [lmap inst_name [dict keys $twins] {
   if {[dict get $twins $inst_name] eq [dict get $original_masters $inst_name]} continue
   set inst_name
 }]]
-puts "Clock ECO: $vt_cells cells given a Vt twin, $bypassed balance buffers removed, $moved registers moved"
+puts "Clock ECO: $branches far-leaf branches, $vt_cells cells given a Vt twin, $bypassed balance buffers removed, $moved registers moved"
