@@ -207,7 +207,10 @@ if {[env_var_equals CLOSURE_STEP select]} {
   foreach name $swapped {
     set master [[[$block findInst $name] getMaster] getName]
     if {$master ne [dict get $masters $name]} {
-      puts $handle "$name $master"
+      # As a list, so that the escaped brackets of names such as
+      # u_hit_router/g_sector\[4\].g_lane\[1\].u_lane_gate/place8664 are read
+      # back as written (FLW-0996 in a trial of the second run otherwise)
+      puts $handle [list $name $master]
     }
   }
   close $handle
