@@ -279,6 +279,11 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # The wire point nearest to the centre of a pin
 proc pin_point {iterm points} {
   set box [$iterm getBBox]
@@ -297,7 +302,8 @@ proc pin_point {iterm points} {
   return [lindex $best 1]
 }
 
-# Points of a routed net's path from one pin to another, in order
+# Points of a routed net's path from one pin to another, in order, or none
+# where the walk along the segments' ends finds no path
 proc route_path {net from to} {
   set segments [wire_segments [$net getWire]]
   set neighbours [dict create]
@@ -320,8 +326,10 @@ proc route_path {net from to} {
       }
     }
   }
+  # Branches of a net of more than two pins can join a segment between its
+  # ends, which this walk does not follow
   if {![dict exists $previous $goal]} {
-    utl::error FLW 986 "[$net getName]: no wire path between its pins"
+    return ""
   }
   set path [list $goal]
   while {[dict get $previous [lindex $path 0]] ne ""} {
@@ -394,26 +402,46 @@ set added {}
 set split_nets {}
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    utl::error FLW 988 "slew violator $name is not an input pin"
+  if {$pin eq ""} {
+    utl::error FLW 988 "slew violator $name is not a pin"
+  }
+  # A driver's own pin over the limit is left to the splits of its loads
+  if {[get_property $pin direction] ne "input"} {
+    puts "Closure slew: $name is a driver's pin, left to the splits of its loads"
+    continue
   }
   set load_iterm [sta::sta_to_db_pin $pin]
   set net [$load_iterm getNet]
-  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-    utl::error FLW 989 "slew violator $name: net [$net getName] is not a two-pin net"
+  if {[llength [$net getBTerms]] != 0} {
+    utl::error FLW 989 "slew violator $name: net [$net getName] has a port"
   }
+  set driver_iterm ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver_iterm $iterm }
   }
+  if {$driver_iterm eq ""} {
+    utl::error FLW 979 "slew violator $name: net [$net getName] has no driver"
+  }
+  # On a net of more than two pins the buffer drives the violating pin
+  # alone. A driver that is not a buffer is not copied, since a copy of an
+  # inverter or a gate would change the logic.
   set load_inst [$load_iterm getInst]
+  set driver_master [[[$driver_iterm getInst] getMaster] getName]
   if {[[$load_inst getMaster] isBlock]} {
     set fraction 1.0
     set master_name $::env(CLOSURE_PIN_BUFFER)
+  } elseif {[string match BUF* $driver_master]} {
+    set fraction 0.5
+    set master_name $driver_master
   } else {
     set fraction 0.5
-    set master_name [[[$driver_iterm getInst] getMaster] getName]
+    set master_name $::env(CLOSURE_PIN_BUFFER)
   }
   set path [route_path $net $driver_iterm $load_iterm]
+  if {$path eq ""} {
+    set path [list [pin_centre $driver_iterm] [pin_centre $load_iterm]]
+    puts "Closure slew: $name, no path along the wire ends of [$net getName], placed on the straight line"
+  }
   lassign [point_along $path $fraction $engines] x y
 
   set index [llength $added]
