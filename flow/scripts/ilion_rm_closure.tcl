@@ -460,6 +460,109 @@ foreach name [slew_violators] {
 }
 
 # ----------------------------------------------------------------------------
+# Port branches of the clock ECO, by drive
+# ----------------------------------------------------------------------------
+
+# The repair stage's clock ECO gives far clock leaves of late port
+# registers a buffer of their own (port_branch_*), chosen on placement
+# estimates of the new wires. In run r23 it chose BUFx2 in RVT and the
+# leaves' RVT twins for +11.0 ps at SS, and the extracted route read
+# +148.7 ps: that buffer took 126.5 ps with a 98.7 ps ramp at the leaves.
+# Here each branch and its leaves are given the masters that bring their
+# registers nearest the mean on the sign-off extraction of the route,
+# which keeps its wires; only the footprint changes, so their nets are
+# routed again. A probe on that extraction read +52.4 ps at SS with
+# BUFx12f and the leaves in SLVT, +56.6 ps with BUFx16f and +64.6 ps with
+# BUFx24, whose inputs load the shared net more.
+if {![namespace exists ::clock_arrival]} { source /opt/signoff/sdc.tcl }
+
+proc sta_pin_of {iterm} {
+  sta::get_port_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Latest offset from the clk_core mean, over the given clock pins and corners
+proc latest_offset {names} {
+  lassign [::clock_arrival::measure clk_core] clock pins means
+  set latest -1e9
+  dict for {pin corners} $pins {
+    if {![dict exists $names [get_full_name $pin]]} continue
+    dict for {corner time} $corners {
+      set latest [expr {max($latest, $time - [dict get $means $corner])}]
+    }
+  }
+  return $latest
+}
+
+set branch_masters {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set leaf_masters {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set resized {}
+set resized_nets {}
+foreach branch [$block getInsts] {
+  if {![string match port_branch_* [$branch getName]]} continue
+  set leaves {}
+  set names {}
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set leaf [$iterm getInst]
+    lappend leaves $leaf
+    foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
+        dict set names [get_full_name [sta_pin_of $sink]] 1
+      }
+    }
+  }
+  set start [list [[$branch getMaster] getName] [lmap leaf $leaves { [$leaf getMaster] getName }]]
+  set best [list [expr {abs([latest_offset $names])}] {*}$start]
+  puts [format "Closure branch: %s (%s) with %d leaves, %d registers, latest %+.1f ps" [$branch getName] \
+    [lindex $start 0] [llength $leaves] [dict size $names] [expr {[latest_offset $names] * 1e12}]]
+  foreach branch_master $branch_masters {
+    replace_cell [get_cells [$branch getName]] $branch_master
+    foreach leaf_master $leaf_masters {
+      foreach leaf $leaves { replace_cell [get_cells [$leaf getName]] $leaf_master }
+      set latest [latest_offset $names]
+      if {abs($latest) < [lindex $best 0]} {
+        set best [list [expr {abs($latest)}] $branch_master [lrepeat [llength $leaves] $leaf_master]]
+      }
+    }
+  }
+  lassign $best distance branch_master leaf_list
+  replace_cell [get_cells [$branch getName]] $branch_master
+  foreach leaf $leaves leaf_master $leaf_list { replace_cell [get_cells [$leaf getName]] $leaf_master }
+  puts [format "Closure branch: %s to %s, leaves to %s, latest %+.1f ps" [$branch getName] $branch_master \
+    [lsort -unique $leaf_list] [expr {[latest_offset $names] * 1e12}]]
+  foreach inst [list $branch {*}$leaves] {
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        dict set resized_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold on the extracted route
+# ----------------------------------------------------------------------------
+
+# The repair stage repaired hold on the estimates of its new wires. On the
+# extraction of its route (run r23) hit_ready_q[0] missed by 18.5 ps at FF,
+# behind the clock net that the port branch shortened, and four
+# stream_valid registers by up to 14.9 ps. Their buffers are placed and
+# routed here with the other new cells.
+set insts_before {}
+foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
+log_cmd repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before [$inst getName]]} {
+    lappend added $inst
+    incr hold_buffers
+  }
+}
+puts "Closure hold: $hold_buffers buffers"
+report_stage "after hold repair"
+
+# ----------------------------------------------------------------------------
 # Placement of new cells
 # ----------------------------------------------------------------------------
 
@@ -467,9 +570,9 @@ set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - [llengt
 puts "Closure cells: [llength $added] added,\
   [expr {[llength $swapped] - $undone}] Vt swapped, $removed removed"
 
-if {[llength $added] > 0} {
+if {[llength $added] + [llength $resized] > 0} {
   log_cmd remove_fillers
-  legalize_only $added
+  legalize_only [concat $added $resized]
 }
 
 # ----------------------------------------------------------------------------
@@ -479,6 +582,9 @@ if {[llength $added] > 0} {
 set dirty $margin_nets
 foreach net $split_nets {
   dict set dirty [$net getName] $net
+}
+dict for {name net} $resized_nets {
+  dict set dirty $name $net
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
