@@ -59,11 +59,17 @@ foreach kind {Inst Net} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
-log_cmd estimate_parasitics -placement
-sta::set_path_divider |
-log_cmd read_spef -corner slow $::env(CLOSURE_PARASITICS)/SS.spef
-log_cmd read_spef -corner fast $::env(CLOSURE_PARASITICS)/FF.spef
-sta::set_path_divider /
+# Placement estimates first, then the sign-off parasitics on every routed
+# net. Read again after an edit of the database, since the resizer stops
+# with EST-0104 (inconsistent parasitics state) otherwise.
+proc read_closure_parasitics {} {
+  log_cmd estimate_parasitics -placement
+  sta::set_path_divider |
+  log_cmd read_spef -corner slow $::env(CLOSURE_PARASITICS)/SS.spef
+  log_cmd read_spef -corner fast $::env(CLOSURE_PARASITICS)/FF.spef
+  sta::set_path_divider /
+}
+read_closure_parasitics
 
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(CLOSURE_SDC)
@@ -569,6 +575,8 @@ foreach branch [$block getInsts] {
 # routed here with the other new cells.
 set insts_before {}
 foreach inst [$block getInsts] { dict set insts_before [$inst getName] 1 }
+read_closure_parasitics
+report_stage "after the port branches"
 log_cmd repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 set hold_buffers 0
 foreach inst [$block getInsts] {
