@@ -261,19 +261,23 @@ $(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/final.done $(ENGINE_STAMPS)/views.done 
 
 TOP_CLOSURE_RESULT      := $(TOP_WORK)/results/asap7/ilion_rm/closure
 TOP_CLOSURE_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_repair
-TOP_CLOSURE_CORES       := 10
+TOP_CLOSURE_CORES       := 14
 # A setup margin of 15 ps covers the nets that are routed again, and the
 # hold guard is taken with the repair SDC's early derate on the engines.
 # Hold is repaired again on the extraction of the repaired route, with
 # 5 ps of margin for the few nets that are routed again.
 # The Vt twins are chosen in a first run and swapped by odb in the second,
-# which keeps their wires, so only the nets split for slew are routed
-# again, incrementally. The keep-out over the engines' outlines left 18
+# which keeps their wires. The nets that the stage changes were routed
+# incrementally at first, but on the repaired top of run r23 that route
+# stopped at DRT-1231 and its retry read 1,882 and then 1,469 violations
+# (539 and 855 metal spacing on M1 and M2 that did not fall) at 16 minutes
+# a pass, so every wire is routed again, as in the repair stage (0 after 10
+# passes in 77 minutes there). The keep-out over the engines' outlines left 18
 # shorts against it in run r20, and the ECO stage keeps the engine inside
 # its abstract instead.
 TOP_CLOSURE_SETTINGS     = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
                            CLOSURE_HOLD_GUARD=5 CLOSURE_HOLD_MARGIN=5 CLOSURE_PIN_BUFFER=BUFx4f_ASAP7_75t_L \
-                           CLOSURE_REROUTE_ALL=0 CLOSURE_KEEP_OUT=0 \
+                           CLOSURE_REROUTE_ALL=1 CLOSURE_KEEP_OUT=0 \
                            CLOSURE_VT_LIST=$(TOP_CLOSURE_RESULT)/8_closure_vt.txt
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
                            flow/scripts/outline_keep_out.tcl \
