@@ -195,8 +195,10 @@ route had not changed) read:
    Closure cells: 47 added, 27 Vt swapped, 3 removed
 
 The scan outputs now meet the flow SDC too (+13.3 ps is the worst setup
-slack): chain 1 of the top ends at a ``stream_valid`` register, whose
-late clock had launched ``scan_out[1]`` at -81.9 ps.
+slack). ``scan_out[1]`` is driven from ``u_hit_ingest/_0022_`` through a
+chain of wire buffers in the repaired netlist, so its -81.9 ps probably
+came from a chain end on one of the late hit ingest registers; the path
+was not traced.
 
 Its incremental route of the 101 changed nets stopped at DRT-1231
 (``u_track_sorter/_14064_/A``), and the retry, which destroys the wires of
