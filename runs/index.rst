@@ -478,6 +478,39 @@ means that the stage did not produce the figure.
      - 0
      - 184,977 (engines included)
 
+   * - r23a
+     - ilion_rm
+     - repair stage on the r22 route with the far-leaf port branches; route of every wire 0 violations in 10 passes; extracted: port registers to +148.7 ps, hold -18.5 ps
+     - 753 added
+     - +4.5 (estimate); -81.9 on scan_out[1], flow SDC (extracted)
+     - --
+     - -18.5 (extracted)
+     - --
+     - 0
+     - --
+
+   * - r23b
+     - ilion_rm
+     - closure stage: 27 Vt twins, 5 slew splits, port branches sized on the extraction (+148.7 to +50.9 ps), 42 hold buffers; incremental route stopped (1,469 violations after 2 passes), then every wire routed again, 0 violations in 10 passes
+     - 47 added, 3 removed
+     - +13.3 (estimate)
+     - --
+     - +5.0 (estimate)
+     - --
+     - 0
+     - --
+
+   * - r23c
+     - ilion_rm, ilion_rm_eco
+     - whole sign-off runs of the closed top; base run stopped by the kernel for memory after 15 checks; ECO top: setup, hold, port skew and LVS pass, clock-pin slew (171.55 ps, 1 pin) and final-netlist gate simulation (third random initialisation) fail
+     - --
+     - passes (signoff slack)
+     - --
+     - passes
+     - --
+     - see record
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -506,3 +539,4 @@ The records below give the cause and the decision of each run.
 - *r20: the top's closure ECO and the engine's keep-out beside its core* (r20_top_closure_eco.rst)
 - *r21: both levels rebuilt from a clean checkout, the ECO engine inside its abstract* (r21_rebuild.rst)
 - *r22: second rebuild from a clean checkout, the top through detailed routing* (r22_rebuild.rst)
+- *r23: port registers on a branch of their own, the top's repair and closure* (r23_top_closure.rst)

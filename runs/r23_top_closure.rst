@@ -217,4 +217,69 @@ was stopped, and the stage now routes every wire again on 14 threads, as
 the repair stage does (commit 3dfec77); the cause of the spacing
 violations in the incremental route was not found.
 
-TODO sign-off
+The second run was started again from its first run's list with every
+wire routed (commit 3dfec77): the same edits (27 twins, 5 splits, the two
+branches at +50.9 and +40.1 ps, 42 hold buffers), then a route of every
+wire that ended with 0 violations after 10 passes (28,823, 6,554, 4,978, 507, 85, 25, 23, 10,
+10, 0) in 70 minutes on 14 threads.
+
+Whole sign-off runs
+-------------------
+
+Both top revisions were then run whole, side by side (``-j 6 --record``
+each, from the checkout, so that the lock check applies), with CI on the
+remaining cores.
+
+``ilion_rm``: its sign-off process was stopped by the kernel for memory
+(``Out of memory: Killed process 32767 (python3) ... anon-rss:14169768kB``)
+16 minutes in, while the ECO top's run, CI and the ECO top's DRC windows
+ran too. The checks that had ended by then:
+
+.. code-block:: text
+
+   PASS  lock  size  placement  design  structure  crossings  grid  equiv
+   PASS  parasitics  corners  bench  coverage  power  macros
+   FAIL  slack        33 of 34 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row ilion_rm:slack:setup/func/SS: remove the row
+
+Setup and hold therefore pass at every corner in both modes; the only
+failing item is the pending row of the r19 setup miss, now removed. The
+run was not repeated in this session.
+
+``ilion_rm_eco`` (same top layout, ECO engine merged):
+
+.. code-block:: text
+
+   FAIL  slack        33 of 34 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row ilion_rm_eco:slack:setup/func/SS: remove the row
+   FAIL  lvs          7 of 8 items passed
+         fail pending/shorts: nothing fails under the pending row ilion_rm_eco:lvs:shorts: remove the row
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 171.55 ps (at most 60), u_hit_router/g_sector[4].g_lane[0].lane_valid_q$_SDFF_PP0_/CLK; 1 of 7826 pins over
+         fail slew/shift/TT: 171.55 ps (at most 60), (same pin)
+   FAIL  gatesim      11 of 22 items passed
+         fail final/test=workload,conflict_rule=eco: fails from seed3: BENCH FAIL [workload] cycle 26: ring output byte outside a frame
+         ... the same for all 11 tests, final netlist, third random initialisation only
+   PASS  routing  ir  rtl  constrained  exceptions  sdc  mutants  (and the checks listed above)
+
+The LVS short of r19 is gone: the ECO stage's keep-out inside the
+engine's abstract holds on the merged top. Port skew passes (the clocks
+check fails only on clock-pin slew).
+
+Clock-pin slew: ``lane_valid_q`` of hit router sector 4 lies directly on
+the net of leaf buffers behind ``wire12410`` (the tree builder's
+placement). In r22 the clock ECO moved it to a leaf (261.9 ps there on the
+estimate); in r23 the port branch shortened that net, its placement
+estimate then read the pin under 60 ps, and it stayed. On the extraction
+it reads 171.55 ps at TT. The closure stage, which works on the
+extraction, does not move registers to leaves yet.
+
+Gate-level simulation: only the final netlist with the third random
+initial state fails, on the register ring's output at ring cycle 26; the
+same tests pass on the synthesized netlist and with the other
+initialisations, and equivalence passes (with ``scan_en`` and
+``scan_mode`` at 0). The cause was not found in this session; a race in
+the zero-delay simulation of the ring's regrouped clock leaves and an
+unreset register that the layout changed are both unexamined.
+
+TODO end of the ECO run

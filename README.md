@@ -60,13 +60,36 @@ The r20 and r21 databases were lost with their machines. Run r22 rebuilt
 the design once more from a clean checkout of commit a4dfab2: both engine
 revisions repeat r21 to the figure and pass their whole sign-off runs,
 scan shift and four-state simulation again, and the top is routed with
-0 violations in 10 passes. Its repair, closure and sign-off stages have not
-yet run in that build (record runs/r22_rebuild.rst).
+0 violations in 10 passes (record runs/r22_rebuild.rst).
+
+Run r23 (flow of commit 3dfec77, in the r22 build folder) took that top
+through the repair stage, with port registers moved onto a clock branch of
+their own, and through the closure stage, whose every wire was routed
+again with 0 violations. Whole sign-off runs of both top revisions were
+started on it (record runs/r23_top_closure.rst):
+
+- `ilion_rm_eco` (the same top layout with the ECO engine merged):
+  setup and hold pass at every corner in both modes, and the LVS short of
+  r19 is gone; both now fail only because their pending rows are stale.
+  Two new misses: clock-pin slew at TT, 171.55 ps on
+  `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (limit 60 ps), a
+  register that the tree builder left on the net of leaf buffers that the
+  port branch shortened; and gate-level simulation of the final netlist,
+  which fails every test with the third random initialisation ("ring
+  output byte outside a frame" at cycle 26), while the synthesized
+  netlist passes. The cause of the second has not been found.
+- `ilion_rm`: the sign-off process was stopped by the kernel for memory
+  after 16 minutes, with both top runs, CI and the DRC windows on the
+  machine at once. The checks that ended before (lock, size, placement,
+  design, structure, crossings, grid, equivalence, parasitics, corners,
+  slack, bench, coverage, power, macros) give the same results as the ECO
+  top's; the run has not been repeated.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
+row. Rows marked r23 come from the r22 build folder taken through the
+flow of commit 3dfec77. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
 commit 5dad5c9) in an empty build folder, whose engine figures the
 rebuild of run r22 (commit a4dfab2) repeated, rows marked r19 from the flow
 of commit 40985d7 (records in commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
@@ -91,15 +114,15 @@ figure does not exist yet.
 | Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, r21, scan-shift-engine |
 | Four-state simulation, final netlists | no unknown control output | engine and top pass | r19, four-state-engine, four-state-top |
 | Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r19, scan-shift-top |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed (setup and slew missed) | r19, whole run |
-| Top setup, func, SS, extracted | 0 ps | -27.3 ps (18 of 17,101 endpoints, -0.117 ns in all) | r19, signoff slack |
-| Top hold | 0 ps | +6.1 ps, passes at every corner | r19, signoff slack |
+| Top sign-off verdict | SIGNOFF PASS | not signed off: the whole run of r23 was stopped for memory after 15 checks (slack failing only on its stale pending row); the same layout with the ECO engine fails clock-pin slew and final-netlist gate simulation (r19: SIGNOFF FAIL, 26 checks passed) | r23, whole runs |
+| Top setup, func, SS, extracted | 0 ps | passes at every corner in both modes (r19: -27.3 ps) | r23, signoff slack |
+| Top hold | 0 ps | passes at every corner (r19: +6.1 ps) | r23, signoff slack |
 | Top slew | 320 ps; 80 ps at engine inputs | 393.4 ps at `u_hit_router/wire17071/A` and 87.9 ps at `u_sector5/hit_data[58]` (3 pins at every corner) | r19, signoff electrical |
-| Top port skew | 52 ps | passes at every corner | r19, signoff clocks |
-| Top clock slew, TT | 60 ps | passes | r19, signoff clocks |
+| Top port skew | 52 ps | passes at every corner (ECO top; closure estimate +50.9 ps at FF) | r23, signoff clocks of ilion_rm_eco |
+| Top clock slew, TT | 60 ps | 171.55 ps at `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (1 of 7,826 pins) | r23, signoff clocks of ilion_rm_eco |
 | Top static IR drop | 1.9% | 1.54% (VDD) | r19, signoff ir |
-| Top LVS, routing | clean | passes | r19, signoff lvs, routing |
-| Top detailed routing | no violation | 0 after 10 passes (every wire routed again after repair) | r19 |
+| Top LVS, routing | clean | passes (r23 ECO top: LVS clean with the ECO engine merged) | r19, r23, signoff lvs, routing |
+| Top detailed routing | no violation | 0 after 10 passes (every wire routed again in the closure stage) | r23 |
 | Top global routing overflow | none | none, 852,797 um | r16 |
 | Channels between engines | at most 12 um | 11.070 um | r19, check-utilization |
 | SLVT share, whole design | at most 32% | 20.03% | r19, check-slvt |
@@ -110,7 +133,7 @@ figure does not exist yet.
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Gate-level runs | all pass | passes (engine r18, top r19) | signoff gatesim |
+| Gate-level runs | all pass | engine passes (r18); top: the final netlist fails all 11 tests with the third random initialisation (ring output byte outside a frame, cycle 26), the synthesized netlist passes (r23, ECO top; r19 passed) | signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
 | Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
@@ -120,7 +143,7 @@ figure does not exist yet.
 | ECO engine hold | 0 ps | +8.1 ps | r18, r21, signoff slack of sector_engine_eco |
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
-| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: the base top's setup and slew misses, 1 LVS short at `u_sector5`, frozen and its goal stopped (tool) | r19, whole run of ilion_rm_eco |
+| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clock-pin slew (1 pin) and gate simulation of the final netlist; slack and lvs fail only on stale pending rows; the LVS short of r19 is gone | r23, whole run of ilion_rm_eco |
 
 ## What is closed and what is open
 
@@ -138,7 +161,10 @@ Closed:
   r21 with the engine kept inside its abstract), with 123 cells added and
   none moved. Its scan shift and four-state checks pass (r18, r21).
 - Top: repair stage on the routed top, with the clock change on the port
-  registers and the ring's slow clock pins and a route of every wire (r19).
+  registers and the ring's slow clock pins and a route of every wire (r19,
+  r23), and the closure stage after it (Vt twins, slew splits, port
+  branches sized on the extraction, hold repair, a route of every wire;
+  r23). In r23 setup, hold and port skew pass in the whole runs.
   Hold, port skew, clock-pin slew, IR drop, DRC, LVS, routing, rtl,
   equivalence, gatesim, power, grid, SDC and mutant checks pass in its
   whole run. Its scan shift, four-state, SLVT, channel, IR share and idle
@@ -155,41 +181,42 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- Top setup (r19): -27.3 ps on 18 endpoints, from the hit router's stream
-  counters across the band to the clock control's quiet counters. The
-  closure stage estimated +5.6 ps by Vt twins on the extracted r19 route
-  (r20); its form that keeps the twins' wires has not yet run.
-- Top slew (r19): 3 pins at every corner, one in the hit router at 393.4 ps
-  and one engine input (`u_sector5/hit_data[58]`) at 87.9 ps against the
-  views' 80 ps. The cause is wire resistance (2,137 and 7,065 ohm), and the
-  closure stage splits each wire with a buffer (r20, not yet routed).
+- Top whole sign-off (r23): the base top's run was stopped by the kernel
+  for memory and must be repeated alone; the ECO top's run on the same
+  layout failed the two items below, and its slack and lvs items failed
+  only on pending rows that no longer apply (now removed).
+- Top clock-pin slew (r23): 171.55 ps at TT on
+  `u_hit_router/g_sector[4].g_lane[0].lane_valid_q`, a register on the
+  net of leaf buffers behind `wire12410`. The clock ECO moves such
+  registers to a leaf only where its placement estimate reads the pin over
+  60 ps; the closure stage, which reads the extraction, should do the same.
+- Top gate-level simulation (r23): the final netlist fails all 11 tests
+  with the third random initial state (ring output byte outside a frame
+  at ring cycle 26); the synthesized netlist passes, and r19's final
+  netlist passed. Cause not found.
+- Port registers: the r23 top passes port skew through a branch of its own
+  for the hit ingest's far clock leaves, sized by the closure stage on the
+  extraction (+50.9 ps at FF against 52 ps). The clock ECO chose that
+  branch on placement estimates that were 138 ps off; the lasting fix is a
+  balanced branch for the hit ingest's port registers in the tree step.
+- Top slew (r19): 3 pins; the closure stage split them in r23 and its own
+  report reads 0 slew pins on the extraction, but the sign-off electrical
+  check of r23 has not reported yet (pending row kept).
 - Flat timing (r19): the same setup miss, and hold -1.8 ps at SS and
-  -0.9 ps at FF on one endpoint each.
-- ECO top (r19): the base top's misses, and one LVS short between the
-  inside of `u_sector5` and the top's net `u_hit_router/net23534` with the
-  ECO engine's GDS merged. Its cause is found and the ECO stage changed
-  (r20, r21); the ECO top has not been built again. Its frozen check and
-  the goal on added and moved cells stop because its database is the base
-  top's byte for byte; they are pending with a 'tool:' reason, and cmp of
-  the two databases and netlists stands in. Its own checks
-  (`make checks-eco`), the ECO revision's power figures and `make views`
-  have not been run.
+  -0.9 ps at FF on one endpoint each; not rerun on the r23 top.
+- ECO top: its frozen check and the goal on added and moved cells stopped
+  in r19 because its database is the base top's byte for byte; they are
+  pending with a 'tool:' reason, and cmp of the two databases and netlists
+  stands in. Its own checks (`make checks-eco`), the ECO revision's power
+  figures and `make views` have not been run.
 - The base engine has two nets (`u_writer/net11141`, `u_writer/net11158`)
   whose M3 wires pass the abstract's obstruction by 0.03 to 0.07 um. The
   top's DRC and LVS with the merged GDS passed in r19; a top wire beside
   them would not be seen by the top's router.
-- Release 1.0: run r22 is a rebuild from a clean checkout of commit
-  a4dfab2, stage by stage, and has reached the top's detailed route and
-  final report in 4 h 50 min. On that route the repair stage estimated
-  -0.4 ps of setup and +8.0 ps of hold with 407 hold buffers, but its clock
-  ECO left the port registers spread to +74.7 ps at FF (limit 52 ps),
-  where in r19 it had met the limit. The late ones are the 11 ungated
-  `u_hit_ingest/stream_valid` registers, whose two clock leaves sit behind
-  a buffer that the flow's wire repair put on the tree's net; the fix
-  (a balanced branch of their own in the tree step) reruns the top from
-  its tree. The repair's route of every wire,
-  the closure and the whole sign-off runs of both top revisions (about
-  1 h 30 min each) remain. `signoff run --release` has not been run.
+- Release 1.0: the r22 and r23 runs are a rebuild from a clean checkout
+  taken stage by stage across two sessions (about 4 h 50 min to the top's
+  route, 2 h for the repair stage, 1 h 30 min for the closure); the whole
+  sign-off runs of both top revisions and `signoff run --release` remain.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
