@@ -278,8 +278,12 @@ Gate-level simulation: only the final netlist with the third random
 initial state fails, on the register ring's output at ring cycle 26; the
 same tests pass on the synthesized netlist and with the other
 initialisations, and equivalence passes (with ``scan_en`` and
-``scan_mode`` at 0). The cause was not found in this session; a race in
-the zero-delay simulation of the ring's regrouped clock leaves and an
-unreset register that the layout changed are both unexamined.
+``scan_mode`` at 0). The cause was not found in this session. One lead, not
+tested: the repair stage's ring leaves step hangs the ring's reset
+synchronizer output (``u_clock_control/u_ring_reset_sync/rst_out``), four
+``ring_out_data`` registers and two others on the ``ring_group_*``
+buffers, one clock buffer deeper than the rest of the ring, and a
+zero-delay simulation can let a deeper clock capture data launched at the
+same edge, which static timing does not see as a failure.
 
 TODO end of the ECO run

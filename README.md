@@ -193,7 +193,9 @@ Open (each miss with its figure in signoff/pending):
 - Top gate-level simulation (r23): the final netlist fails all 11 tests
   with the third random initial state (ring output byte outside a frame
   at ring cycle 26); the synthesized netlist passes, and r19's final
-  netlist passed. Cause not found.
+  netlist passed. Cause not found; an untested lead is the ring's reset
+  synchronizer and four output registers, which the repair stage's ring
+  leaves step hangs one clock buffer deeper than the rest of the ring.
 - Port registers: the r23 top passes port skew through a branch of its own
   for the hit ingest's far clock leaves, sized by the closure stage on the
   extraction (+50.9 ps at FF against 52 ps). The clock ECO chose that
