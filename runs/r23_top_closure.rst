@@ -286,4 +286,22 @@ buffers, one clock buffer deeper than the rest of the ring, and a
 zero-delay simulation can let a deeper clock capture data launched at the
 same edge, which static timing does not see as a failure.
 
-TODO end of the ECO run
+The ECO top's run ended after 84 minutes (DRC alone 5,018 s of
+windows):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst wire19924/A 0.3896 ns (at most 0.32), u_hit_ingest/_0831_/A 0.3214 ns (at most 0.32)
+         fail slew/func/TT: 1 pins over; worst wire19924/A 0.3842 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed
+   OPEN  frozen       error run: frozen.start is the final layout itself  (the 'tool:' row)
+   OPEN  goals        error eco_cells_changed: this run measured no figure cells_added  (the 'tool:' row)
+   figures: setup_slack_ns=0.009068 hold_slack_ns=0.00551 power_mw=455.13 wire_length_um=7.6021e+05
+   SIGNOFF FAIL ilion_rm_eco (not signed off): 23 passed; failed: gatesim, lvs, slack, clocks; open: frozen, electrical, goals
+
+Setup is +9.1 ps and hold +5.5 ps at sign-off (r19: -27.3 and +6.1 ps).
+The slew pins of r19 are gone; the route of every wire after the closure's
+splits made a new long wire at ``wire19924/A`` (389.6 ps). The frozen
+check still refuses a layout compared with itself, so the two 'tool:'
+rows stand. runs/signoff.csv holds the ECO top's new figures.

@@ -18,19 +18,19 @@ ilion_rm,wire_length_um,765629
 ilion_rm_eco,bench_idle_end_ns,26107.1
 ilion_rm_eco,bench_idle_start_ns,548.08
 ilion_rm_eco,bench_pair_interval_cycles,66
-ilion_rm_eco,cell_area_um2,7176.82
+ilion_rm_eco,cell_area_um2,7320.24
 ilion_rm_eco,core_area_um2,218485
 ilion_rm_eco,die_area_um2,220523
 ilion_rm_eco,excepted_endpoints,280
 ilion_rm_eco,exceptions,16
-ilion_rm_eco,hold_slack_ns,0.006067
+ilion_rm_eco,hold_slack_ns,0.00551
 ilion_rm_eco,max_delays_ns,1.04
 ilion_rm_eco,period_ns,1.04
-ilion_rm_eco,power_mw,455.221
-ilion_rm_eco,setup_slack_ns,-0.027329
+ilion_rm_eco,power_mw,455.129
+ilion_rm_eco,setup_slack_ns,0.009068
 ilion_rm_eco,synth_cells,37077
 ilion_rm_eco,timed_endpoints,34856
-ilion_rm_eco,wire_length_um,765629
+ilion_rm_eco,wire_length_um,760209
 sector_engine,bench_idle_end_ns,25846.2
 sector_engine,bench_idle_start_ns,287.144
 sector_engine,bench_pair_interval_cycles,38

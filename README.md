@@ -69,8 +69,10 @@ again with 0 violations. Whole sign-off runs of both top revisions were
 started on it (record runs/r23_top_closure.rst):
 
 - `ilion_rm_eco` (the same top layout with the ECO engine merged):
-  setup and hold pass at every corner in both modes, and the LVS short of
-  r19 is gone; both now fail only because their pending rows are stale.
+  setup (+9.1 ps) and hold (+5.5 ps) pass at every corner in both
+  modes, port skew, DRC, IR drop and routing pass, and the LVS short of
+  r19 is gone; slack and lvs now fail only because their pending rows are
+  stale. Slew misses by 69.6 ps on one wire (two pins at SS).
   Two new misses: clock-pin slew at TT, 171.55 ps on
   `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (limit 60 ps), a
   register that the tree builder left on the net of leaf buffers that the
@@ -115,9 +117,9 @@ figure does not exist yet.
 | Four-state simulation, final netlists | no unknown control output | engine and top pass | r19, four-state-engine, four-state-top |
 | Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r19, scan-shift-top |
 | Top sign-off verdict | SIGNOFF PASS | not signed off: the whole run of r23 was stopped for memory after 15 checks (slack failing only on its stale pending row); the same layout with the ECO engine fails clock-pin slew and final-netlist gate simulation (r19: SIGNOFF FAIL, 26 checks passed) | r23, whole runs |
-| Top setup, func, SS, extracted | 0 ps | passes at every corner in both modes (r19: -27.3 ps) | r23, signoff slack |
-| Top hold | 0 ps | passes at every corner (r19: +6.1 ps) | r23, signoff slack |
-| Top slew | 320 ps; 80 ps at engine inputs | 393.4 ps at `u_hit_router/wire17071/A` and 87.9 ps at `u_sector5/hit_data[58]` (3 pins at every corner) | r19, signoff electrical |
+| Top setup, func, SS, extracted | 0 ps | +9.1 ps, passes at every corner in both modes (r19: -27.3 ps) | r23, signoff slack of ilion_rm_eco |
+| Top hold | 0 ps | +5.5 ps, passes at every corner (r19: +6.1 ps) | r23, signoff slack of ilion_rm_eco |
+| Top slew | 320 ps; 80 ps at engine inputs | 389.6 ps at `wire19924/A` and 321.4 ps at `u_hit_ingest/_0831_/A` at SS (1 pin at TT and FF); r19: 3 pins, 393.4 ps | r23, signoff electrical of ilion_rm_eco |
 | Top port skew | 52 ps | passes at every corner (ECO top; closure estimate +50.9 ps at FF) | r23, signoff clocks of ilion_rm_eco |
 | Top clock slew, TT | 60 ps | 171.55 ps at `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (1 of 7,826 pins) | r23, signoff clocks of ilion_rm_eco |
 | Top static IR drop | 1.9% | 1.54% (VDD) | r19, signoff ir |
@@ -143,7 +145,7 @@ figure does not exist yet.
 | ECO engine hold | 0 ps | +8.1 ps | r18, r21, signoff slack of sector_engine_eco |
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
-| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clock-pin slew (1 pin) and gate simulation of the final netlist; slack and lvs fail only on stale pending rows; the LVS short of r19 is gone | r23, whole run of ilion_rm_eco |
+| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: clock-pin slew (1 pin) and gate simulation of the final netlist fail, slack and lvs fail only on stale pending rows (the LVS short of r19 is gone), slew open on its pending row, frozen and its goal open (tool) | r23, whole run of ilion_rm_eco |
 
 ## What is closed and what is open
 
@@ -201,9 +203,10 @@ Open (each miss with its figure in signoff/pending):
   extraction (+50.9 ps at FF against 52 ps). The clock ECO chose that
   branch on placement estimates that were 138 ps off; the lasting fix is a
   balanced branch for the hit ingest's port registers in the tree step.
-- Top slew (r19): 3 pins; the closure stage split them in r23 and its own
-  report reads 0 slew pins on the extraction, but the sign-off electrical
-  check of r23 has not reported yet (pending row kept).
+- Top slew (r23): `wire19924/A` at 389.6 ps at SS (384 ps at TT and FF)
+  and `u_hit_ingest/_0831_/A` at 321.4 ps at SS, against 320 ps. The
+  closure stage split the five pins its report read on the repair
+  stage's extraction, but the route of every wire after it made these.
 - Flat timing (r19): the same setup miss, and hold -1.8 ps at SS and
   -0.9 ps at FF on one endpoint each; not rerun on the r23 top.
 - ECO top: its frozen check and the goal on added and moved cells stopped
