@@ -592,8 +592,30 @@ module ilion_rm_tb;
     ring_in_data  = '0;
   end
 
+  // From edge 4 after a fall of rst_ring_n, ring_out_valid must stay low
+  // until the reset is released. At power-up the input is low from time
+  // zero without a fall, so the synchronizer clears at edge 1 and the
+  // outputs at edge 5. Before that their registers hold a random start
+  // state in a gate-level run, and the outputs are not judged.
+  localparam int RING_CLEAR_EDGE = 4;
+  int ring_reset_edges = 0;
+  int ring_start_edges = 0;
+
+  always @(posedge clk_ring) begin
+    if (ring_start_edges <= RING_CLEAR_EDGE)
+      ring_start_edges <= ring_start_edges + 1;
+    if (rst_ring_n)
+      ring_reset_edges <= 0;
+    else if (ring_reset_edges < RING_CLEAR_EDGE)
+      ring_reset_edges <= ring_reset_edges + 1;
+  end
+
   always @(negedge clk_ring) begin
-    if (ring_out_valid) begin
+    if (ring_start_edges <= RING_CLEAR_EDGE) begin
+      rx_count = 0;
+    end else if (ring_reset_edges == RING_CLEAR_EDGE && ring_out_valid) begin
+      fail("ring output valid during a ring reset");
+    end else if (ring_out_valid) begin
       if (ring_out_sof) begin
         if (rx_count != 0 && !ring_lenient)
           fail("ring output frame cut short by sof");
