@@ -275,16 +275,25 @@ TOP_CLOSURE_CORES       := 14
 # passes in 77 minutes there). The keep-out over the engines' outlines left 18
 # shorts against it in run r20, and the ECO stage keeps the engine inside
 # its abstract instead.
-TOP_CLOSURE_SETTINGS     = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
+TOP_CLOSURE_COMMON       = CLOSURE_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) CLOSURE_SETUP_MARGIN=15 \
                            CLOSURE_HOLD_GUARD=5 CLOSURE_HOLD_MARGIN=5 CLOSURE_PIN_BUFFER=BUFx4f_ASAP7_75t_L \
-                           CLOSURE_REROUTE_ALL=1 CLOSURE_KEEP_OUT=0 \
-                           CLOSURE_VT_LIST=$(TOP_CLOSURE_RESULT)/8_closure_vt.txt
+                           CLOSURE_KEEP_OUT=0 CLOSURE_VT_LIST=$(TOP_CLOSURE_RESULT)/8_closure_vt.txt
+TOP_CLOSURE_SETTINGS     = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1
+# The route of every wire took two pins past the slew limit in run r23,
+# on unchanged wires whose neighbours had moved (218.8 to 321.4 ps). A
+# touch pass on the extraction of the main pass's route splits every pin
+# within 35% of the limit and gives slow register clock pins a buffer of
+# their own. Its incremental route read 1,692 and then 1,020 violations
+# (367 metal spacing on M1 in both passes) in run r24, so it routes every
+# wire again too.
+TOP_CLOSURE_TOUCH        = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1 CLOSURE_SLEW_MARGIN=35
+TOP_CLOSURE_ROUTED      := $(CURDIR)/build/signoff/ilion_rm.parasitics_closure
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
                            flow/scripts/outline_keep_out.tcl \
                            flow/scripts/routed_route.tcl \
                            $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 
-$(TOP_STAMPS)/closure.hash: HASH = $(call top_hash_of,$(TOP_CLOSURE_INPUTS),echo $(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS))
+$(TOP_STAMPS)/closure.hash: HASH = $(call top_hash_of,$(TOP_CLOSURE_INPUTS),echo $(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) $(TOP_CLOSURE_TOUCH))
 
 closure-top: $(TOP_STAMPS)/closure.done
 
@@ -297,6 +306,11 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) \
 	  CLOSURE_PARASITICS=$(TOP_CLOSURE_PARASITICS)/parasitics \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	signoff run signoff/ilion_rm.toml -D variant=closure --only parasitics --out $(TOP_CLOSURE_ROUTED)
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_TOUCH) \
+	  CLOSURE_PARASITICS=$(TOP_CLOSURE_ROUTED)/parasitics CLOSURE_STEP=touch \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure_touch
 	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=closure \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image

@@ -34,7 +34,15 @@ proc unwired_nets {} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set source_dir [file join $::env(WORK_HOME) results $::env(PLATFORM) $::env(DESIGN_NICKNAME) repair]
+# The main pass reads the repaired top. The touch pass (CLOSURE_STEP =
+# touch) reads the main pass's routed result, with its own extraction.
+set touch [env_var_equals CLOSURE_STEP touch]
+set stem [expr {$touch ? "closure_touch" : "closure"}]
+if {$touch} {
+  set source_dir $::env(RESULTS_DIR)
+} else {
+  set source_dir [file join $::env(WORK_HOME) results $::env(PLATFORM) $::env(DESIGN_NICKNAME) repair]
+}
 log_cmd read_db $source_dir/6_final.odb
 set block [ord::get_db_block]
 
@@ -172,89 +180,93 @@ if {[env_var_equals CLOSURE_KEEP_OUT 1]} {
 # routed again with the rest. The second run reads the routed database
 # afresh and swaps the listed cells by odb alone, which keeps every wire,
 # so that only the nets that the slew buffers split are routed again.
-set vt_list $::env(CLOSURE_VT_LIST)
-set unwired_before [unwired_nets]
-if {[env_var_equals CLOSURE_STEP select]} {
-  # The resizer stopped with signal 11 in the global router's callback
-  # when the incremental global route had not been started.
-  log_cmd global_route -start_incremental
-  log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint \
-    -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp -verbose
+set swapped {}
+set undone 0
+if {!$touch} {
+  set vt_list $::env(CLOSURE_VT_LIST)
+  set unwired_before [unwired_nets]
+  if {[env_var_equals CLOSURE_STEP select]} {
+    # The resizer stopped with signal 11 in the global router's callback
+    # when the incremental global route had not been started.
+    log_cmd global_route -start_incremental
+    log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint \
+      -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
+      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+      -skip_buffer_removal -skip_last_gasp -verbose
 
-  # A faster cell also shortens the short paths through it. Swaps that
-  # leave a hold slack under the guard at the cell's output are undone.
-  set hold_guard $::env(CLOSURE_HOLD_GUARD)
+    # A faster cell also shortens the short paths through it. Swaps that
+    # leave a hold slack under the guard at the cell's output are undone.
+    set hold_guard $::env(CLOSURE_HOLD_GUARD)
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend swapped $name
+      }
+    }
+    set undone 0
+    foreach name $swapped {
+      set cell [get_cells $name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] != 1} {
+        utl::error FLW 980 "Vt swap of $name, a cell without exactly one output"
+      }
+      if {[get_property $output slack_min] < $hold_guard} {
+        replace_cell $cell [dict get $masters $name]
+        incr undone
+      }
+    }
+    puts "Closure Vt: [llength $swapped] cells swapped, $undone of them undone for hold"
+    report_stage "after Vt swaps"
+    puts "Closure Vt: [expr {[llength [unwired_nets]] - [llength $unwired_before]}] nets lost their wires under the resizer"
+
+    set handle [open $vt_list w]
+    foreach name $swapped {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {$master ne [dict get $masters $name]} {
+        # As a list, so that the escaped brackets of names such as
+        # u_hit_router/g_sector\[4\].g_lane\[1\].u_lane_gate/place8664 are read
+        # back as written (FLW-0996 in a trial of the second run otherwise)
+        puts $handle [list $name $master]
+      }
+    }
+    close $handle
+    puts "Closure Vt: list written to $vt_list"
+    exit
+  }
+
   set swapped {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend swapped $name
+  set handle [open $vt_list]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[llength $line] != 2} {
+      utl::error FLW 995 "unreadable line in $vt_list: $line"
     }
-  }
-  set undone 0
-  foreach name $swapped {
-    set cell [get_cells $name]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[llength $output] != 1} {
-      utl::error FLW 980 "Vt swap of $name, a cell without exactly one output"
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 996 "Vt list: no cell $name or master $master_name"
     }
-    if {[get_property $output slack_min] < $hold_guard} {
-      replace_cell $cell [dict get $masters $name]
-      incr undone
-    }
-  }
-  puts "Closure Vt: [llength $swapped] cells swapped, $undone of them undone for hold"
-  report_stage "after Vt swaps"
-  puts "Closure Vt: [expr {[llength [unwired_nets]] - [llength $unwired_before]}] nets lost their wires under the resizer"
-
-  set handle [open $vt_list w]
-  foreach name $swapped {
-    set master [[[$block findInst $name] getMaster] getName]
-    if {$master ne [dict get $masters $name]} {
-      # As a list, so that the escaped brackets of names such as
-      # u_hit_router/g_sector\[4\].g_lane\[1\].u_lane_gate/place8664 are read
-      # back as written (FLW-0996 in a trial of the second run otherwise)
-      puts $handle [list $name $master]
-    }
+    $inst swapMaster $master
+    lappend swapped $name
   }
   close $handle
-  puts "Closure Vt: list written to $vt_list"
-  exit
-}
+  set undone 0
 
-set swapped {}
-set handle [open $vt_list]
-foreach line [split [string trim [read $handle]] \n] {
-  if {[llength $line] != 2} {
-    utl::error FLW 995 "unreadable line in $vt_list: $line"
+  foreach name $swapped {
+    regsub {_75t_[A-Z]+$} [dict get $masters $name] {} old_footprint
+    regsub {_75t_[A-Z]+$} [[[$block findInst $name] getMaster] getName] {} new_footprint
+    if {$old_footprint ne $new_footprint} {
+      utl::error FLW 981 "$name changed from [dict get $masters $name] to another footprint"
+    }
   }
-  lassign $line name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 996 "Vt list: no cell $name or master $master_name"
+  set lost [expr {[llength [unwired_nets]] - [llength $unwired_before]}]
+  if {$lost != 0} {
+    utl::error FLW 997 "$lost nets lost their wires under the Vt swaps"
   }
-  $inst swapMaster $master
-  lappend swapped $name
+  puts "Closure Vt: [llength $swapped] cells swapped by odb, every wire kept"
+  report_stage "after Vt swaps"
 }
-close $handle
-set undone 0
-
-foreach name $swapped {
-  regsub {_75t_[A-Z]+$} [dict get $masters $name] {} old_footprint
-  regsub {_75t_[A-Z]+$} [[[$block findInst $name] getMaster] getName] {} new_footprint
-  if {$old_footprint ne $new_footprint} {
-    utl::error FLW 981 "$name changed from [dict get $masters $name] to another footprint"
-  }
-}
-set lost [expr {[llength [unwired_nets]] - [llength $unwired_before]}]
-if {$lost != 0} {
-  utl::error FLW 997 "$lost nets lost their wires under the Vt swaps"
-}
-puts "Closure Vt: [llength $swapped] cells swapped by odb, every wire kept"
-report_stage "after Vt swaps"
 
 # The incremental router has to see every edit below.
 log_cmd global_route -start_incremental
@@ -318,8 +330,12 @@ proc route_path {net from to} {
     dict lappend neighbours "$x0 $y0" "$x1 $y1"
     dict lappend neighbours "$x1 $y1" "$x0 $y0"
   }
-  set start [pin_point $from [dict keys $neighbours]]
-  set goal  [pin_point $to [dict keys $neighbours]]
+  # A pin whose access lies more than 2 um from every wire end gets the
+  # straight line too
+  if {[catch {pin_point $from [dict keys $neighbours]} start] ||
+      [catch {pin_point $to [dict keys $neighbours]} goal]} {
+    return ""
+  }
   set previous [dict create $start ""]
   set queue [list $start]
   while {[llength $queue] > 0} {
@@ -404,10 +420,58 @@ proc point_along {path fraction engines} {
 # a copy of the driver, splits the route at its middle, at the nearest
 # point outside the engines. A Vt twin cannot help here: the drivers are
 # BUFx16f and BUFx24 cells, and the ramp comes from the wire.
+# A route of every wire moves the slew of nets that it did not change: in
+# run r23 wire19924/A went from 318.1 to 389.6 ps and
+# u_hit_ingest/_0831_/A from 218.8 to 321.4 ps at SS, on the same wires,
+# as their neighbours changed. The touch pass therefore also splits pins
+# within CLOSURE_SLEW_MARGIN percent of the library's 320 ps limit. The
+# engine inputs keep the 80 ps limit of the views, which is tighter.
+# A split on a clock net would put a buffer into the tree and move the
+# arrivals below it, so clock nets are split only over the limit itself
+# (in a first trial of the touch pass the margin took in the inputs of two
+# leaf buffers and of an engine's clock feed).
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set queue {}
+  foreach name {clk_core clk_ring} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 973 "no clock port $name"
+    }
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set clock_nets [clock_network_nets]
+puts "Closure slew: [dict size $clock_nets] clock nets"
+if {$touch} {
+  set_max_transition [expr {320.0 * (1.0 - $::env(CLOSURE_SLEW_MARGIN) / 100.0)}] [current_design]
+}
 set added {}
 set split_nets {}
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    puts "Closure slew: $name is a port, left to the port's budget"
+    continue
+  }
   if {$pin eq ""} {
     utl::error FLW 988 "slew violator $name is not a pin"
   }
@@ -418,8 +482,14 @@ foreach name [slew_violators] {
   }
   set load_iterm [sta::sta_to_db_pin $pin]
   set net [$load_iterm getNet]
+  if {[dict exists $clock_nets [$net getName]] && [get_property $pin slew_max] <= 320.0} {
+    puts [format "Closure slew: %s on the clock net %s at %.1f ps, under the limit" $name [$net getName] \
+      [get_property $pin slew_max]]
+    continue
+  }
   if {[llength [$net getBTerms]] != 0} {
-    utl::error FLW 989 "slew violator $name: net [$net getName] has a port"
+    puts "Closure slew: $name is on the port net [$net getName], left to the port's budget"
+    continue
   }
   set driver_iterm ""
   foreach iterm [$net getITerms] {
@@ -451,10 +521,13 @@ foreach name [slew_violators] {
   lassign [point_along $path $fraction $engines] x y
 
   set index [llength $added]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] closure_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${stem}_buffer_$index]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 978 "slew violator $name: no new cell ${stem}_buffer_$index"
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block closure_net_$index]
+  set new_net [odb::dbNet_create $block ${stem}_net_$index]
   $load_iterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
@@ -463,6 +536,10 @@ foreach name [slew_violators] {
   lappend split_nets $net $new_net
   puts [format "Closure slew: %s on %s, %s at (%.1f, %.1f) um" $name [$net getName] $master_name \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+if {$touch} {
+  set_max_transition 320.0 [current_design]
 }
 
 # ----------------------------------------------------------------------------
@@ -503,7 +580,12 @@ set branch_masters {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 
 set leaf_masters {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set resized {}
 set resized_nets {}
-foreach branch [$block getInsts] {
+# The touch pass keeps the main pass's masters.
+set branch_insts {}
+if {!$touch} {
+  set branch_insts [$block getInsts]
+}
+foreach branch $branch_insts {
   if {![string match port_branch_* [$branch getName]]} continue
   set leaves {}
   set names {}
@@ -560,6 +642,90 @@ foreach branch [$block getInsts] {
       if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
         dict set resized_nets [[$iterm getNet] getName] [$iterm getNet]
       }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slow register clock pins
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock-pin slew to 60 ps at TT. On the extraction of run
+# r23, u_hit_router/g_sector[4].g_lane[0].lane_valid_q read 171.6 ps there
+# (177.8 ps at SS). The tree builder left it on the net that drives the
+# hit ingest's leaf buffers behind wire12410, 72 um wide, and its nearest
+# leaf stands 60 um away. A register whose SS clock-pin slew is over the
+# limit gets a buffer of its own next to its clock pin instead, driven
+# from the same net. The register's setup slack is reported, and a
+# negative one stops the stage; hold is repaired below. The step was
+# added after run r23 and runs in the touch pass only, so that the main
+# pass repeats that run.
+proc register_setup_slack {clock_pin} {
+  set worst 1e9
+  set iterator [[$clock_pin instance] pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {$pin eq $clock_pin} continue
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  $iterator finish
+  return $worst
+}
+
+set clock_slew_limit 60.0
+set clock_buffered {}
+set clock_pins {}
+if {$touch} {
+  set clock_pins [all_registers -clock_pins]
+}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set driver_iterm ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver_iterm $other }
+  }
+  if {$driver_iterm eq ""} {
+    utl::error FLW 977 "clock pin [get_full_name $pin]: net [$net getName] has no driver"
+  }
+  set path [route_path $net $driver_iterm $iterm]
+  if {$path eq ""} {
+    set path [list [pin_centre $driver_iterm] [pin_centre $iterm]]
+  }
+  lassign [point_along $path 1.0 $engines] x y
+
+  set index [llength $clock_buffered]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOSURE_PIN_BUFFER)] ${stem}_clock_buffer_$index]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 976 "clock pin [get_full_name $pin]: no new cell ${stem}_clock_buffer_$index"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${stem}_clock_net_$index]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  lappend added $buffer
+  lappend split_nets $net $new_net
+  lappend clock_buffered $pin
+  puts [format "Closure clock pin: %s at %.1f ps on %s, %s at (%.1f, %.1f) um" [get_full_name $pin] $slew \
+    [$net getName] $::env(CLOSURE_PIN_BUFFER) [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+if {[llength $clock_buffered] > 0} {
+  read_closure_parasitics
+  foreach pin $clock_buffered {
+    set slack [register_setup_slack $pin]
+    puts [format "Closure clock pin: %s setup slack %.1f ps" [get_full_name $pin] $slack]
+    if {$slack < 0.0} {
+      utl::error FLW 974 "clock pin [get_full_name $pin]: setup slack [format %.1f $slack] ps with its own buffer"
     }
   }
 }
@@ -630,7 +796,7 @@ foreach net [$block getNets] {
 }
 puts "Closure nets: [dict size $dirty] to route, $unwired of them only unwired"
 
-orfs_write_db $::env(RESULTS_DIR)/8_closure_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/8_${stem}_placed.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
@@ -641,7 +807,7 @@ orfs_write_db $::env(RESULTS_DIR)/8_closure_placed.odb
 # DRT-1231 on u_track_sorter/g_lane[3].lane_word[44] (as in run r18), and
 # its retry read 46,728 violations after the first pass, against 29,416
 # for a route of every wire in run r19.
-route_changed_nets closure [dict values $dirty] [env_var_equals CLOSURE_REROUTE_ALL 1]
+route_changed_nets $stem [dict values $dirty] [env_var_equals CLOSURE_REROUTE_ALL 1]
 
 if {[llength $margins] > 0} {
   set left_inside [nets_in_rectangles $margins]
