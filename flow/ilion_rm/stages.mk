@@ -282,11 +282,12 @@ TOP_CLOSURE_SETTINGS     = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1
 # The route of every wire took two pins past the slew limit in run r23,
 # on unchanged wires whose neighbours had moved (218.8 to 321.4 ps). A
 # touch pass on the extraction of the main pass's route splits every pin
-# within 35% of the limit and gives slow register clock pins a buffer of
+# within 15% of the limit and gives slow register clock pins a buffer of
 # their own. Its incremental route read 1,692 and then 1,020 violations
 # (367 metal spacing on M1 in both passes) in run r24, so it routes every
-# wire again too.
-TOP_CLOSURE_TOUCH        = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1 CLOSURE_SLEW_MARGIN=35
+# wire again too. A margin of 35% split 2,510 pins, and the incremental
+# global route of those nets had not ended after 37 minutes.
+TOP_CLOSURE_TOUCH        = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1 CLOSURE_SLEW_MARGIN=15
 TOP_CLOSURE_ROUTED      := $(CURDIR)/build/signoff/ilion_rm.parasitics_closure
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
                            flow/scripts/outline_keep_out.tcl \
