@@ -511,6 +511,39 @@ means that the stage did not produce the figure.
      - see record
      - --
 
+   * - r24a
+     - ilion_rm
+     - whole sign-off run of the r23 layout, alone, with the ring monitor fixed: SIGNOFF OPEN, 27 passed, open only on the clock-pin slew and slew rows; gate-level simulation passes
+     - --
+     - +9.1 (signoff slack)
+     - --
+     - +5.5
+     - --
+     - see record
+     - --
+
+   * - r24b
+     - ilion_rm
+     - touch pass of the closure stage on its extraction: 34 slew splits within 15% of the limit, lane_valid_q on a clock buffer of its own, 5 hold buffers; five trials before it; route of every wire 0 violations in 9 passes
+     - 40 added
+     - +9.07 (estimate)
+     - --
+     - +5.55 (estimate)
+     - --
+     - 0
+     - --
+
+   * - r24c
+     - ilion_rm, ilion_rm_eco
+     - whole sign-off runs of the touched top: setup, port skew, clock-pin slew, gate simulation, DRC, LVS and IR pass; hold -9.0 ps at FF (2 endpoints) and slew 324.1 ps (1 pin) fail in both
+     - --
+     - +12.4 (signoff slack)
+     - --
+     - -9.0
+     - --
+     - 0
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -540,3 +573,4 @@ The records below give the cause and the decision of each run.
 - *r21: both levels rebuilt from a clean checkout, the ECO engine inside its abstract* (r21_rebuild.rst)
 - *r22: second rebuild from a clean checkout, the top through detailed routing* (r22_rebuild.rst)
 - *r23: port registers on a branch of their own, the top's repair and closure* (r23_top_closure.rst)
+- *r24: ring bench start, touch pass of the closure stage* (r24_top_touch.rst)

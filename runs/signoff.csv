@@ -2,35 +2,35 @@ name,figure,value
 ilion_rm,bench_idle_end_ns,26107.1
 ilion_rm,bench_idle_start_ns,548.08
 ilion_rm,bench_pair_interval_cycles,66
-ilion_rm,cell_area_um2,7176.82
+ilion_rm,cell_area_um2,7327.12
 ilion_rm,core_area_um2,218485
 ilion_rm,die_area_um2,220523
 ilion_rm,excepted_endpoints,280
 ilion_rm,exceptions,16
-ilion_rm,hold_slack_ns,0.006067
+ilion_rm,hold_slack_ns,-0.008962
 ilion_rm,max_delays_ns,1.04
 ilion_rm,period_ns,1.04
-ilion_rm,power_mw,455.033
-ilion_rm,setup_slack_ns,-0.027329
+ilion_rm,power_mw,454.93
+ilion_rm,setup_slack_ns,0.012398
 ilion_rm,synth_cells,37077
 ilion_rm,timed_endpoints,34856
-ilion_rm,wire_length_um,765629
+ilion_rm,wire_length_um,760258
 ilion_rm_eco,bench_idle_end_ns,26107.1
 ilion_rm_eco,bench_idle_start_ns,548.08
 ilion_rm_eco,bench_pair_interval_cycles,66
-ilion_rm_eco,cell_area_um2,7320.24
+ilion_rm_eco,cell_area_um2,7327.12
 ilion_rm_eco,core_area_um2,218485
 ilion_rm_eco,die_area_um2,220523
 ilion_rm_eco,excepted_endpoints,280
 ilion_rm_eco,exceptions,16
-ilion_rm_eco,hold_slack_ns,0.00551
+ilion_rm_eco,hold_slack_ns,-0.008962
 ilion_rm_eco,max_delays_ns,1.04
 ilion_rm_eco,period_ns,1.04
-ilion_rm_eco,power_mw,455.129
-ilion_rm_eco,setup_slack_ns,0.009068
+ilion_rm_eco,power_mw,455.122
+ilion_rm_eco,setup_slack_ns,0.012398
 ilion_rm_eco,synth_cells,37077
 ilion_rm_eco,timed_endpoints,34856
-ilion_rm_eco,wire_length_um,760209
+ilion_rm_eco,wire_length_um,760258
 sector_engine,bench_idle_end_ns,25846.2
 sector_engine,bench_idle_start_ns,287.144
 sector_engine,bench_pair_interval_cycles,38

@@ -11,7 +11,7 @@ PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
 <img src="runs/ilion_rm_routed.png" width="360" alt="routed top level">
 
-The routed top level after its repair stage (run r19), shown with its
+The routed top level after its closure stage (run r24), shown with its
 routing congestion: eight engines in two rows of four, with the top's logic
 in the band between the rows and its ports on the west, north, east and
 south edges. The engine's own pictures are in runs/.
@@ -29,69 +29,43 @@ give SIGNOFF PASS again (27 and 28 checks passed; the lock check was not
 applicable in that clone), and scan shift and
 four-state simulation pass on both netlists.
 
-The top's last whole sign-off run is that of run r19 (flow of commit
-40985d7), SIGNOFF FAIL with two misses:
+The top is not signed off. Its last whole sign-off runs are those
+of run r24 (flow of commit aec9054, bench of commit dca66cf), on the top
+after its closure stage with the new touch pass. `ilion_rm` gives
+SIGNOFF FAIL with 27 checks passed and two misses, and `ilion_rm_eco`
+(the same layout with the ECO engine merged) has the same two:
 
-- setup at SS: -27.3 ps on 18 of 17,101 endpoints (-0.117 ns in all), from
-  the hit router's stream counters across the band to the clock control's
-  quiet counters;
-- slew: 3 pins over at every corner, `u_hit_router/wire17071/A` at
-  393.4 ps (limit 320 ps) and `u_sector5/hit_data[58]` at 87.9 ps (the
-  views' limit is 80 ps).
+- hold at FF: -9.0 ps on 2 of 17,132 endpoints in both modes, the scan
+  input `u_hit_router/_23034_/SI` behind `u_hit_router/g_stream[0].count[2]`
+  (-12.0 ps in all);
+- slew at SS: one pin over, `u_hit_ingest/_0838_/A` at 324.1 ps against
+  320 ps.
 
-Hold, port skew and the clock-pin slew pass at every corner, and IR drop,
-DRC, LVS, routing, equivalence and the other checks pass (record
-runs/r19_top_closure.rst).
+Setup passes at every corner (+12.4 ps at SS), and port skew (44.5 ps
+against 52 ps), clock-pin slew (55.6 ps against 60 ps), gate-level
+simulation of both netlists, IR drop (1.43%), DRC, LVS, routing,
+equivalence, mutants and the other checks pass. Both misses came with the
+touch pass's route of every wire, which moves unchanged nets (record
+runs/r24_top_touch.rst).
 
-Run r20 added a closure stage after the top's repair stage. On the
-extracted r19 route it took the setup estimate to +5.6 ps by 116 faster
-Vt twins and
-split the three slow wires with a buffer each, but its route did not end:
-with the engines' outlines kept out it stopped at 18 shorts after 56
-passes. The same run found the cause of the ECO top's LVS short: the
-engine's abstract leaves 1.08 um beside its core open, the top routes
-there, and the ECO engine's route had put wires there too. The ECO stage
-now keeps the engine inside its abstract (record
-runs/r20_top_closure_eco.rst). The closure stage now swaps the twins by
-odb, which keeps their wires, and routes only the split nets (commit
-371d7e4); it has not yet run.
-
-The r20 and r21 databases were lost with their machines. Run r22 rebuilt
-the design once more from a clean checkout of commit a4dfab2: both engine
-revisions repeat r21 to the figure and pass their whole sign-off runs,
-scan shift and four-state simulation again, and the top is routed with
-0 violations in 10 passes (record runs/r22_rebuild.rst).
-
-Run r23 (flow of commit 3dfec77, in the r22 build folder) took that top
-through the repair stage, with port registers moved onto a clock branch of
-their own, and through the closure stage, whose every wire was routed
-again with 0 violations. Whole sign-off runs of both top revisions were
-started on it (record runs/r23_top_closure.rst):
-
-- `ilion_rm_eco` (the same top layout with the ECO engine merged):
-  setup (+9.1 ps) and hold (+5.5 ps) pass at every corner in both
-  modes, port skew, DRC, IR drop and routing pass, and the LVS short of
-  r19 is gone; slack and lvs now fail only because their pending rows are
-  stale. Slew misses by 69.6 ps on one wire (two pins at SS).
-  Two new misses: clock-pin slew at TT, 171.55 ps on
-  `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (limit 60 ps), a
-  register that the tree builder left on the net of leaf buffers that the
-  port branch shortened; and gate-level simulation of the final netlist,
-  which fails every test with the third random initialisation ("ring
-  output byte outside a frame" at cycle 26), while the synthesized
-  netlist passes. The cause of the second has not been found.
-- `ilion_rm`: the sign-off process was stopped by the kernel for memory
-  after 16 minutes, with both top runs, CI and the DRC windows on the
-  machine at once. The checks that ended before (lock, size, placement,
-  design, structure, crossings, grid, equivalence, parasitics, corners,
-  slack, bench, coverage, power, macros) give the same results as the ECO
-  top's; the run has not been repeated.
+The top's history in brief: r19 was the first whole run of the repaired
+top (setup -27.3 ps, 3 slew pins); r20 added the closure stage (Vt twins,
+slew splits) and found the cause of the ECO top's LVS short; r22 rebuilt
+the design from a clean checkout of commit a4dfab2; r23 put the hit
+ingest's port registers on a clock branch of their own and ran the
+closure stage with a route of every wire (setup +9.1 ps and hold +5.5 ps,
+with a clock-pin slew miss, two slew pins and a gate-simulation miss);
+r24 found the gate-simulation miss in the bench's ring monitor, which
+judged the ring outputs before the ring reset had reached them, and added
+the touch pass that fixed the clock-pin slew and the r23 slew pins. The
+records of each are in runs/.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r23 come from the r22 build folder taken through the
-flow of commit 3dfec77. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
+row. Rows marked r24 come from the r22 build folder taken through the
+flow of commit 3dfec77 and the touch pass of commit aec9054, rows marked
+r23 from that folder through the flow of commit 3dfec77. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
 commit 5dad5c9) in an empty build folder, whose engine figures the
 rebuild of run r22 (commit a4dfab2) repeated, rows marked r19 from the flow
 of commit 40985d7 (records in commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
@@ -114,28 +88,28 @@ figure does not exist yet.
 | Engine cells | 152,000 | 75,733 synthesized | r16, signoff size |
 | Engine die area | 22,400 um2 | 22,161 um2 | r16, signoff goals |
 | Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, r21, scan-shift-engine |
-| Four-state simulation, final netlists | no unknown control output | engine and top pass | r19, four-state-engine, four-state-top |
-| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r19, scan-shift-top |
-| Top sign-off verdict | SIGNOFF PASS | not signed off: the whole run of r23 was stopped for memory after 15 checks (slack failing only on its stale pending row); the same layout with the ECO engine fails clock-pin slew and final-netlist gate simulation (r19: SIGNOFF FAIL, 26 checks passed) | r23, whole runs |
-| Top setup, func, SS, extracted | 0 ps | +9.1 ps, passes at every corner in both modes (r19: -27.3 ps) | r23, signoff slack of ilion_rm_eco |
-| Top hold | 0 ps | +5.5 ps, passes at every corner (r19: +6.1 ps) | r23, signoff slack of ilion_rm_eco |
-| Top slew | 320 ps; 80 ps at engine inputs | 389.6 ps at `wire19924/A` and 321.4 ps at `u_hit_ingest/_0831_/A` at SS (1 pin at TT and FF); r19: 3 pins, 393.4 ps | r23, signoff electrical of ilion_rm_eco |
-| Top port skew | 52 ps | passes at every corner (ECO top; closure estimate +50.9 ps at FF) | r23, signoff clocks of ilion_rm_eco |
-| Top clock slew, TT | 60 ps | 171.55 ps at `u_hit_router/g_sector[4].g_lane[0].lane_valid_q` (1 of 7,826 pins) | r23, signoff clocks of ilion_rm_eco |
-| Top static IR drop | 1.9% | 1.54% (VDD) | r19, signoff ir |
-| Top LVS, routing | clean | passes (r23 ECO top: LVS clean with the ECO engine merged) | r19, r23, signoff lvs, routing |
-| Top detailed routing | no violation | 0 after 10 passes (every wire routed again in the closure stage) | r23 |
+| Four-state simulation, final netlists | no unknown control output | engine and top pass | r19 (engine), r24 (top), four-state-engine, four-state-top |
+| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r24, scan-shift-top |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; hold at FF (-9.0 ps, 2 endpoints) and slew (1 pin, 324.1 ps) fail (the r23 layout in run r24a: SIGNOFF OPEN, 27 passed, on the clock-pin slew and slew rows) | r24, whole run |
+| Top setup, func, SS, extracted | 0 ps | +12.4 ps, passes at every corner in both modes (r23: +9.1 ps) | r24, signoff slack |
+| Top hold | 0 ps | -9.0 ps at FF on `u_hit_router/_23034_/SI`, 2 of 17,132 endpoints; +0.6 ps at TT, +11.0 ps at SS (r23: +5.5 ps) | r24, signoff slack |
+| Top slew | 320 ps; 80 ps at engine inputs | 324.1 ps at `u_hit_ingest/_0838_/A` at SS, the only pin over (r23: 389.6 ps, 2 pins) | r24, signoff electrical |
+| Top port skew | 52 ps | 44.5 ps, passes at every corner | r24, signoff clocks |
+| Top clock slew, TT | 60 ps | 55.6 ps, passes (r23: 171.55 ps on `lane_valid_q`, now on a clock buffer of its own) | r24, signoff clocks |
+| Top static IR drop | 1.9% | 1.43% | r24, signoff ir |
+| Top LVS, routing | clean | passes, with the ECO engine merged too | r24, signoff lvs, routing |
+| Top detailed routing | no violation | 0 after 9 passes (every wire routed again in the touch pass) | r24 |
 | Top global routing overflow | none | none, 852,797 um | r16 |
-| Channels between engines | at most 12 um | 11.070 um | r19, check-utilization |
-| SLVT share, whole design | at most 32% | 20.03% | r19, check-slvt |
-| Top DRC | no class beyond a stock block's | passes | r19, signoff drc |
-| IR shares added | 2.5% | 1.87% (engine 0.34%, top 1.54%) | r19, check-ir-share |
-| Flat timing, whole hierarchy | 0 ps | setup -27.3 ps (func SS); hold -1.8 ps (SS) and -0.9 ps (FF) on one endpoint each, both modes; shift setup met | r19, flat-timing |
+| Channels between engines | at most 12 um | 11.070 um | r24, check-utilization |
+| SLVT share, whole design | at most 32% | 20.09% | r24, check-slvt |
+| Top DRC | no class beyond a stock block's | passes | r24, signoff drc |
+| IR shares added | 2.5% | 1.77% (engine 0.34%, top 1.43%) | r24, check-ir-share |
+| Flat timing, whole hierarchy | 0 ps | hold -9.0 ps at FF in both modes (-12.0 ps in all); setup +5.2 ps at func SS, +353.2 ps in shift; hold +8.5 ps at SS | r24, flat-timing |
 | Idle standard-cell power | 15% of full load | 4.35% (8.86 of 203.79 mW, typical corner) | r19, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Gate-level runs | all pass | engine passes (r18); top: the final netlist fails all 11 tests with the third random initialisation (ring output byte outside a frame, cycle 26), the synthesized netlist passes (r23, ECO top; r19 passed) | signoff gatesim |
+| Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (22 runs), after the bench fix of commit dca66cf | r24, signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
 | Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
@@ -145,7 +119,7 @@ figure does not exist yet.
 | ECO engine hold | 0 ps | +8.1 ps | r18, r21, signoff slack of sector_engine_eco |
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
-| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: clock-pin slew (1 pin) and gate simulation of the final netlist fail, slack and lvs fail only on stale pending rows (the LVS short of r19 is gone), slew open on its pending row, frozen and its goal open (tool) | r23, whole run of ilion_rm_eco |
+| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed: the base top's hold (-9.0 ps) and slew (324.1 ps) misses fail, frozen and its goal open (tool) | r24, whole run of ilion_rm_eco |
 
 ## What is closed and what is open
 
@@ -165,13 +139,13 @@ Closed:
 - Top: repair stage on the routed top, with the clock change on the port
   registers and the ring's slow clock pins and a route of every wire (r19,
   r23), and the closure stage after it (Vt twins, slew splits, port
-  branches sized on the extraction, hold repair, a route of every wire;
-  r23). In r23 setup, hold and port skew pass in the whole runs.
-  Hold, port skew, clock-pin slew, IR drop, DRC, LVS, routing, rtl,
-  equivalence, gatesim, power, grid, SDC and mutant checks pass in its
-  whole run. Its scan shift, four-state, SLVT, channel, IR share and idle
-  power checks pass (r19).
-- Power note (doc/power.rst) for the base revision.
+  branches sized on the extraction, hold repair, a route of every wire,
+  then a touch pass on its own extraction; r23, r24). In the whole runs of
+  r24 setup, port skew, clock-pin slew, IR drop, DRC, LVS, routing, rtl,
+  equivalence, gate-level simulation, power, grid, SDC and mutant checks
+  pass. Its scan shift, four-state, SLVT, channel and IR share checks
+  pass on the r24 top, and its idle power check passed in r19.
+- Power note (doc/power.rst) for both revisions, on the top of run r16.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`).
@@ -183,45 +157,40 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- Top whole sign-off (r23): the base top's run was stopped by the kernel
-  for memory and must be repeated alone; the ECO top's run on the same
-  layout failed the two items below, and its slack and lvs items failed
-  only on pending rows that no longer apply (now removed).
-- Top clock-pin slew (r23): 171.55 ps at TT on
-  `u_hit_router/g_sector[4].g_lane[0].lane_valid_q`, a register on the
-  net of leaf buffers behind `wire12410`. The clock ECO moves such
-  registers to a leaf only where its placement estimate reads the pin over
-  60 ps; the closure stage, which reads the extraction, should do the same.
-- Top gate-level simulation (r23): the final netlist fails all 11 tests
-  with the third random initial state (ring output byte outside a frame
-  at ring cycle 26); the synthesized netlist passes, and r19's final
-  netlist passed. Cause not found; an untested lead is the ring's reset
-  synchronizer and four output registers, which the repair stage's ring
-  leaves step hangs one clock buffer deeper than the rest of the ring.
-- Port registers: the r23 top passes port skew through a branch of its own
-  for the hit ingest's far clock leaves, sized by the closure stage on the
-  extraction (+50.9 ps at FF against 52 ps). The clock ECO chose that
-  branch on placement estimates that were 138 ps off; the lasting fix is a
-  balanced branch for the hit ingest's port registers in the tree step.
-- Top slew (r23): `wire19924/A` at 389.6 ps at SS (384 ps at TT and FF)
-  and `u_hit_ingest/_0831_/A` at 321.4 ps at SS, against 320 ps. The
-  closure stage split the five pins its report read on the repair
-  stage's extraction, but the route of every wire after it made these.
-- Flat timing (r19): the same setup miss, and hold -1.8 ps at SS and
-  -0.9 ps at FF on one endpoint each; not rerun on the r23 top.
-- ECO top: its frozen check and the goal on added and moved cells stopped
-  in r19 because its database is the base top's byte for byte; they are
-  pending with a 'tool:' reason, and cmp of the two databases and netlists
-  stands in. Its own checks (`make checks-eco`), the ECO revision's power
-  figures and `make views` have not been run.
+- Top hold (r24): -9.0 ps at FF on `u_hit_router/_23034_/SI` and one more
+  endpoint, both modes. The touch pass repaired hold to at least +5.55 ps
+  on its extraction, and its route of every wire then moved the path. A
+  Vt twin of the path's buffer gains only 2.6 ps, so the fix needs a hold
+  buffer and therefore a route.
+- Top slew (r24): `u_hit_ingest/_0838_/A` at 324.1 ps at SS, against
+  320 ps, on a net that the touch pass did not change (218.8 to 321.4 ps
+  in the same way on `_0831_` in r23).
+- Both misses come from routing every wire again after an edit, which
+  moves the capacitance and clock arrivals of nets that were not changed.
+  The incremental detailed route, which would keep those wires, reads
+  1,692 violations after its first pass on this top (367 M1 metal
+  spacing that does not fall), against 1,256 that fell to 0 on the
+  engine. Finding that cause is the next step.
+- Port registers: port skew passes (44.5 ps against 52 ps) through a
+  branch of its own for the hit ingest's far clock leaves. The lasting fix
+  is a balanced branch for those port registers in the tree step.
+- Flat timing (r24): hold -9.0 ps at FF in both modes, the same miss as
+  the sign-off's. Setup passes in every mode and corner, but at func SS
+  flat timing reads +5.2 ps against +12.4 ps through the engine views, a
+  difference of 7.2 ps whose cause has not been traced.
+- ECO top: its frozen check and the goal on added and moved cells refuse
+  a database that is the base top's byte for byte ("frozen.start is the
+  final layout itself", again with signoff 1.6d in r24); they are pending
+  with a 'tool:' reason, and cmp of the two databases and netlists stands
+  in. Its own checks (`make checks-eco`), the ECO revision's power figures
+  on the new top and `make views` have not been run.
 - The base engine has two nets (`u_writer/net11141`, `u_writer/net11158`)
   whose M3 wires pass the abstract's obstruction by 0.03 to 0.07 um. The
   top's DRC and LVS with the merged GDS passed in r19; a top wire beside
   them would not be seen by the top's router.
-- Release 1.0: the r22 and r23 runs are a rebuild from a clean checkout
-  taken stage by stage across two sessions (about 4 h 50 min to the top's
-  route, 2 h for the repair stage, 1 h 30 min for the closure); the whole
-  sign-off runs of both top revisions and `signoff run --release` remain.
+- Release 1.0: the r22 to r24 runs are a rebuild from a clean checkout
+  taken stage by stage across three sessions; `make signoff` from a clean
+  checkout and `signoff run --release` remain.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
@@ -272,14 +241,15 @@ Stages can be run alone: `make synth-engine`, `make floorplan-engine`,
 `make final-engine`, `make views-engine`, `make repair-engine`,
 `make synth-top`, `make floorplan-top`, `make place-top`, `make early-top`,
 `make cts-top`, `make grt-top`, `make route-top`, `make final-top`,
-`make repair-top`, the ECO stages `make eco-source`, `make eco-synth-engine`,
+`make repair-top`, `make closure-top`, the ECO stages `make eco-source`, `make eco-synth-engine`,
 `make eco-engine`, `make views-engine-eco`, `make eco-top`, the sign-off
 runs `make signoff-engine`, `make signoff-top`, `make signoff-engine-eco`,
 `make signoff-top-eco`, and the checks `make scan-shift-engine`,
 `make scan-shift-top`, `make four-state-engine`, `make four-state-top`,
 `make flat-timing`, `make check-utilization`, `make check-slvt`,
 `make check-ir-share`, `make idle-power`. The repair stages write flow
-variants of their own (`repair`), from which the views, the ECO stage and
-`make signoff` start.
+variants of their own (`repair`), and the top's closure stage another
+(`closure`), from which the views, the ECO stages and `make signoff`
+start.
 Each stage runs again when the content of its inputs changes. `build/` may
 be a link to a folder elsewhere.
