@@ -253,7 +253,7 @@ signoff-top-eco: $(SIGNOFF_STAMPS)/ilion_rm_eco.done
 $(SIGNOFF_STAMPS)/sector_engine.done: $(ENGINE_STAMPS)/views.done $(call SIGNOFF_CONFIGS,sector_engine)
 	$(call signoff_run,sector_engine)
 
-$(SIGNOFF_STAMPS)/ilion_rm.done: $(TOP_STAMPS)/closure.done $(SIGNOFF_STAMPS)/sector_engine.done $(call SIGNOFF_CONFIGS,ilion_rm)
+$(SIGNOFF_STAMPS)/ilion_rm.done: $(TOP_STAMPS)/trim.done $(SIGNOFF_STAMPS)/sector_engine.done $(call SIGNOFF_CONFIGS,ilion_rm)
 	$(call signoff_run,ilion_rm)
 
 $(SIGNOFF_STAMPS)/sector_engine_eco.done: $(ENGINE_STAMPS)/views_eco.done $(call SIGNOFF_CONFIGS,sector_engine_eco)

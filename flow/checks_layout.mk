@@ -11,7 +11,7 @@ CHECKS_DIR ?= $(CURDIR)/build/checks
 PYTHON     ?= python3
 
 CHECK_ENGINE_RESULT  ?= $(CURDIR)/build/sector_engine/results/asap7/sector_engine/repair
-CHECK_TOP_RESULT     ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/closure
+CHECK_TOP_RESULT     ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/trim
 CHECK_ENGINE_SIGNOFF ?= $(CURDIR)/build/signoff/sector_engine
 CHECK_TOP_SIGNOFF    ?= $(CURDIR)/build/signoff/ilion_rm
 

@@ -9,7 +9,7 @@ IDLE_POWER_LIMIT_PCT ?= 15
 IDLE_POWER_THREADS   ?= 3
 
 IDLE_POWER_ENGINE ?= build/sector_engine/results/asap7/sector_engine/repair/6_final
-IDLE_POWER_TOP    ?= build/ilion_rm/results/asap7/ilion_rm/closure/6_final
+IDLE_POWER_TOP    ?= build/ilion_rm/results/asap7/ilion_rm/trim/6_final
 
 # The engine's own Liberty gives the pin loads of its eight instances in the
 # top. Its power is not taken from it.

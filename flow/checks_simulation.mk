@@ -14,9 +14,9 @@ SIMULATION_THREADS ?= 2
 SIMULATION_MODELS := $(SIMULATION_CHECKS)/models
 
 SCAN_ENGINE_NETLIST       ?= $(CURDIR)/build/sector_engine/results/asap7/sector_engine/repair/6_final.v
-SCAN_TOP_NETLIST          ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/closure/6_final.v
+SCAN_TOP_NETLIST          ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/trim/6_final.v
 FOUR_STATE_ENGINE_NETLIST ?= $(CURDIR)/build/sector_engine/results/asap7/sector_engine/repair/6_final.v
-FOUR_STATE_TOP_NETLIST    ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/closure/6_final.v
+FOUR_STATE_TOP_NETLIST    ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/trim/6_final.v
 
 .PHONY: scan-shift-engine scan-shift-top four-state-engine four-state-top
 

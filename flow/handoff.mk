@@ -16,10 +16,10 @@ TOP_ECO_RESULT := $(TOP_WORK)/results/asap7/ilion_rm/eco
 # with the ECO engine's GDS view.
 eco-top: $(TOP_STAMPS)/eco.done
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/closure.done $(ENGINE_STAMPS)/views_eco.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/trim.done $(ENGINE_STAMPS)/views_eco.done
 	rm -rf $(TOP_ECO_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/eco
 	mkdir -p $(TOP_ECO_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/eco
-	cd $(TOP_CLOSURE_RESULT) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef $(TOP_ECO_RESULT)/
+	cd $(TOP_TRIM_RESULT) && cp 6_final.odb 6_final.def 6_final.v 6_final.spef $(TOP_ECO_RESULT)/
 	cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO_RESULT)/
 	$(TOP_ORFS) FLOW_VARIANT=eco ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) do-gds
 	touch $@
@@ -46,8 +46,8 @@ handoff_copy = rm -rf $(HANDOFF)/$(1) && \
 
 views: views-base views-eco
 
-views-base: $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/closure.done
-	$(call handoff_copy,base,$(ENGINE_VIEWS),$(TOP_CLOSURE_RESULT))
+views-base: $(ENGINE_STAMPS)/views.done $(TOP_STAMPS)/trim.done
+	$(call handoff_copy,base,$(ENGINE_VIEWS),$(TOP_TRIM_RESULT))
 
 views-eco: $(ENGINE_STAMPS)/views_eco.done $(TOP_STAMPS)/eco.done
 	$(call handoff_copy,eco,$(ENGINE_ECO_VIEWS),$(TOP_ECO_RESULT))

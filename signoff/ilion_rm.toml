@@ -13,11 +13,11 @@ patience = 4
 # Built files
 # ----------------------------------------------------------------------------
 
-# The routed top is signed off after its closure stage, which writes a
-# flow variant of its own after the repair stage's. Earlier variants are
-# judged with -D variant=repair or -D variant=base.
+# The routed top is signed off after its trim stage, which writes a flow
+# variant of its own after the closure stage's. Earlier variants are
+# judged with -D variant=closure, -D variant=repair or -D variant=base.
 [vars]
-variant = "closure"
+variant = "trim"
 
 [files]
 synth = "build/ilion_rm/synth.v"

@@ -29,7 +29,7 @@ gds   = "build/ilion_rm/results/asap7/ilion_rm/$variant/6_final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/ilion_rm/results/asap7/ilion_rm/closure/6_final.odb"
+start  = "build/ilion_rm/results/asap7/ilion_rm/trim/6_final.odb"
 keep   = ["netlist", "placement", "clock_tree", "pins", "outline"]
 reason = "the ECO changes only the inside of the engines, whose abstract and pins stay as placed"
 

@@ -288,13 +288,16 @@ TOP_CLOSURE_SETTINGS     = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1
 # wire again too. A margin of 35% split 2,510 pins, and the incremental
 # global route of those nets had not ended after 37 minutes.
 TOP_CLOSURE_TOUCH        = $(TOP_CLOSURE_COMMON) CLOSURE_REROUTE_ALL=1 CLOSURE_SLEW_MARGIN=15
+# The touch pass of run r24 routed at 12 threads (17.4 GB), and a route
+# repeats exactly only at the thread count that it ran at.
+TOP_CLOSURE_TOUCH_CORES := 12
 TOP_CLOSURE_ROUTED      := $(CURDIR)/build/signoff/ilion_rm.parasitics_closure
 TOP_CLOSURE_INPUTS      := flow/scripts/ilion_rm_closure.tcl \
                            flow/scripts/outline_keep_out.tcl \
                            flow/scripts/routed_route.tcl \
                            $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 
-$(TOP_STAMPS)/closure.hash: HASH = $(call top_hash_of,$(TOP_CLOSURE_INPUTS),echo $(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) $(TOP_CLOSURE_TOUCH))
+$(TOP_STAMPS)/closure.hash: HASH = $(call top_hash_of,$(TOP_CLOSURE_INPUTS),echo $(TOP_CLOSURE_CORES) $(TOP_CLOSURE_SETTINGS) $(TOP_CLOSURE_TOUCH_CORES) $(TOP_CLOSURE_TOUCH))
 
 closure-top: $(TOP_STAMPS)/closure.done
 
@@ -309,10 +312,51 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure
 	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	signoff run signoff/ilion_rm.toml -D variant=closure --only parasitics --out $(TOP_CLOSURE_ROUTED)
-	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) $(TOP_CLOSURE_TOUCH) \
+	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_TOUCH_CORES) $(TOP_CLOSURE_TOUCH) \
 	  CLOSURE_PARASITICS=$(TOP_CLOSURE_ROUTED)/parasitics CLOSURE_STEP=touch \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_closure.tcl RUN_LOG_NAME_STEM=8_closure_touch
 	$(TOP_ORFS) FLOW_VARIANT=closure NUM_CORES=$(TOP_CLOSURE_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=closure \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Top level: Vt trim of the closed top
+# ----------------------------------------------------------------------------
+
+# The closure stage's last route of every wire left two hold endpoints at
+# FF (-9.0 ps) and one slew pin at SS (324.1 ps) in run r24, on paths whose
+# wires it had not changed. An incremental route would keep the other
+# wires, but on this top it leaves hundreds of metal spacing violations
+# that do not fall (runs r23 and r24). This stage mends such misses by Vt
+# twins alone, which keeps every wire, so that the closure stage's
+# extraction stays that of the final layout: a slower twin on the short
+# path's cells (launch register first) for hold, a faster twin of the
+# driver for slew. Its margins are those that the sign-off reads, since no
+# wire moves: 2 ps of hold at FF (the launch register's RVT twin gained
+# 8.4 ps on u_hit_router/_23034_/SI in a probe with the sign-off
+# extraction and views) and 1% under the 320 ps slew limit. The sign-off
+# run, the checks and the ECO revision read this variant.
+.PHONY: trim-top
+
+TOP_TRIM_RESULT      := $(TOP_WORK)/results/asap7/ilion_rm/trim
+TOP_TRIM_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_touch
+TOP_TRIM_CORES       := 4
+TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_HOLD_MARGIN=2 TRIM_SETUP_MARGIN=10 \
+                        TRIM_SLEW_LIMIT=320 TRIM_SLEW_MARGIN=1
+TOP_TRIM_INPUTS      := flow/scripts/ilion_rm_trim.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
+
+$(TOP_STAMPS)/trim.hash: HASH = $(call top_hash_of,$(TOP_TRIM_INPUTS),echo $(TOP_TRIM_CORES) $(TOP_TRIM_SETTINGS))
+
+trim-top: $(TOP_STAMPS)/trim.done
+
+$(TOP_STAMPS)/trim.done: $(TOP_STAMPS)/closure.done $(TOP_STAMPS)/trim.hash
+	signoff run signoff/ilion_rm.toml -D variant=closure --only parasitics --out $(TOP_TRIM_PARASITICS)
+	rm -rf $(TOP_TRIM_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/trim
+	$(TOP_ORFS) FLOW_VARIANT=trim NUM_CORES=$(TOP_TRIM_CORES) $(TOP_TRIM_SETTINGS) \
+	  TRIM_SOURCE=$(TOP_CLOSURE_RESULT)/6_final.odb TRIM_PARASITICS=$(TOP_TRIM_PARASITICS)/parasitics \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_trim.tcl RUN_LOG_NAME_STEM=8_trim
+	$(TOP_ORFS) FLOW_VARIANT=trim NUM_CORES=$(TOP_TRIM_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=trim \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
