@@ -344,7 +344,7 @@ TOP_TRIM_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_touch
 TOP_TRIM_CORES       := 4
 TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_HOLD_MARGIN=2 TRIM_SETUP_MARGIN=10 \
                         TRIM_SLEW_LIMIT=320 TRIM_SLEW_MARGIN=1
-TOP_TRIM_INPUTS      := flow/scripts/ilion_rm_trim.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
+TOP_TRIM_INPUTS      := flow/scripts/ilion_rm_trim.tcl flow/scripts/routed_session.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 
 $(TOP_STAMPS)/trim.hash: HASH = $(call top_hash_of,$(TOP_TRIM_INPUTS),echo $(TOP_TRIM_CORES) $(TOP_TRIM_SETTINGS))
 

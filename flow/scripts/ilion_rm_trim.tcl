@@ -23,6 +23,7 @@
 # The stage stops with an error when a miss is left, when a twin is
 # missing, when a net loses its wire or when a cell changes footprint.
 
+source [file join [file dirname [info script]] routed_session.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -30,19 +31,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(TRIM_SOURCE)
 set block [ord::get_db_block]
 
-# Escaped slashes in tree names are made plain for the sign-off
-# parasitics, and restored before the database is written (as in the
-# repair and closure stages).
-set escaped {}
-foreach kind {Inst Net} {
-  foreach object [$block get${kind}s] {
-    set name [$object getName]
-    if {[regsub -all {\\/} $name / plain]} {
-      $object rename $plain
-      lappend escaped $kind $plain $name
-    }
-  }
-}
+set escaped [plain_tree_names $block]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 log_cmd estimate_parasitics -placement
@@ -197,27 +186,8 @@ foreach end_pin $hold_ends {
 # Slew
 # ----------------------------------------------------------------------------
 
-# Pins over the target, read from the violator report against a design
-# limit at the target (the library's own limit is the higher one)
-proc slew_pins {target} {
-  set_max_transition $target [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line match pin]} {
-      lappend pins $pin
-    }
-  }
-  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
-    utl::error FLW 969 "slew violations, none read from the violator report"
-  }
-  return [lsort -unique $pins]
-}
-
 set faster {R L L SL}
-set slew_list [slew_pins $slew_target]
+set slew_list [slew_pins_over $slew_target]
 puts "Trim slew: [llength $slew_list] pins over [format %.1f $slew_target] ps"
 foreach name $slew_list {
   set pin [sta::find_pin $name]
@@ -282,12 +252,7 @@ foreach {name old new} $swaps {
 }
 report_trim "after"
 
-foreach {kind plain name} $escaped {
-  set object [$block find$kind $plain]
-  if {$object ne "NULL"} {
-    $object rename $name
-  }
-}
+restore_tree_names $block $escaped
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
