@@ -210,6 +210,22 @@ nearest the mean arrival, and flat that pin is one of the engines'
 registers (621.5 ps), while through the views it is one of the hit
 router's (630.3 ps).
 
+Setup into the engines reads better through the views than flat, for the
+same kind of reason. The views' setup arcs are the engine's internal data
+delay less its internal clock delay, plus the register's setup time, with
+no derate, while flat timing takes 1.05 on the internal data path and 0.95
+on the internal clock path, as on the top's own cells. In run r25 the worst
+setup path flat at func SS runs from ``u_clock_control/core_reset`` through
+``u_sector0/rst_core`` into ``u_sector0/u_control/cand_ready`` (+5.2 ps),
+with 259.0 ps of data and 227.3 ps of clock inside the engine. Through the
+views the same path reads +33.6 ps, on a setup arc of 34.7 ps where flat
+timing spends 63.1 ps (259.0 - 227.3 + 31.4). Without derates the internal
+figures would be 246.7 and 239.3 ps, and the arc 38.8 ps, so the derates
+account for about 24 of the 28.4 ps. The worst figures of the two
+analyses (+12.4 ps through the views, +5.2 ps flat) are therefore on
+different paths. Flat timing is the reference for setup on paths into the
+engines too, and passes in every mode and corner in r25.
+
 The mean latency of the engine's registers behind its clock pin is written
 beside the views, and the top's clock tree allows for it. The table gives
 the figures of run r16 (base revision).

@@ -544,6 +544,39 @@ means that the stage did not produce the figure.
      - 0
      - --
 
+   * - r25a
+     - ilion_rm
+     - probe of the incremental detailed route on the closed top: one net's wire destroyed, 1,058 violations after the first pass (360 M1 and 693 M2 metal spacing), the same with the fillers removed; the router reads them in a layout that it wrote clean
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,058
+     - --
+
+   * - r25b
+     - ilion_rm
+     - trim stage: RVT twins of the two hold paths' launch registers and one buffer, an SLVT twin of the slew pin's driver, every wire kept
+     - 4 swapped
+     - +12.40 (sign-off extraction)
+     - --
+     - +2.18
+     - --
+     - --
+     - --
+
+   * - r25c
+     - ilion_rm, ilion_rm_eco
+     - whole sign-off runs of the trimmed top: ilion_rm SIGNOFF PASS (29 passed); ilion_rm_eco SIGNOFF OPEN (28 passed, open only on its two 'tool:' rows)
+     - --
+     - +12.4 (signoff slack)
+     - --
+     - +2.2
+     - --
+     - 0
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -574,3 +607,4 @@ The records below give the cause and the decision of each run.
 - *r22: second rebuild from a clean checkout, the top through detailed routing* (r22_rebuild.rst)
 - *r23: port registers on a branch of their own, the top's repair and closure* (r23_top_closure.rst)
 - *r24: ring bench start, touch pass of the closure stage* (r24_top_touch.rst)
+- *r25: trim stage, the last hold and slew misses by Vt twins* (r25_top_trim.rst)

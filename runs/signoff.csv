@@ -7,7 +7,7 @@ ilion_rm,core_area_um2,218485
 ilion_rm,die_area_um2,220523
 ilion_rm,excepted_endpoints,280
 ilion_rm,exceptions,16
-ilion_rm,hold_slack_ns,-0.008962
+ilion_rm,hold_slack_ns,0.002178
 ilion_rm,max_delays_ns,1.04
 ilion_rm,period_ns,1.04
 ilion_rm,power_mw,454.93
@@ -23,10 +23,10 @@ ilion_rm_eco,core_area_um2,218485
 ilion_rm_eco,die_area_um2,220523
 ilion_rm_eco,excepted_endpoints,280
 ilion_rm_eco,exceptions,16
-ilion_rm_eco,hold_slack_ns,-0.008962
+ilion_rm_eco,hold_slack_ns,0.002178
 ilion_rm_eco,max_delays_ns,1.04
 ilion_rm_eco,period_ns,1.04
-ilion_rm_eco,power_mw,455.122
+ilion_rm_eco,power_mw,455.121
 ilion_rm_eco,setup_slack_ns,0.012398
 ilion_rm_eco,synth_cells,37077
 ilion_rm_eco,timed_endpoints,34856

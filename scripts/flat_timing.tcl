@@ -278,13 +278,11 @@ verdict [expr {$setup_worst >= 0}] [format "setup %s %s: WNS %.1f ps, TNS %.1f p
 verdict [expr {$hold_worst >= 0}]  [format "hold  %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $hold_worst $hold_total]
 puts [format "RESULT %-5s %-6s %10.1f %12.1f %10.1f %12.1f" $mode $corner $setup_worst $setup_total $hold_worst $hold_total]
 
-if {$setup_worst < 0} {
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1
-}
-if {$hold_worst < 0} {
-  report_checks -path_delay min -group_path_count 5 -format end
-  report_checks -path_delay min -fields {slew cap fanout} -digits 1
-}
+# The worst path of each side is printed whether it passes or not, so that
+# it can be set beside the sign-off's path through the engine views.
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 finish
