@@ -216,3 +216,29 @@ The arc stands for 259.0 - 227.3 + 31.4 = 63.1 ps of flat timing. Taken
 without the derates, the internal delays are 246.7 and 239.3 ps and the
 arc 38.8 ps: the views carry no derate on their setup arcs, which accounts
 for about 24 of the 28.4 ps. The integration notes (section 8) record it.
+
+Idle power, base revision (``make idle-power``):
+
+.. code-block:: text
+
+   Level                               Full load       Idle  Idle leak  Idle/full
+   sector_engine, one copy               24.2875     0.3859     0.2833      1.59%
+   ilion_rm, own cells                    9.3898     5.6066     0.1830     59.71%
+   whole design, top + 8 engines        203.6900     8.6938     2.4493      4.27%
+   IDLE POWER RATIO 4.27% (limit 15%)
+
+ECO revision (``make checks-eco``, the first run of it on a closed top):
+scan shift and four-state simulation of both netlists, channels, SLVT
+(20.22%), IR shares (1.77%) and idle power (4.27%, 203.88 mW at full
+load) pass, and flat timing passes in every mode and corner:
+
+.. code-block:: text
+
+   mode  corner  setup WNS    setup TNS   hold WNS     hold TNS
+   func  FF          210.1          0.0        1.2          0.0
+   func  SS            5.7          0.0        9.0          0.0
+   shift FF          697.2          0.0        1.2          0.0
+   shift SS          353.2          0.0        9.0          0.0
+
+The power note (doc/power.rst) now gives the r25 figures of both
+revisions, split by ``scripts/power_split.py``.

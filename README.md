@@ -101,7 +101,7 @@ figure does not exist yet.
 | Top DRC | no class beyond a stock block's | passes | r25, signoff drc |
 | IR shares added | 2.5% | 1.77% (engine 0.34%, top 1.43%) | r25, check-ir-share |
 | Flat timing, whole hierarchy | 0 ps | passes in every mode and corner: setup +5.2 ps at func SS (+353.2 ps in shift), hold +1.7 ps at FF and +8.5 ps at SS; setup into the engines reads up to 28.4 ps better through the views (integration notes, section 8) | r25, flat-timing |
-| Idle standard-cell power | 15% of full load | 4.35% (8.86 of 203.79 mW, typical corner) | r19, idle-power |
+| Idle standard-cell power | 15% of full load | 4.27% (8.69 of 203.69 mW, typical corner) | r25, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
@@ -116,6 +116,7 @@ figure does not exist yet.
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
 | ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; frozen and its goal open on their 'tool:' rows (r24: SIGNOFF FAIL on the base top's hold and slew) | r25, whole run of ilion_rm_eco |
+| ECO top own checks | all pass | scan shift, four-state, channels, SLVT 20.22%, IR shares 1.77%, idle power 4.27%; flat timing setup +5.7 ps, hold +1.2 ps | r25, checks-eco |
 
 ## What is closed and what is open
 
@@ -137,9 +138,12 @@ Closed:
   slew splits, port branches sized on the extraction, hold repair, a
   route of every wire, then a touch pass on its own extraction; r23, r24)
   and the trim stage (four Vt twins on the sign-off extraction, no wire
-  moved; r25). Its scan shift, four-state, SLVT, channel and IR share
-  checks pass on the r25 top.
-- Power note (doc/power.rst) for both revisions, on the top of run r16.
+  moved; r25). Its scan shift, four-state, flat timing, SLVT, channel,
+  IR share and idle power checks pass on the r25 top.
+- Top, ECO revision: the same layout with the ECO engine's views; its own
+  checks (`make checks-eco`) pass on the r25 top, flat timing included
+  (setup +5.7 ps, hold +1.2 ps).
+- Power note (doc/power.rst) for both revisions, on the top of run r25.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`); hand-off views of
