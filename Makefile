@@ -293,8 +293,13 @@ checks-eco:
 # share. Under make -j2 the flow's own make inherited the job slots and ran
 # the engine's fill step beside its detailed route, before the routed
 # database existed (ORD-0007 in the release run of r18).
+#
+# A failed engine chain stops the target here: with it ignored, both chains
+# ran the engine's route at once in one folder (release run of r25, after
+# the kernel had ended the first route when memory ran out). A second
+# make signoff resumes after the last finished stage.
 signoff:
-	-$(MAKE) --no-print-directory views-engine
+	$(MAKE) --no-print-directory views-engine
 	-{ $(MAKE) --no-print-directory -k signoff-top & \
 	   $(MAKE) --no-print-directory signoff-engine-eco & \
 	   wait ; }

@@ -546,13 +546,24 @@ means that the stage did not produce the figure.
 
    * - r25a
      - ilion_rm
-     - probe of the incremental detailed route on the closed top: one net's wire destroyed, 1,058 violations after the first pass (360 M1 and 693 M2 metal spacing), the same with the fillers removed; the router reads them in a layout that it wrote clean
+     - probe of the incremental detailed route on the closed top: one net's wire destroyed, 1,058 violations after the first pass (360 M1 and 693 M2 metal spacing), the same with the fillers removed; all but two on clock nets with the tree's non-default rule (303 of the 322 ruled nets)
      - --
      - --
      - --
      - --
      - --
      - 1,058
+     - --
+
+   * - r25d
+     - ilion_rm
+     - the same probe with the non-default rules cleared from the 322 ruled nets: 6 violations after the first pass, all on the rerouted net, in 14 minutes (26 before)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 6
      - --
 
    * - r25b

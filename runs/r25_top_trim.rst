@@ -123,8 +123,57 @@ tenth of the workers). The probe without fillers was stopped half way
 through its first pass, where its counts still equalled the other's. The
 probe with fillers was ended by the kernel when memory ran out beside the
 two whole sign-off runs, which took the ECO top's run with it (restarted
-at once, alone beside the base run); its marker report had not been
-written, so the markers themselves have not been read yet.
+at once, alone beside the base run), before its marker report was
+written.
+
+A third probe, with the fillers in place and two passes, wrote the
+markers (1,052 after the second pass, 360 M1 and 692 M2 metal spacing).
+All but two involve a clock net:
+
+.. code-block:: text
+
+   434  M2  clock net against the VDD or VSS rail
+   300  M1  clock net against the VDD or VSS rail
+   249  M2  clock net against a signal net
+    62  M1, M2  clock net against a cell's pin (clock gates, registers)
+     5  M1  clock net alone
+     2  M2  signal net net12405 against a rail
+   bbox mostly 0.037 x 0.027 um (M2) and 0.036 x 0.018 um (M1)
+
+Of the 542 nets named in the markers (rails aside), 326 are clock nets
+and 303 carry a non-default rule; the top has 322 nets with such a rule,
+the tree builder's ``CTS_NDR_*`` (18 nm width, 36 nm spacing on M1 to
+M3), so 303 of its 322 ruled nets have markers. The reading that fits
+these figures, not yet proved: the router judges the wires of a ruled net
+that it reads back by the rule's double spacing, also on the short M1 and
+M2 shapes beside the rails, which its own route had left at the default
+spacing, and it cannot mend them without moving rails or pins. The
+markers that did not fall in the trials of r23 and r24 (M1 and M2
+spacing) are of the same kind. The sign-off DRC, which knows no such
+rule, passes the same layout.
+
+A fourth probe cleared the rule from all 322 nets (``setNonDefaultRule
+NULL``, the wires kept) before the same one-net route, with one pass at 6
+threads:
+
+.. code-block:: text
+
+   PROBE non-default rules cleared on 322 nets
+   Completing 10% with 6 violations ... Completing 100% with 6 violations.
+   Viol/Layer          M2     M3
+   EOL                  1      0
+   Metal Spacing        1      0
+   Short                0      1
+   eolKeepOut           3      0
+   elapsed time = 00:14:09 (26:01 with the rules in place)
+
+All six markers are on the rerouted net ``u_hit_router/net19965`` against
+its neighbours, the normal work of the next passes. The read-back markers
+are gone, so the tree's non-default rules cause them. An edit of the
+routed top can therefore be routed incrementally, keeping every unchanged
+wire, once the rules are cleared before its detailed route; the rules have
+done their work by then, since the trunks are drawn. No stage does this
+yet.
 
 The ECO top and the views
 -------------------------
@@ -242,3 +291,23 @@ load) pass, and flat timing passes in every mode and corner:
 
 The power note (doc/power.rst) now gives the r25 figures of both
 revisions, split by ``scripts/power_split.py``.
+
+Release run
+-----------
+
+``make signoff`` was started at 12:32 in a clean clone of commit 78fdd3a
+in an empty build folder, beside the checks and probes above. The kernel
+ended the engine's detailed route twice when memory ran out (22.1 GB and
+23.2 GB resident, beside a route probe and the CI run), and since the
+target ignored the failure of its engine chain, both parallel chains
+then ran the engine's route at once in the same folder. The run was
+stopped. The target now stops when the engine chain fails, and a second
+``make signoff`` resumes after the last finished stage. The release run
+was started again from a clean clone, with nothing else of size beside
+it.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 515e859 with an empty HOME passed
+8 of 8 in 33 minutes, beside the release run.

@@ -162,11 +162,15 @@ Open (each miss with its figure in signoff/pending):
   with a 'tool:' reason, and cmp of the two databases and netlists stands
   in.
 - Hold at FF has 2.2 ps of margin on `u_hit_router/_23034_/SI`, the most
-  that Vt twins give on that path; a hold buffer there needs a route.
-- The incremental detailed route reads about 1,000 spacing violations on
-  M1 and M2 in the routed top as it stands (r25, one net changed), so
-  every edit that needs a route has so far routed every wire again, which
-  moves unchanged nets. The markers have not been read yet.
+  that Vt twins give on that path; a hold buffer there needs a route,
+  which the finding below would let keep every other wire.
+- The incremental detailed route read about 1,000 spacing violations on
+  M1 and M2 in the routed top as it stands (r25, one net changed), all
+  but two on clock nets with the tree's non-default rule, so every edit
+  that needed a route routed every wire again, which moves unchanged nets.
+  With the rules cleared from the 322 ruled nets before the route, the
+  same probe read 6 violations, all on the changed net (record r25). No
+  stage clears them yet.
 - Port registers: port skew passes (44.5 ps against 52 ps) through a
   branch of its own for the hit ingest's far clock leaves. The lasting fix
   is a balanced branch for those port registers in the tree step.
@@ -216,7 +220,8 @@ the engine through placement with its early and floorplan checks (scan
 chains included), and the top's synthesis with its early checks. It took
 20 minutes on 15 cores in a clean clone with an empty HOME (commit
 5dad5c9), 32 minutes on the slower machine of run r21 (commit
-8aa0f33), and 27 minutes beside a running top route (commit 259620d).
+8aa0f33), 27 minutes beside a running top route (commit 259620d), and
+33 minutes beside a running `make signoff` (commit 515e859, 8 of 8).
 
     make signoff
 
