@@ -39,10 +39,13 @@ open only on two rows that the sign-off command refuses to measure.
   top, since the two are the same layout byte for byte.
 
 Not yet done for release 1.0: `make signoff` from a clean checkout of the
-release commit and `signoff run --release` on every configuration. The
-r22 to r25 figures come from a rebuild of a clean checkout taken stage by
-stage across four sessions, with the stamps of the last two stages written
-by hand after changes that alter no result (records r24 and r25).
+release commit and `signoff run --release` on every configuration. A
+release run of `make signoff` was started on a clean clone of commit
+f33162b in an empty build folder (record r25); it had not finished at
+this commit, and no figure here comes from it. The r22 to r25 figures
+come from a rebuild of a clean checkout taken stage by stage across four
+sessions, with the stamps of the last two stages written by hand after
+changes that alter no result (records r24 and r25).
 
 The top's history in brief: r19 was the first whole run of the repaired
 top (setup -27.3 ps, 3 slew pins); r20 added the closure stage (Vt twins,
