@@ -182,7 +182,7 @@ Open (each miss with its figure in signoff/pending):
   no derate (integration notes, section 8); the views have no margin for it.
 - The base engine has two nets (`u_writer/net11141`, `u_writer/net11158`)
   whose M3 wires pass the abstract's obstruction by 0.03 to 0.07 um. The
-  top's DRC and LVS with the merged GDS passed in r19 to r25; a top wire
+  top's DRC and LVS with the merged GDS passed in r19, r24 and r25; a top wire
   beside them would not be seen by the top's router.
 - The repair and closure scripts keep inline copies of two procedures
   that the trim stage shares from `flow/scripts/routed_session.tcl`; they
@@ -190,7 +190,8 @@ Open (each miss with its figure in signoff/pending):
   runs them again.
 - Release 1.0: the r22 to r25 runs are a rebuild from a clean checkout
   taken stage by stage across four sessions; `make signoff` from a clean
-  checkout and `signoff run --release` remain.
+  checkout (a release run on commit f33162b was started, not finished)
+  and `signoff run --release` remain.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
   estimates; the estimates are corrected in the specification.
 
