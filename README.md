@@ -225,7 +225,8 @@ chains included), and the top's synthesis with its early checks. It took
 20 minutes on 15 cores in a clean clone with an empty HOME (commit
 5dad5c9), 32 minutes on the slower machine of run r21 (commit
 8aa0f33), 27 minutes beside a running top route (commit 259620d), and
-33 minutes beside a running `make signoff` (commit 515e859, 8 of 8).
+33 and 24 minutes beside a running `make signoff` (commits 515e859 and
+3059128, 8 of 8 each).
 
     make signoff
 
