@@ -303,11 +303,20 @@ target ignored the failure of its engine chain, both parallel chains
 then ran the engine's route at once in the same folder. The run was
 stopped. The target now stops when the engine chain fails, and a second
 ``make signoff`` resumes after the last finished stage. The release run
-was started again from a clean clone, with nothing else of size beside
-it.
+was started again at 14:01 from a clean clone of commit f33162b, with
+nothing else of size beside it but the CI run. By 15:20 the engine had
+passed synthesis, floorplan, placement, tree and global route; the
+databases through the tree (``2_floorplan.odb``, ``3_place.odb``,
+``4_cts.odb``) and the synthesized netlist are byte for byte those of the
+build folder of r22 to r25, and the global-route database, which differs
+in its bytes, repeats its figures (614,995 um of wire, 707,537 vias, 175
+cells resized and 134 hold buffers). The stop of this session ends the
+run; a second ``make signoff`` in the same folder resumes after the last
+finished stage.
 
 CI
 --
 
-``.ci/run`` on a clean clone of commit 515e859 with an empty HOME passed
-8 of 8 in 33 minutes, beside the release run.
+``.ci/run`` on a clean clone with an empty HOME passed 8 of 8 on commit
+515e859 (33 minutes) and on commit 3059128 (24 minutes), each beside a
+release run.
