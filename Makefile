@@ -231,16 +231,16 @@ include flow/ci.mk
 # ----------------------------------------------------------------------------
 
 # Each level's run goes to its default folder, build/signoff/NAME, where the
-# top's levels check finds the engine's verdict. A finished run leaves a
-# stamp, so make signoff resumes after the last finished run. A run that
-# cannot read its configuration (exit 2) leaves none.
+# top's levels check finds the engine's verdict. A run that ends in PASS or
+# OPEN leaves a stamp, so make signoff resumes after the last such run. FAIL
+# (exit 1) and ERROR (exit 2) leave none and fail the target.
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco checks checks-eco
 
 SIGNOFF_STAMPS := $(CURDIR)/build/signoff/stamps
 
 # $(1) configuration name
 signoff_run = mkdir -p $(SIGNOFF_STAMPS) && rm -f $(SIGNOFF_STAMPS)/$(1).done && \
-              { signoff run signoff/$(1).toml ; status=$$? ; test $$status -le 1 ; } && \
+              signoff run signoff/$(1).toml && \
               touch $(SIGNOFF_STAMPS)/$(1).done
 
 SIGNOFF_CONFIGS = signoff/$(1).toml signoff/pending $(wildcard signoff/*.limits.toml signoff/ilion_rm_sources.toml)
@@ -296,13 +296,18 @@ checks-eco:
 #
 # A failed engine chain stops the target here: with it ignored, both chains
 # ran the engine's route at once in one folder (release run of r25, after
-# the kernel had ended the first route when memory ran out). A second
-# make signoff resumes after the last finished stage.
+# the kernel had ended the first route when memory ran out). Every later
+# part runs whatever the parts before it gave, and the target fails if any
+# part failed. A second make signoff resumes after the last finished stage.
 signoff:
 	$(MAKE) --no-print-directory views-engine
-	-{ $(MAKE) --no-print-directory -k signoff-top & \
-	   $(MAKE) --no-print-directory signoff-engine-eco & \
-	   wait ; }
-	-$(MAKE) --no-print-directory signoff-top-eco
-	-$(MAKE) --no-print-directory -k checks
-	$(MAKE) --no-print-directory -k checks-eco
+	@failed= ; \
+	$(MAKE) --no-print-directory -k signoff-top & top=$$! ; \
+	$(MAKE) --no-print-directory signoff-engine-eco & engine_eco=$$! ; \
+	wait $$top || failed="$$failed signoff-top" ; \
+	wait $$engine_eco || failed="$$failed signoff-engine-eco" ; \
+	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco" ; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks" ; \
+	$(MAKE) --no-print-directory -k checks-eco || failed="$$failed checks-eco" ; \
+	if [ -n "$$failed" ] ; then echo "signoff: failed:$$failed" ; exit 1 ; fi ; \
+	echo "signoff: every part passed or is open on its pending rows"
