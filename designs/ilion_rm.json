@@ -28,14 +28,15 @@
       "+test=workload",
       "+test=registers",
       "+test=router",
-      "+test=dispatch",
-      "+test=sorter",
+      "+test=dispatch_sorter",
       "+test=gating",
       "+test=orbit",
       "+test=bcr",
       "+test=resets",
       "+test=handshake",
-      "+test=idle"
+      "+test=idle",
+      "+test=restart",
+      "+test=reload"
     ]
   },
   "spec": "doc/specification.rst",

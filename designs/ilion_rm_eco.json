@@ -28,14 +28,15 @@
       "+test=workload +conflict_rule=eco",
       "+test=registers +conflict_rule=eco",
       "+test=router +conflict_rule=eco",
-      "+test=dispatch +conflict_rule=eco",
-      "+test=sorter +conflict_rule=eco",
+      "+test=dispatch_sorter +conflict_rule=eco",
       "+test=gating +conflict_rule=eco",
       "+test=orbit +conflict_rule=eco",
       "+test=bcr +conflict_rule=eco",
       "+test=resets +conflict_rule=eco",
       "+test=handshake +conflict_rule=eco",
-      "+test=idle +conflict_rule=eco"
+      "+test=idle +conflict_rule=eco",
+      "+test=restart +conflict_rule=eco",
+      "+test=reload +conflict_rule=eco"
     ]
   },
   "spec": "doc/specification.rst",

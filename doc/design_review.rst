@@ -282,6 +282,86 @@ the routed engine (run r16). Its seven cases are given below.
      - ECO engine testbench, run ``conflict`` (longest read phase 28
        cycles).
 
+A fifth review read the requirements and the changes to the documents and
+the RTL of the top for a restart of the count by ``hit_bcr`` in mid-period
+and for overlapping resets. The changes are the track sorter's period end
+at a restart, its one-cycle rank and waiting collection, and the core's
+own synchronizer of ``rst_ring_n`` for the reload notice. The review worked
+each restart phase, pairs of restarts 1 to 8 cycles apart, random restarts
+with legal and illegal track spacing, and both reset orders with offsets
+from -260 to +103 ns in a simulation of the changed units. No track was
+lost or sent twice, and ``RELOAD`` read 1 for every overlap. Its seven
+cases are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Case raised
+     - Severity
+     - Disposition
+     - Covered by
+   * - T1
+     - The first text of the merge rule did not match the sorter. The sort
+       bank is held until the cycle after a burst's second output cycle,
+       however short the burst, and a second restart 3 or 4 cycles after
+       the first merged two periods that the text sent apart.
+     - Document
+     - Accepted. *Ilion-RM Interface*, section 7.6, now states when the
+       bank frees and that periods ended by two restarts at most 4 cycles
+       apart can leave as one burst.
+     - Not covered: every case of run ``restart`` has one restart.
+   * - T2
+     - With the registered ``hit_bcr`` at phase 18 the burst has already
+       started and leaves at phases 0 to 3 of the restarted count, not
+       from phase 1.
+     - Minor
+     - Accepted. Section 7.6 now gives the leave phase by the phase of the
+       registered ``hit_bcr``: 18 to 21 go on from phase 19 of the old
+       count, 17 or earlier leave from phase 1.
+     - Top testbench, run ``restart``.
+   * - T3
+     - A pair that arrives while its engine's entries wait for the sort
+       bank after a restart is dropped, although it is the first pair of
+       its period.
+     - Minor
+     - Accepted. The entries wait at most 4 cycles, so an entry is held at
+       most 21 cycles after its pair, and the case needs pairs closer than
+       the 27 cycles that an engine allows. Section 7.6 and the
+       ``CNT_TRACK_DROP`` entry name it.
+     - Not covered: no legal input reaches it.
+   * - T4
+     - "That period is shorter than 24 cycles" is wrong for a restart at
+       phase 23, the aligned orbit BCR.
+     - Document
+     - Accepted. The text now says that a period can be shorter.
+     - Top testbenches, runs ``orbit`` and ``restart``.
+   * - T5
+     - A ring reset that starts more than about 3 ns after the core reset
+       ends clears ``STATUS.RELOAD``, so the master is not told of that
+       core reset.
+     - Minor
+     - Accepted. This is a ring reset alone (*Ilion-RM Interface*, section
+       10.3). The integration notes (section 3) now tell the master to read
+       the configuration back after a ring reset.
+     - Top testbench, run ``reload``.
+   * - T6
+     - "Keeps the notice while the pin is low" is inexact, since the core's
+       copy of the pin asserts 2 edges after the fall and releases 4 after
+       the rise.
+     - Document
+     - Accepted. Section 10.4 now refers to the core's synchronizer, as the
+       specification does (section 5.2).
+     - Top testbench, run ``reload``.
+   * - T7
+     - The scan-chain lengths in the integration notes change with the
+       sorter's flops.
+     - Document
+     - Open until the mended top is laid out, since the chains are stitched
+       at placement.
+     - Scan shift check on the new layout.
+
 3 Checked and Found Sound
 =========================
 

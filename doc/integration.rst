@@ -47,10 +47,14 @@ At power-on the following order is recommended:
    from 263 ``clk_core`` cycles after ``rst_core_n`` rises, and hits sent
    earlier are dropped and counted in ``CNT_SWEEP_DROP``.
 4. Send ``hit_bcr`` to align the crossing count (section 7).
-5. Write the configuration over the ring and clear ``STATUS.RELOAD``.
+5. Clear ``STATUS.RELOAD`` over the ring, then write the configuration, so
+   that a core reset during the writes sets the bit again.
 
 A core reset at any later time sets ``STATUS.RELOAD`` again. The ring master
-should poll it and reload the configuration when it is set.
+should poll it and, when it is set, clear it first and then reload the
+configuration. A ring reset clears ``STATUS``, so a ``RELOAD`` set by a core
+reset that ended shortly before is lost. After a ring reset the master
+should read the configuration back and reload it if it differs.
 
 4 Port Timing
 =============

@@ -87,7 +87,8 @@ engine uses its own registered copy.
 
 Hits and candidates carry a 7-bit tag *t*, the low 7 bits of the front end's
 crossing number. The hit writer (for hits) and the candidate input register
-(for candidates) extend it against the current count *C* with one rule:
+(for candidates) extend it against the count *C*, the ``bx_count`` at the
+engine pins in the transfer cycle of the hit or candidate, with one rule:
 
 1. *a* = (*C*\ [6:0] - *t*) mod 128.
 2. When *a* <= *C*, the crossing is *X* = *C* - *a*.
@@ -287,7 +288,8 @@ lane order. A candidate that finds its queue full is dropped and counted in
 The head candidate of a queue pairs with the first later candidate in the
 same queue with the same 7-bit tag, and both leave the queue, which closes
 up. The head becomes slot 0 and its partner slot 1. A head that has waited 24
-cycles with no partner is sent alone. The pairing is decided when the pair is
+cycles with no partner is sent alone, counted from the first cycle in which it
+is head of its queue. The pairing is decided when the pair is
 sent, so a partner that is in the queue at that time is always taken.
 
 7.4 Engine Pair Handshake
@@ -315,7 +317,9 @@ transfer.
 ----------------------
 
 ``busy`` is high while the engine holds any work (*Ilion-RM Specification*,
-section 2.14), and for at least 2 cycles after. It is high during
+section 2.14), and for at least 2 cycles after. It is low from the fourth
+cycle after the last cycle in which the engine holds work (for example the
+last ``trk_valid`` cycle). It is high during
 ``rst_core`` and the reset sweep. ``hit_ready`` rises when the sweep ends
 and stays high until the next ``rst_core``. A hit or pair that is at the pins
 in a cycle in which ``hit_ready`` or ``cand_ready`` is high is taken.
@@ -324,9 +328,13 @@ in a cycle in which ``hit_ready`` or ``cand_ready`` is high is taken.
 ---------------------
 
 The top collects the tracks of each crossing period (phases 0 to 23). A
-track belongs to the period in which it enters the top's input register. The
-collection holds one entry for each engine and slot, 16 in all. A second
-pair from the same engine in one period is dropped and counted in
+track belongs to the period in which it enters the top's input register, so
+a track at the engine pins in cycle *c* belongs to the period of cycle
+*c* + 1. A pair whose candidates are at the top pins in cycle *t* reaches an
+awake, ready engine with no hold-off in cycle *t* + 3. The collection holds
+one entry for each engine and slot, 16 in all. A pair that finds its
+engine's entries held, by an earlier pair of the same period or by a period
+waiting for the sort bank after a restart, is dropped and counted in
 ``CNT_TRACK_DROP``. Two track outputs of one engine are at least 27 cycles
 apart, so an engine delivers at most one pair per period and no track is
 dropped in operation.
@@ -337,6 +345,18 @@ cycle in consecutive cycles from phase 19 (phases 19 to 22 for 16 tracks).
 Lanes are filled from lane 0, and word 0 of the first cycle is the smallest.
 The top fills in bits 63:61 with the sector number. A period with no track
 gives no output cycle.
+
+A restart of the count by ``hit_bcr`` (4.1) ends the period in progress with
+the cycle in which the registered ``hit_bcr`` is high, so a period can be
+shorter than 24 cycles. Its tracks leave from phase 19 of the restarted
+count. The burst of the period before it is sent once. When the registered
+``hit_bcr`` is high at phase 18 to 21, that burst leaves from phase 19 of the
+old count and goes on in consecutive cycles across the restart. When it is
+high at phase 17 or earlier, the burst leaves from phase 1 of the restarted
+count. A burst keeps the sort bank until the cycle after its second output
+cycle, whatever its length, and a period that ends before then waits for
+the bank. So the tracks of periods ended by two restarts at most 4 cycles apart can
+leave together, as one sorted burst.
 
 8 Register Ring
 ===============
@@ -411,9 +431,13 @@ Addr     Name                      Access           Domain  Reset        Functio
                                                                          ``sts_hit_drop``
 0x24     ``CNT_CAND_DROP``         RO [15:0]        core    0            Candidate
                                                                          queue full
-0x25     ``CNT_TRACK_DROP``        RO [15:0]        core    0            Second pair of
-                                                                         an engine in
-                                                                         one period
+0x25     ``CNT_TRACK_DROP``        RO [15:0]        core    0            Tracks of a
+                                                                         pair dropped
+                                                                         at the sorter
+                                                                         (7.6), one
+                                                                         count per
+                                                                         track (2 for
+                                                                         a pair)
 0x26     ``CNT_PAIRS``             RO [15:0]        core    0            Sum of
                                                                          ``sts_pair_done``
 0x27     ``CNT_SHARED_OVERFLOW``   RO [15:0]        core    0            Sum of
@@ -421,8 +445,9 @@ Addr     Name                      Access           Domain  Reset        Functio
 =======  ========================  ===============  ======  ===========  ==============
 
 The bits of ``STATUS`` are given below. A write of 1 to a W1C bit clears it,
-and a write to the RO bit is ignored. When a bit is set and cleared in the
-same cycle, the set wins.
+and a write to the RO bit is ignored. A W1C write is applied in the ring
+cycle after the last byte of its request, and a bit set in that cycle or
+later stays set.
 
 =====  ================  ======  ================================================
 Bit    Name              Access  Meaning
@@ -559,8 +584,9 @@ hit, candidate and track traffic goes on.
 
 Both domains return to their reset state. ``STATUS.RELOAD`` reads 1 once
 both domains have left reset, whatever the order of release, because the
-core side holds a reload notice from every core reset until the ring side
-has taken it.
+core side holds a reload notice from every core reset until a ring side out
+of reset has taken it. The core side keeps the notice while its own
+synchronizer of ``rst_ring_n`` shows the ring in reset.
 
 10.5 Engine Reset
 -----------------

@@ -64,7 +64,8 @@ replaces the word, so a bank holds the latest hit of every tube.
 
 A pair is one or two candidates of one sector and one crossing. Slot 0 holds
 the first candidate and slot 1 the second, and a lone candidate runs in slot 0.
-At the transfer the engine extends the candidate tag and samples
+At the transfer the engine extends the candidate tag against the
+``bx_count`` at its pins in the transfer cycle, and samples
 ``cfg_window``, ``cfg_radius_max`` and ``cfg_min_votes``, which then hold for
 the whole pair. The road unit turns each candidate into one address per layer,
 24 per slot and 4 per bank, and marks the layers where both slots address the
@@ -217,8 +218,9 @@ shared-overflow flag of both tracks. The engine then pulses
 hits (one per layer), but never more than 12 awards, so the award loop takes
 at most 36 cycles.
 
-One award takes three cycles and awards are never overlapped, because each
-one must see the peak moved by the one before.
+Awards run in layer order, lowest layer first. One award takes three cycles
+and awards are never overlapped, because each one must see the peak moved by
+the one before.
 
 1. For each slot with peak (*k\*_s*, *b\*_s*), the residual is the smaller of
    \|\ *bin+_s(k\*_s)* - *b\*_s*\ \| and \|\ *bin-_s(k\*_s)* - *b\*_s*\ \|,
@@ -416,7 +418,9 @@ an old word cannot alias into a window.
 ``busy`` is a registered output. It covers the input registers, the write
 queues, a pair anywhere in the pipeline, the reset sweep, a scrub pass, the
 output registers and pending status pulses. It stays high for at least 2
-cycles after all of these have ended.
+cycles after all of these have ended, and is low from the fourth cycle after
+the last cycle in which the engine holds work (for example the last
+``trk_valid`` cycle).
 
 The histograms, the ownership scoreboard and the segment unit have clock
 gates of their own, which are enabled while they hold a pair. All flops use
@@ -434,7 +438,8 @@ Unit                    Function
 Hit ingest              16 stream input registers (32 bits and valid) and the
                         ``hit_bcr`` register, phase counter and ``bx_count``
 Hit router              A queue of 4 per stream, and per sector two lanes,
-                        each an 8-to-1 round-robin over half of the streams
+                        each an 8-to-1 round-robin (lane 0 over streams 0
+                        to 7, lane 1 over streams 8 to 15)
 Candidate dispatcher    8 sector queues of 4, pairing by crossing, send
                         control per engine
 Track sorter            One collection entry per engine and slot (16) for
@@ -507,8 +512,8 @@ hold because the grant itself depends on the sector being awake.
 4.3 Scrub Wake
 --------------
 
-Every 1,024 crossings (``bx_count[9:0]`` wraps to 0 at phase 0) every sector
-gets a scrub request. Its gate opens and, once the sector is awake, the
+Every 1,024 crossings (``bx_count[9:0]`` wraps to 0 at phase 0, and also when
+``hit_bcr`` restarts the count) every sector gets a scrub request. Its gate opens and, once the sector is awake, the
 engine gets a one-cycle ``scrub_req``.
 
 4.4 Idle Power
@@ -573,7 +578,9 @@ Each domain has one asynchronous active-low reset input (``rst_core_n``,
 synchronizer and released synchronously, then passes two plain flops in its
 own domain so that assertion is also synchronous at the logic, and then one
 distribution register. The engines get ``rst_core`` from a top register in
-parallel with the distribution register. Both clocks must run during reset.
+parallel with the distribution register. A second synchronizer of the same
+kind brings ``rst_ring_n`` into the core domain for the reload notice
+(5.2). Both clocks must run during reset.
 
 Edges are counted in the domain's own clock, edge 1 being the first rising
 edge after the input changes (one edge later when the change falls inside
@@ -615,11 +622,11 @@ Ring side's two-flop copy of the core reset            2
 
 The ring's copy of the core reset must see every core reset, to end an open
 handshake with an error response. ``STATUS.RELOAD`` does not depend on it,
-because the core side holds a reload notice from every core reset until the
-ring side has taken it. The core side
-needs only a few of the more than 96 ``clk_core`` periods that 100 ns
-contains to clear its synchronizer, its distribution flops and the engines'
-pipelines.
+because the core side holds a reload notice from every core reset until a
+ring side out of reset has taken it. The core side keeps the notice while
+its own synchronizer of ``rst_ring_n`` shows the ring in reset. It needs
+only a few of the more than 96 ``clk_core`` periods that 100 ns contains to
+clear its synchronizers, its distribution flops and the engines' pipelines.
 
 5.3 Effect of Each Reset
 ------------------------

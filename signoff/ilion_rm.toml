@@ -74,7 +74,7 @@ load_ff    = 5.0
 scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through its own domain's synchronizer"
+reason = "asynchronous reset pins, each released through a synchronizer in every domain that reads it"
 
 [[crossing]]
 scheme = "reset"

@@ -100,6 +100,8 @@ module ilion_rm_tb;
     case (test_name)
       "orbit":     watchdog_ns = 160000.0;
       "handshake": watchdog_ns = 200000.0;
+      "restart":   watchdog_ns = 80000.0;
+      "reload":    watchdog_ns = 80000.0;
       default:     watchdog_ns = 50000.0;
     endcase
     #(watchdog_ns);
@@ -121,11 +123,18 @@ module ilion_rm_tb;
 
   engine_model em [8];
 
+  // Last restart of the count: the cycle of its phase 0 and the phase of
+  // the cycle before, which ended the period in progress
+  longint restart_cycle = -1;
+  int     cut_phase = -1;
+
   always @(posedge clk_core) begin
     bcr_q <= hit_bcr;
     if (bcr_q) begin
       phase_m <= 0;
       bx_m <= 0;
+      restart_cycle <= cycle + 1;
+      cut_phase <= phase_m;
     end else if (phase_m == CYCLES_PER_CROSSING - 1) begin
       phase_m <= 0;
       bx_m <= (bx_m == ORBIT_LENGTH - 1) ? 0 : bx_m + 1;
@@ -449,6 +458,8 @@ module ilion_rm_tb;
   // ==========================================================================
 
   logic [63:0] burst [$];
+  longint      burst_cycle [$];
+  longint      track_leave [bit [63:0]];
   bit          in_burst = 1'b0;
   bit          burst_closed = 1'b0;
   int          burst_phase = -1;
@@ -460,11 +471,12 @@ module ilion_rm_tb;
                      track[60], track[59:48], $signed(track[47:34]), track[6:0]);
   endfunction
 
-  function automatic void take_track(input logic [63:0] track);
+  function automatic void take_track(input logic [63:0] track, input longint when);
     int pair;
     tracks_seen++;
     foreach (expect_q[i]) begin
       if (expect_q[i].word0 == track || expect_q[i].word1 == track) begin
+        track_leave[track] = when;
         pair = expect_q[i].pair;
         expect_q.delete(i);
         pair_seen[pair]++;
@@ -510,8 +522,9 @@ module ilion_rm_tb;
       last_key = key;
     end
     foreach (burst[i])
-      take_track(burst[i]);
+      take_track(burst[i], burst_cycle[i]);
     burst.delete();
+    burst_cycle.delete();
   endfunction
 
   // Tracks are judged from the first core reset release, because the
@@ -523,6 +536,17 @@ module ilion_rm_tb;
     core_reset_seen = 1'b1;
   end
 
+  // A restart registered at phase 17 or earlier sends the waiting burst from
+  // phase 1 of the restarted count. One at phase 18 leaves it on the old
+  // count, from what would have been its phase 19.
+  function automatic bit flushed_burst();
+    if (restart_cycle < 0)
+      return 1'b0;
+    if (cut_phase < burst_phase - 1)
+      return phase_m == 1 && cycle == restart_cycle + 1;
+    return cycle - restart_cycle + cut_phase + 1 == burst_phase;
+  endfunction
+
   always @(negedge clk_core) begin
     if (core_reset_seen && trk_valid != 4'b0000) begin
       if (!in_burst) begin
@@ -532,7 +556,7 @@ module ilion_rm_tb;
         if (mirror_ok && !ignore_tracks) begin
           if (burst_phase < 0)
             burst_phase = phase_m;
-          else if (burst_phase != phase_m)
+          else if (burst_phase != phase_m && !flushed_burst())
             fail($sformatf("track burst starts at phase %0d, earlier bursts at %0d", phase_m, burst_phase));
         end
       end
@@ -542,9 +566,12 @@ module ilion_rm_tb;
         fail($sformatf("trk_valid %04b", trk_valid));
       if (trk_valid != 4'b1111)
         burst_closed = 1'b1;
-      for (int lane = 0; lane < 4; lane++)
-        if (trk_valid[lane])
+      for (int lane = 0; lane < 4; lane++) begin
+        if (trk_valid[lane]) begin
           burst.push_back(trk_data[64 * lane +: 64]);
+          burst_cycle.push_back(cycle);
+        end
+      end
     end else if (in_burst) begin
       in_burst = 1'b0;
       close_burst();
@@ -2362,6 +2389,321 @@ module ilion_rm_tb;
   endtask
 
   // ==========================================================================
+  // Run: count restarts against the track sorter
+  // ==========================================================================
+
+  // Cycles from a pair of empty roads at the pins of a sleeping sector to
+  // its tracks in the sorter's input register: 2 of wake, 3 to the engine,
+  // EMPTY_READ_PHASE + 13 in the engine and 1 into the register
+  localparam int ARRIVAL_ASLEEP   = 43;
+  localparam int EMPTY_READ_PHASE = 24;
+
+  // The top transfers a pair 2 cycles after cand_ready rises, through its
+  // registered copy and the dispatcher's pin register
+  localparam int READY_REACTION   = 2;
+
+  localparam int BURST_PHASE      = 19;
+  localparam int LATE_SECTOR      = 6;
+  localparam int LATE_SPACING     = 13;
+
+  // A restart raises a scrub wake in every sector, which keeps the sectors
+  // awake for up to 512 cycles. A case starts only once they sleep again,
+  // so that every pair meets the wake latency of ARRIVAL_ASLEEP.
+  localparam int RESTART_SETTLE   = 640;
+
+  cand_beat_t beat_plan [longint];
+
+  function automatic void plan_pair(input longint when, input logic [63:0] cand0, input logic [63:0] cand1);
+    cand_beat_t beat;
+    if (beat_plan.exists(when))
+      fail($sformatf("two candidate beats planned in cycle %0d", when));
+    beat.valid0 = 1'b1;
+    beat.valid1 = 1'b1;
+    beat.word0  = cand0;
+    beat.word1  = cand1;
+    beat_plan[when] = beat;
+  endfunction
+
+  // Each planned beat is queued a quarter cycle after the negedge before its
+  // own cycle, clear of the candidate driver, and hit_bcr is driven at the
+  // negedge of its cycle.
+  task automatic play_plan(input longint bcr_at);
+    longint last;
+    void'(beat_plan.last(last));
+    if (bcr_at > last)
+      last = bcr_at;
+    @(negedge clk_core);
+    while (cycle <= last) begin
+      hit_bcr = (cycle == bcr_at);
+      #(core_period_ns / 4.0);
+      if (beat_plan.exists(cycle + 1))
+        cand_q.push_back(beat_plan[cycle + 1]);
+      @(negedge clk_core);
+    end
+    hit_bcr = 1'b0;
+    beat_plan.delete();
+  endtask
+
+  function automatic void pair_tracks(input int pair, inout logic [63:0] words [$]);
+    foreach (expect_q[i])
+      if (expect_q[i].pair == pair)
+        words.push_back(expect_q[i].word0);
+  endfunction
+
+  // Word i of a burst in |sagitta| order leaves in cycle start + i / 4
+  task automatic check_leave(input logic [63:0] words [$], input longint start, input longint restarted,
+                             input string what);
+    words.sort(w) with (track_key(w));
+    foreach (words[i]) begin
+      if (track_leave.exists(words[i]) && track_leave[words[i]] != start + i / 4)
+        fail($sformatf("%0s: %0s leaves %0d cycles after the restart, expected %0d", what,
+                       track_text(words[i]), track_leave[words[i]] - restarted, start + i / 4 - restarted));
+    end
+  endtask
+
+  // One restart, registered in phase cut of period P. The early sectors send
+  // a pair each whose tracks reach the sorter in phases 6 onward of the
+  // period before P. With late_phase 0 or more, sector 6 sends a pair whose
+  // tracks reach it in that phase of P, and a second pair 13 cycles later at
+  // the pins, which the engine takes as soon as it is ready. The first pair
+  // holds late_hits awards when late_hits is not 0.
+  task automatic restart_case(input string what, input int cut, input int early [$], input int late_phase,
+                              input int late_pos, input int late_hits);
+    logic [31:0] words [$];
+    logic [63:0] cand0;
+    logic [63:0] cand1;
+    logic [63:0] early_tracks [$];
+    logic [63:0] first_tracks [$];
+    logic [63:0] second_tracks [$];
+    logic [6:0]  tag;
+    longint      period_start;
+    longint      restarted;
+    longint      first_arrival;
+    longint      second_arrival;
+    longint      first_pins;
+    longint      early_start;
+    longint      second_start;
+    int          awards;
+    int          read_phase;
+    int          group;
+    int          pair;
+
+    while (cycle < restart_cycle + RESTART_SETTLE)
+      @(negedge clk_core);
+    track_leave.delete();
+
+    // Full roads of the early pairs, so that their sagittas set the order,
+    // and shared hits for the awards of the first late pair. The roads of a
+    // pair share no address, so the hits change no latency.
+    tag = tag_now(0);
+    words.delete();
+    foreach (early[i]) begin
+      road_words(early[i], 100, 0, tag, -1, 24'hFFFFFF, words);
+      road_words(early[i], 600, 0, tag, -1, 24'hFFFFFF, words);
+    end
+    for (int l = 0; l < late_hits; l++)
+      words.push_back(layer_hit(LATE_SECTOR, 2 * l, road_tube_at(late_pos, 0, 2 * l), $urandom_range(0, 2047), tag));
+    if (words.size() > 0) begin
+      interleave(words);
+      group = push_spread(words, 1'b1);
+      wait_group(group);
+      wait_cycles(100);
+    end
+
+    @(negedge clk_core);
+    period_start = cycle + (CYCLES_PER_CROSSING - phase_m) + 3 * CYCLES_PER_CROSSING;
+    restarted = period_start + cut + 1;
+
+    // Early pairs
+    foreach (early[i]) begin
+      cand0 = cand_word(early[i], tag, take_id(), 100, 0, spare_bits());
+      cand1 = cand_word(early[i], tag, take_id(), 600, 0, spare_bits());
+      plan_pair(period_start - CYCLES_PER_CROSSING + 6 + i - ARRIVAL_ASLEEP, cand0, cand1);
+      pair = expect_pair(early[i], cand0, cand1, 1'b1, 1'b0);
+      pair_tracks(pair, early_tracks);
+    end
+    early_start = (cut < BURST_PHASE - 1) ? restarted + 1 : period_start + BURST_PHASE;
+
+    // Late pairs of one engine at its least interval
+    if (late_phase >= 0) begin
+      if (late_hits > 0) begin
+        cand0 = cand_word(LATE_SECTOR, tag, take_id(), late_pos, 0, spare_bits());
+        cand1 = cand_word(LATE_SECTOR, tag, take_id(), late_pos, 0, spare_bits());
+      end else begin
+        cand0 = cand_word(LATE_SECTOR, tag, take_id(), 100, 0, spare_bits());
+        cand1 = cand_word(LATE_SECTOR, tag, take_id(), 600, 0, spare_bits());
+      end
+      pair = expect_pair(LATE_SECTOR, cand0, cand1, 1'b1, 1'b0);
+      pair_tracks(pair, first_tracks);
+      awards = em[LATE_SECTOR].awards;
+      read_phase = em[LATE_SECTOR].read_phase(cand0, cand1, 1'b1);
+      if (awards != late_hits)
+        fail($sformatf("%0s: first pair of sector %0d holds %0d awards in the model, %0d planned", what,
+                       LATE_SECTOR, awards, late_hits));
+      first_arrival = period_start + late_phase;
+      first_pins = first_arrival - ARRIVAL_ASLEEP - (read_phase - EMPTY_READ_PHASE) - 3 * awards;
+      plan_pair(first_pins, cand0, cand1);
+
+      cand0 = cand_word(LATE_SECTOR, tag, take_id(), 100, 0, spare_bits());
+      cand1 = cand_word(LATE_SECTOR, tag, take_id(), 600, 0, spare_bits());
+      plan_pair(first_pins + LATE_SPACING, cand0, cand1);
+      pair = expect_pair(LATE_SECTOR, cand0, cand1, 1'b1, 1'b0);
+      pair_tracks(pair, second_tracks);
+
+      // Ready after the read phase and the longer of 8 cycles and the awards
+      // with 3 cycles, both counted from the first pair's transfer
+      second_arrival = first_arrival - 3 * awards + ((3 * awards + 3 > 8) ? 3 * awards + 3 : 8)
+                     + READY_REACTION + EMPTY_READ_PHASE;
+      second_start = restarted + BURST_PHASE
+                   + CYCLES_PER_CROSSING * (1 + (second_arrival - restarted) / CYCLES_PER_CROSSING);
+    end
+
+    play_plan(period_start + cut - 1);
+    drain_tracks(600);
+    $display("%0s: count restarted in cycle %0d", what, restarted);
+
+    check_leave(early_tracks, early_start, restarted, $sformatf("%0s, early pairs", what));
+    if (late_phase >= 0) begin
+      check_leave(first_tracks, restarted + BURST_PHASE, restarted, $sformatf("%0s, first pair of the cut period", what));
+      check_leave(second_tracks, second_start, restarted, $sformatf("%0s, second pair", what));
+    end
+    check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
+  endtask
+
+  task automatic run_restart();
+    int all_early [$] = '{0, 1, 2, 3, 4, 5, 7};
+    int late_phase;
+
+    start_up();
+
+    // One pair, with its burst under way or still waiting at the restart
+    restart_case("one pair, restart in phase 19", 19, '{3}, -1, 0, 0);
+    restart_case("one pair, restart in phase 18", 18, '{3}, -1, 0, 0);
+
+    // Pairs of sector 6, the first in phase 7 of the cut period
+    restart_case("two pairs of one engine, restart in phase 20", 20, '{}, 7, 0, 0);
+
+    // Restart in every phase, with a burst of the period before and both
+    // late pairs. From phase 8 on the first late pair holds two awards, so
+    // that the second pair's tracks follow 29 cycles later, the least
+    // interval of an engine behind the top's reaction to cand_ready.
+    for (int cut = 0; cut < CYCLES_PER_CROSSING; cut++) begin
+      if (cut < 8)
+        late_phase = (cut < 2) ? 0 : cut - 2;
+      else if (cut < 16)
+        late_phase = 1;
+      else
+        late_phase = cut - 14;
+      restart_case($sformatf("restart in phase %0d", cut), cut, all_early, late_phase, 16 * (10 + 2 * cut) + 8,
+                   (cut < 8) ? 0 : 2);
+    end
+
+    check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
+    check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");
+    check_counter(REG_CNT_PAIRS, pairs_required, pairs_required, "pairs");
+    check_bx_count();
+  endtask
+
+  // ==========================================================================
+  // Run: STATUS.RELOAD across overlapping resets
+  // ==========================================================================
+
+  task automatic overlapped_resets(input bit ring_first, input real lag_ns);
+    ring_lenient = 1'b1;
+    ring_in_valid = 1'b0;
+    mirror_ok = 1'b0;
+    fork
+      begin
+        if (ring_first)
+          rst_ring_n = 1'b0;
+        else
+          rst_core_n = 1'b0;
+        #(RESET_MIN_NS);
+        if (ring_first)
+          rst_ring_n = 1'b1;
+        else
+          rst_core_n = 1'b1;
+      end
+      begin
+        #(lag_ns);
+        if (ring_first)
+          rst_core_n = 1'b0;
+        else
+          rst_ring_n = 1'b0;
+        #(RESET_MIN_NS);
+        if (ring_first)
+          rst_core_n = 1'b1;
+        else
+          rst_ring_n = 1'b1;
+      end
+    join
+    sweep_models();
+    cfg_defaults();
+  endtask
+
+  task automatic run_reload();
+    logic [31:0] value;
+    real         lead;
+
+    start_up();
+    lead = 0.0;
+
+    // The second reset starts 0 to 90 ns after the first, in both orders
+    for (int ring_first = 0; ring_first < 2; ring_first++) begin
+      for (int step = 0; step < 10; step++) begin
+        reg_write(REG_STATUS, STATUS_RELOAD);
+        reg_expect(REG_STATUS, 32'h0);
+
+        // Start at another point of both clock cycles each time
+        lead += 7.93;
+        if (lead >= 20.0)
+          lead -= 20.0;
+        #(lead);
+        overlapped_resets(ring_first, 10.0 * step);
+
+        wait_cycles(SWEEP_WAIT);
+        ring_idle(4);
+        ring_lenient = 1'b0;
+        rx_q.delete();
+        rx_time_q.delete();
+        reg_read(REG_STATUS, value);
+        if (value != STATUS_RELOAD)
+          fail($sformatf("%0s reset %0d ns after the %0s reset: STATUS reads %08h", ring_first ? "core" : "ring",
+                         10 * step, ring_first ? "ring" : "core", value));
+      end
+    end
+
+    // A ring reset alone clears STATUS
+    ring_reset(RESET_MIN_NS);
+    ring_idle(8);
+    ring_lenient = 1'b0;
+    rx_q.delete();
+    rx_time_q.delete();
+    reg_expect(REG_STATUS, 32'h0);
+    pulse_bcr();
+    fit_check(4, 300);
+  endtask
+
+  // ==========================================================================
+  // Both resets between two run bodies
+  // ==========================================================================
+
+  // The next body starts as from power-up, with the counters and the
+  // bench's own tallies at 0
+  task automatic power_down();
+    wait_cycles(100);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    mirror_ok = 1'b0;
+    clear_inputs();
+    expect_q.delete();
+    pairs_required = 0;
+    overflow_low = 0;
+    overflow_high = 0;
+    largest_burst = 0;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2376,12 +2718,19 @@ module ilion_rm_tb;
       "router":    run_router();
       "dispatch":  run_dispatch();
       "sorter":    run_sorter();
+      "dispatch_sorter": begin
+        run_dispatch();
+        power_down();
+        run_sorter();
+      end
       "gating":    run_gating();
       "orbit":     run_orbit();
       "bcr":       run_bcr();
       "resets":    run_resets();
       "handshake": run_handshake();
       "idle":      run_idle();
+      "restart":   run_restart();
+      "reload":    run_reload();
       default:     fail($sformatf("unknown run %0s", test_name));
     endcase
     finish_run();

@@ -18,6 +18,7 @@ module core_registers (
 
   // Reload notice to the ring domain
   input  logic          reload_ack,
+  input  logic          ring_in_reset,
   output logic          reload_pending,
 
   input  logic [11:0]   bx_count,
@@ -144,11 +145,12 @@ module core_registers (
     end
   end
 
-  // Reload notice, held from every core reset until the ring side has seen it
+  // Reload notice, held from every core reset until a ring side out of reset
+  // has seen it
   always_ff @(posedge clk) begin
     if (rst) begin
       reload_pending <= 1'b1;
-    end else if (reload_ack_sync) begin
+    end else if (reload_ack_sync && !ring_in_reset) begin
       reload_pending <= 1'b0;
     end
   end

@@ -14,7 +14,8 @@ module hit_ingest (
   output logic [15:0]   stream_valid,
   output logic [511:0]  stream_data,
   output logic [4:0]    phase,
-  output logic [11:0]   bx_count
+  output logic [11:0]   bx_count,
+  output logic          restart
 );
 
   logic bcr_q;
@@ -49,6 +50,8 @@ module hit_ingest (
   end
 
   // Phase and crossing count
+  assign restart = bcr_q;
+
   always_ff @(posedge clk) begin
     if (rst || bcr_q) begin
       phase    <= '0;

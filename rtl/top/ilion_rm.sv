@@ -36,6 +36,7 @@ module ilion_rm (
 
   logic          core_reset;
   logic          ring_reset;
+  logic          ring_reset_core;
   logic [7:0]    engine_reset;
   logic [7:0]    engine_clk;
   logic [7:0]    sector_awake;
@@ -43,6 +44,7 @@ module ilion_rm (
 
   logic [4:0]    phase;
   logic [11:0]   bx_count;
+  logic          count_restart;
   logic [15:0]   stream_valid;
   logic [511:0]  stream_data;
 
@@ -111,6 +113,7 @@ module ilion_rm (
     .pair_transfer    (pair_transfer),
     .core_reset       (core_reset),
     .ring_reset       (ring_reset),
+    .ring_reset_core  (ring_reset_core),
     .engine_reset     (engine_reset),
     .engine_clk       (engine_clk),
     .sector_awake     (sector_awake),
@@ -131,7 +134,8 @@ module ilion_rm (
     .stream_valid (stream_valid),
     .stream_data  (stream_data),
     .phase        (phase),
-    .bx_count     (bx_count)
+    .bx_count     (bx_count),
+    .restart      (count_restart)
   );
 
   hit_router u_hit_router (
@@ -178,6 +182,7 @@ module ilion_rm (
     .rst              (core_reset),
     .scan_mode        (scan_mode),
     .phase            (phase),
+    .restart          (count_restart),
     .engine_trk_valid (engine_trk_valid),
     .engine_trk_data  (engine_trk_data),
     .trk_valid        (trk_valid),
@@ -221,6 +226,7 @@ module ilion_rm (
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .reload_ack      (reload_ack),
+    .ring_in_reset   (ring_reset_core),
     .reload_pending  (reload_pending),
     .bx_count        (bx_count),
     .stream_drop     (stream_drop),

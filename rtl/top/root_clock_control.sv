@@ -20,6 +20,7 @@ module root_clock_control (
 
   output logic          core_reset,
   output logic          ring_reset,
+  output logic          ring_reset_core,
   output logic [7:0]    engine_reset,
   output logic [7:0]    engine_clk,
   output logic [7:0]    sector_awake,
@@ -60,6 +61,15 @@ module root_clock_control (
   always_ff @(posedge clk_ring) begin
     ring_reset <= ring_reset_sync;
   end
+
+  // Ring reset pin in the core domain. The core keeps its reload notice
+  // while it is high, because an acknowledge seen then can come from a ring
+  // that has not yet been cleared and will lose STATUS.RELOAD.
+  reset_sync u_ring_reset_core_sync (
+    .clk      (clk_core),
+    .rst_in_n (rst_ring_n),
+    .rst_out  (ring_reset_core)
+  );
 
   // ==========================================================================
   // Scrub wake

@@ -7,6 +7,7 @@ module track_sorter (
   input  logic          rst,
   input  logic          scan_mode,
   input  logic [4:0]    phase,
+  input  logic          restart,
 
   input  logic [15:0]   engine_trk_valid,
   // The engines drive their sector fields 0, the sorter inserts its own
@@ -20,22 +21,31 @@ module track_sorter (
   output logic [15:0]   track_drop
 );
 
-  // Schedule within the crossing period
   localparam logic [4:0] LAST_PHASE   = 5'd23;
-  localparam logic [4:0] RANK_END     = 5'd15;
   localparam logic [4:0] OUTPUT_START = 5'd18;
-  localparam logic [4:0] OUTPUT_END   = 5'd21;
 
   // Entry e = 2 * sector + slot, so entry order is the tie order
-  logic [15:0]  collect_valid;
+  logic [15:0]  load_valid;
   logic [15:0]  sort_valid;
   logic [60:0]  sort_track [16];
   logic [13:0]  magnitude  [16];
   logic [3:0]   rank       [16];
 
   logic         period_end;
+  logic [7:0]   waiting;
+  logic         bank_free;
+  logic         transfer;
+  logic         burst_done;
 
-  assign period_end = (phase == LAST_PHASE);
+  // A restart of the count ends the period in progress
+  assign period_end = (phase == LAST_PHASE) || restart;
+
+  // A closed collection moves to the sort bank once the burst before it has
+  // left. It waits only after a restart at phase 20 or earlier, and for at
+  // most 4 cycles, so an engine's entry is held at most 21 cycles after its
+  // pair arrived, inside the 27 cycles between two pairs of one engine.
+  assign bank_free = (sort_valid == 16'd0) || burst_done;
+  assign transfer  = bank_free && (waiting != 8'd0);
 
   // ==========================================================================
   // Collection and sort banks
@@ -44,16 +54,20 @@ module track_sorter (
   for (genvar s = 0; s < 8; s++) begin : g_sector
     logic        arrive;
     logic        accept;
+    logic        moving;
     logic [1:0]  held;
+    logic        closed;
     logic        occupied;
     logic        collect_clk;
     logic        sort_clk;
     logic [60:0] collect_track [2];
     logic [60:0] sort_word     [2];
 
-    assign arrive   = engine_trk_valid[2*s];
-    assign occupied = (held != 2'b00);
-    assign accept   = arrive && (period_end || !occupied);
+    assign arrive     = engine_trk_valid[2*s];
+    assign occupied   = (held != 2'b00);
+    assign waiting[s] = occupied && (closed || period_end);
+    assign moving     = transfer && waiting[s];
+    assign accept     = arrive && (!occupied || moving);
 
     // A second pair of one engine within a period is dropped, because each
     // engine owns exactly two collection entries.
@@ -61,15 +75,20 @@ module track_sorter (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        held <= 2'b00;
+        held   <= 2'b00;
+        closed <= 1'b0;
       end else if (accept) begin
-        held <= engine_trk_valid[2*s +: 2];
-      end else if (period_end) begin
-        held <= 2'b00;
+        held   <= engine_trk_valid[2*s +: 2];
+        closed <= 1'b0;
+      end else if (moving) begin
+        held   <= 2'b00;
+        closed <= 1'b0;
+      end else if (period_end && occupied) begin
+        closed <= 1'b1;
       end
     end
 
-    assign collect_valid[2*s +: 2] = held;
+    assign load_valid[2*s +: 2] = moving ? held : 2'b00;
 
     clock_gate u_collect_gate (
       .clk         (clk),
@@ -85,7 +104,7 @@ module track_sorter (
 
     clock_gate u_sort_gate (
       .clk         (clk),
-      .enable      (period_end && occupied),
+      .enable      (moving),
       .test_enable (scan_mode),
       .gated_clk   (sort_clk)
     );
@@ -102,84 +121,123 @@ module track_sorter (
   always_ff @(posedge clk) begin
     if (rst) begin
       sort_valid <= '0;
-    end else if (period_end) begin
-      sort_valid <= collect_valid;
+    end else if (transfer) begin
+      sort_valid <= load_valid;
+    end else if (burst_done) begin
+      sort_valid <= '0;
     end
   end
 
   // ==========================================================================
-  // Rank pipeline, one entry per cycle
+  // Rank, all entries in the cycle after the load
   // ==========================================================================
 
-  logic        select_valid;
-  logic [3:0]  select_index;
-  logic [13:0] select_magnitude;
-  logic        compare_valid;
-  logic [3:0]  compare_index;
-  logic [15:0] compare_ahead;
-  logic [15:0] ahead;
-  logic [4:0]  ahead_count;
+  logic        rank_load;
+  logic        ranked;
+  logic        rank_clk;
+  logic [15:0] ahead [16];
 
+  // ahead[s][e]: entry e leaves before entry s
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       magnitude[e] = sort_track[e][47] ? 14'(-sort_track[e][47:34]) : sort_track[e][47:34];
     end
 
-    for (int e = 0; e < 16; e++) begin
-      ahead[e] = sort_valid[e]
-               && ((magnitude[e] < select_magnitude)
-                || ((magnitude[e] == select_magnitude) && (4'(e) < select_index)));
-    end
-
-    ahead_count = '0;
-    for (int e = 0; e < 16; e++) begin
-      ahead_count = ahead_count + {4'd0, compare_ahead[e]};
+    for (int s = 0; s < 16; s++) begin
+      ahead[s][s] = 1'b0;
+      for (int e = 0; e < s; e++) begin
+        ahead[s][e] = (magnitude[e] <= magnitude[s]);
+        ahead[e][s] = !ahead[s][e];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_valid  <= 1'b0;
-      compare_valid <= 1'b0;
+      rank_load <= 1'b0;
+      ranked    <= 1'b0;
     end else begin
-      select_valid  <= (phase <= RANK_END) && sort_valid[phase[3:0]];
-      compare_valid <= select_valid;
+      rank_load <= transfer;
+      if (transfer || burst_done) begin
+        ranked <= 1'b0;
+      end else if (rank_load) begin
+        ranked <= 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    select_index     <= phase[3:0];
-    select_magnitude <= magnitude[phase[3:0]];
-    compare_index    <= select_index;
-    compare_ahead   <= ahead;
-  end
+  clock_gate u_rank_gate (
+    .clk         (clk),
+    .enable      (rank_load),
+    .test_enable (scan_mode),
+    .gated_clk   (rank_clk)
+  );
 
-  for (genvar e = 0; e < 16; e++) begin : g_rank
+  for (genvar s = 0; s < 16; s++) begin : g_rank
+    logic [3:0] count;
     logic [3:0] value;
 
-    always_ff @(posedge clk) begin
-      if (compare_valid && (compare_index == 4'(e))) begin
-        value <= ahead_count[3:0];
+    always_comb begin
+      count = '0;
+      for (int e = 0; e < 16; e++) begin
+        count = count + {3'd0, sort_valid[e] && ahead[s][e]};
       end
     end
 
-    assign rank[e] = value;
+    always_ff @(posedge rank_clk) begin
+      value <= count;
+    end
+
+    assign rank[s] = value;
   end
 
   // ==========================================================================
   // Output, four ranks per cycle
   // ==========================================================================
 
-  logic       output_cycle;
+  // A burst leaves from phase 18 of the count, or in the cycle after a
+  // restart that found it waiting. Once started, it runs its four cycles
+  // through any restart, so no track leaves twice. The phase window is
+  // registered, since the compare sat on the path into every lane word.
+  logic       late_phase;
+  logic       flush;
+  logic       start;
+  logic       sending;
+  logic       output_active;
   logic [1:0] output_step;
+  logic [1:0] step;
   logic       output_clk;
 
-  assign output_cycle = (phase >= OUTPUT_START) && (phase <= OUTPUT_END);
-  assign output_step  = 2'(phase - OUTPUT_START);
+  assign start         = ranked && !sending && (late_phase || flush);
+  assign output_active = start || sending;
+  assign step          = start ? 2'd0 : output_step;
+  assign burst_done    = output_active && (step == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_phase  <= 1'b0;
+      flush       <= 1'b0;
+      sending     <= 1'b0;
+      output_step <= '0;
+    end else begin
+      late_phase <= !restart && (phase >= OUTPUT_START - 5'd1) && (phase != LAST_PHASE);
+
+      if (start) begin
+        flush <= 1'b0;
+      end else if (restart && (sort_valid != 16'd0) && !sending) begin
+        flush <= 1'b1;
+      end
+
+      if (output_active) begin
+        sending     <= (step != 2'd3);
+        output_step <= step + 2'd1;
+      end
+    end
+  end
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_cycle),
+    .enable      (output_active),
     .test_enable (scan_mode),
     .gated_clk   (output_clk)
   );
@@ -193,7 +251,7 @@ module track_sorter (
     always_comb begin
       word = '0;
       for (int e = 0; e < 16; e++) begin
-        chosen[e] = sort_valid[e] && (rank[e] == {output_step, 2'(m)});
+        chosen[e] = sort_valid[e] && (rank[e] == {step, 2'(m)});
         word      = word | ({64{chosen[e]}} & {3'(e / 2), sort_track[e]});
       end
     end
@@ -202,7 +260,7 @@ module track_sorter (
       if (rst) begin
         lane_valid <= 1'b0;
       end else begin
-        lane_valid <= output_cycle && (chosen != 16'd0);
+        lane_valid <= output_active && (chosen != 16'd0);
       end
     end
 
