@@ -588,6 +588,17 @@ means that the stage did not produce the figure.
      - 0
      - --
 
+   * - r26a
+     - ilion_rm
+     - synthesis and placement of the top mended for a count restart and overlapping resets (record r26), new build folder, placement estimate at SS before the tree
+     - 43,827 (top logic)
+     - -57.09
+     - -2.73
+     - --
+     - --
+     - --
+     - 184,755
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -619,3 +630,4 @@ The records below give the cause and the decision of each run.
 - *r23: port registers on a branch of their own, the top's repair and closure* (r23_top_closure.rst)
 - *r24: ring bench start, touch pass of the closure stage* (r24_top_touch.rst)
 - *r25: trim stage, the last hold and slew misses by Vt twins* (r25_top_trim.rst)
+- *r26: top mended for a count restart and overlapping resets, new layout* (r26_top_restart_reload.rst)

@@ -18,31 +18,41 @@ south edges. The engine's own pictures are in runs/.
 
 ## Status
 
-The base revision is signed off at both levels, and the ECO revision at
-the engine level, each in a whole sign-off run of its own; the ECO top is
-open only on two rows that the sign-off command refuses to measure.
+The top's RTL changed after its layout was signed off: the track sorter
+now handles a restart of the count by `hit_bcr` in mid-period, and the
+reload notice survives a ring reset that overlaps the end of a core reset
+(record r26). The top is therefore not signed off at this commit. Its new
+layout was started from synthesis in run r26 and has not reached routing;
+no sign-off figure of the top below comes from it. The engine is
+unchanged, and its sign-off stands.
+
+The figures below, until the new layout replaces them, are those of the
+layout of commit 1fcbc3a, which carries the earlier top RTL. At that
+commit the base revision was signed off at both levels, and the ECO
+revision at the engine level; the ECO top was open only on two rows that
+the sign-off command refuses to measure.
 
 - `sector_engine`: SIGNOFF PASS, 29 checks passed (run r18), and again in
   run r21 from a clean checkout of commit 19b15dc (27 passed; the lock
   check was not applicable in that clone).
 - `sector_engine_eco`: SIGNOFF PASS, 29 checks passed (r18), and 28 in
   r21 with the engine kept inside its abstract.
-- `ilion_rm`: SIGNOFF PASS, 29 checks passed (run r25, flow of commit
-  810ac1f, bench of commit dca66cf). Setup +12.4 ps at SS, hold +2.2 ps at
-  FF, no slew pin over, port skew 44.5 ps against 52 ps, clock-pin slew
+- `ilion_rm`, earlier top RTL: SIGNOFF PASS, 29 checks passed (run r25,
+  flow of commit 810ac1f, bench of commit dca66cf). Setup +12.4 ps at SS,
+  hold +2.2 ps at FF, no slew pin over, port skew 44.5 ps against 52 ps, clock-pin slew
   55.6 ps against 60 ps, IR drop 1.43%, DRC, LVS, routing, gate-level
   simulation, equivalence and mutants pass.
-- `ilion_rm_eco` (the same top layout with the ECO engine merged):
-  SIGNOFF OPEN, 28 checks passed (r25); open only on its frozen check and
-  the goal on added and moved cells, whose 'tool:' rows are in
-  signoff/pending: the check refuses to compare the ECO top with the base
-  top, since the two are the same layout byte for byte.
+- `ilion_rm_eco` (the same top layout with the ECO engine merged), earlier
+  top RTL: SIGNOFF OPEN, 28 checks passed (r25). It is open only on its
+  frozen check and the goal on added and moved cells, whose 'tool:' rows
+  are in signoff/pending. The check refuses to compare the ECO top with
+  the base top, since the two are the same layout byte for byte.
 
-Not yet done for release 1.0: `make signoff` from a clean checkout of the
-release commit and `signoff run --release` on every configuration. A
-release run of `make signoff` was started on a clean clone of commit
-f33162b in an empty build folder (record r25); it had not finished at
-this commit, and no figure here comes from it. The r22 to r25 figures
+Not yet done for release 1.0: the layout of the mended top, `make
+signoff` from a clean checkout of the release commit and `signoff run
+--release` on every configuration. The release run of `make signoff` on
+commit f33162b (record r25) ended with its machine before the engine was
+routed, and no figure here comes from it. The r22 to r25 figures
 come from a rebuild of a clean checkout taken stage by stage across four
 sessions, with the stamps of the last two stages written by hand after
 changes that alter no result (records r24 and r25).
@@ -61,7 +71,8 @@ of each are in runs/.
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Rows marked r25 come from the r22 build folder taken through the
+row. Every top and ECO top row is of the layout of the earlier top RTL
+(commit 1fcbc3a), except the testbench rows, which are of this commit. Rows marked r25 come from the r22 build folder taken through the
 flow of commit 3dfec77, the touch pass of commit aec9054 and the trim
 stage of commit 810ac1f (sign-off figures in runs/signoff.csv), rows
 marked r24 from that folder through the touch pass, rows marked
@@ -110,8 +121,8 @@ figure does not exist yet.
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
 | Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (22 runs), after the bench fix of commit dca66cf | r25, signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | CI of commit 0223799 |
-| Coverage, engine and top | 90% of lines and branches | passes | CI of commit 0223799 |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | signoff mutants of commit 1c5aac9 |
+| Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches at commit 1c5aac9) | CI of commit 0223799, signoff coverage of commit 1c5aac9 |
 | ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the engine inside its abstract (r18: 29 passed) | r21, whole run of sector_engine_eco |
 | ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, r21, signoff frozen of sector_engine_eco |
 | ECO engine setup, func, SS | 0 ps | +7.5 ps (r18: +8.6 ps, before the keep-out) | r21, signoff slack of sector_engine_eco |
@@ -127,8 +138,12 @@ Closed:
 - Specification, interface, integration notes and the design review table
   (doc/), with the reviews of the changed plan and of the changed ECO.
 - RTL of both levels, frozen at commit cd03830 with two changes for a
-  reason from a report, the reference model and the two self-checking
-  testbenches.
+  reason from a report and the top's mend of record r26 (count restart
+  in the track sorter, reload notice across overlapping resets), the
+  reference model and the two self-checking testbenches (the top's with
+  the runs `restart` and `reload`, which fail on the earlier top RTL).
+- `make signoff` fails when any level ends in SIGNOFF FAIL or ERROR or an
+  own check fails, and stamps only runs that end in PASS or OPEN.
 - Constraints for both levels in the `func` and `shift` modes.
 - Engine, base revision: SIGNOFF PASS in its whole run (r18, and again
   in r21 from a clean checkout). Its scan shift and four-state checks pass
@@ -136,10 +151,11 @@ Closed:
 - Engine, ECO revision: SIGNOFF PASS in its whole run (r18, and again in
   r21 with the engine kept inside its abstract), with 123 cells added and
   none moved. Its scan shift and four-state checks pass (r18, r21).
-- Top, base revision: SIGNOFF PASS in its whole run (r25), after the
-  repair stage on the routed top (r19, r23), the closure stage (Vt twins,
-  slew splits, port branches sized on the extraction, hold repair, a
-  route of every wire, then a touch pass on its own extraction; r23, r24)
+- Top, base revision, earlier top RTL: SIGNOFF PASS in its whole run
+  (r25), after the repair stage on the routed top (r19, r23), the closure
+  stage (Vt twins, slew splits, port branches sized on the extraction,
+  hold repair, a route of every wire, then a touch pass on its own
+  extraction; r23, r24)
   and the trim stage (four Vt twins on the sign-off extraction, no wire
   moved; r25). Its scan shift, four-state, flat timing, SLVT, channel,
   IR share and idle power checks pass on the r25 top.
@@ -159,6 +175,21 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
+- The layout of the mended top. Run r26 took it through synthesis and
+  placement in an empty build folder; the clock tree waits for the
+  engine's views, which are being rebuilt on a new machine. The sign-off
+  of `ilion_rm` and `ilion_rm_eco`, the own checks of both revisions and
+  the scan chain lengths in the integration notes (section 5) follow from
+  it. The repair, closure and trim stages of r19 to r25 are generic
+  scripts; whether the new layout needs each of them is not known yet.
+- Two restarts of the count at most 4 cycles apart, whose periods can
+  leave as one burst, are not run in the testbench (design review, T1).
+- A top mutant survives in the sorter's phase window (`!restart` stuck at
+  1 in `late_phase`, track_sorter.sv line 223). By reasoning it changes no
+  output: a restart that could start a burst through that term also sets
+  `flush`, which starts the same burst in the same cycle. The sign-off
+  command did not try it ("the design is too large"), so this is not
+  proved.
 - ECO top: its frozen check and the goal on added and moved cells refuse
   a database that is the base top's byte for byte ("frozen.start is the
   final layout itself", again with signoff 1.6d in r25); they are pending
@@ -234,8 +265,10 @@ rebuilds both levels and both revisions to GDS, runs the whole sign-off of
 each configuration (`sector_engine`, `ilion_rm`, `sector_engine_eco`,
 `ilion_rm_eco`) and then the project's own checks on both revisions
 (`make checks`, `make checks-eco`). It takes several hours and also needs
-Icarus Verilog and OpenSTA. A finished sign-off run leaves a stamp, so a
-second `make signoff` resumes after the last finished run. `make views`
+Icarus Verilog and OpenSTA. A sign-off run that ends in PASS or OPEN
+leaves a stamp, so a second `make signoff` resumes after the last such
+run. The target fails when any level ends in FAIL or ERROR or any own
+check fails, after running every part it can. `make views`
 collects the hand-off views of both revisions under `build/handoff/`.
 
 Stages can be run alone: `make synth-engine`, `make floorplan-engine`,
