@@ -104,3 +104,23 @@ No sorter path is among the ten worst. The worst paths are the clock
 control's into the router lanes, the same class that the final report of
 run r22 read worst (-31.5 ps after routing) and that the repair and
 closure stages took on. The later stages follow as they end.
+
+The engine was rebuilt in the same folder from commit 1c5aac9 (its
+inputs are those of commit 1fcbc3a). Its repair stage found no slew,
+setup or hold miss, so the views come from the routed engine unchanged,
+and its whole sign-off run (from the project's root, lock included)
+repeats the figures of runs r18 and r21:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns 0.026268   hold_slack_ns 0.008229   ir_drop_pct 0.336   power_mw 55.69   synth_cells 75733
+
+The top's tree step on the mended top (29 minutes beside the ECO engine's
+route) inserted 6,342 hold buffers (r22: 6,347) and left setup at
+-45.9 ps on 186 endpoints (the flow's estimate, flow SDC):
+
+.. code-block:: text
+
+   final |  1264 resized | 158 inserted | WNS -45.876 | 186 endpoints | u_hit_router/g_sector[6].g_lane[0].lane_word[10]/D
+   [INFO RSZ-0032] Inserted 6342 hold buffers.

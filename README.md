@@ -34,7 +34,9 @@ the sign-off command refuses to measure.
 
 - `sector_engine`: SIGNOFF PASS, 29 checks passed (run r18), and again in
   run r21 from a clean checkout of commit 19b15dc (27 passed; the lock
-  check was not applicable in that clone).
+  check was not applicable in that clone) and in run r26 from a rebuild
+  of commit 1c5aac9 in an empty build folder (29 passed, the same
+  figures).
 - `sector_engine_eco`: SIGNOFF PASS, 29 checks passed (r18), and 28 in
   r21 with the engine kept inside its abstract.
 - `ilion_rm`, earlier top RTL: SIGNOFF PASS, 29 checks passed (run r25,
@@ -87,7 +89,7 @@ figure does not exist yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r21: 27, lock not applicable in that clone) | r18, r21, whole run |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r21: 27, lock not applicable in that clone; r26: 29, the same slack, IR and power figures from a rebuild of commit 1c5aac9) | r18, r21, r26, whole run |
 | Engine setup, func, SS, extracted | 0 ps | +26.3 ps | r18, r21, signoff slack |
 | Engine hold | 0 ps | +8.2 ps | r18, r21, signoff slack |
 | Engine slew | 320 ps | passes at every corner after a Vt swap (r16: 330.4 ps on 1 pin at SS) | r18, signoff electrical |
