@@ -124,3 +124,47 @@ route) inserted 6,342 hold buffers (r22: 6,347) and left setup at
 
    final |  1264 resized | 158 inserted | WNS -45.876 | 186 endpoints | u_hit_router/g_sector[6].g_lane[0].lane_word[10]/D
    [INFO RSZ-0032] Inserted 6342 hold buffers.
+
+Global routing does not converge
+--------------------------------
+
+The global route of the mended top ran its 30 extra iterations, and more,
+while its overflow grew. It was stopped in its second round of extra
+iterations. The congestion reports it wrote on the way:
+
+.. code-block:: text
+
+   congestion-5.rpt    13,893 tracks of overflow in 10,659 tiles
+   congestion-10.rpt   24,521
+   congestion-15.rpt   27,537
+   congestion-20.rpt   32,137   (78% in x 320 to 380 um, y 160 to 240 um)
+
+That area is the band in front of engines 2 and 6, where the track sorter
+sits, and the nets in its tiles are the sorter's. The placement held its
+density target: every 20 um of the band reads 33 to 38% cell use from
+x 300 to 440 um, where the sorter's cells are. The demand is in the wires.
+The one-cycle rank compares every pair of entries, so each of the 16
+magnitude buses (14 bits) reaches 15 comparators, and 120 comparator
+outputs reach the 16 counts. The sorter grew from 9,787 cells (1,444.7 um2)
+to 16,377 cells (2,240.2 um2).
+
+A probe routed each placement globally before the tree (same layers and
+adjustment, congestion allowed, 10 extra iterations), for the earlier
+sorter, the mended one and a variant that ranks two entries per cycle
+over eight cycles with the comparators of the earlier design:
+
+.. code-block:: text
+
+   sorter                      sorter cells   overflow   wire length (um)
+   earlier (commit 1fcbc3a)         9,787        1,220          794,022
+   one-cycle rank (this commit)    16,377        6,958          914,471
+   two entries per cycle           10,228        1,423          796,904
+
+The earlier design's full flow routed clean from a probe figure of this
+size, so a rank over several cycles is the way on. It changes the leave
+times after a restart: a waiting burst can leave only once it is ranked
+(about 11 cycles after its load with two entries per cycle), and the
+margin on the 27 cycles between two pairs of an engine shrinks to one
+cycle in the worst case worked by hand. The rule of section 7.6, the
+testbench's expected cycles and a review of the change follow from it,
+before the top is laid out again.

@@ -22,9 +22,14 @@ The top's RTL changed after its layout was signed off: the track sorter
 now handles a restart of the count by `hit_bcr` in mid-period, and the
 reload notice survives a ring reset that overlaps the end of a core reset
 (record r26). The top is therefore not signed off at this commit. Its new
-layout was started from synthesis in run r26 and has not reached routing;
-no sign-off figure of the top below comes from it. The engine is
-unchanged, and its sign-off stands.
+layout reached the clock tree in run r26, but its global routing did not
+converge: the sorter's one-cycle rank, which compares every pair of
+entries, overflows the band between the engine rows. A probe ranked two
+entries per cycle with little more wire than the earlier sorter, so the
+rank is to be spread over several cycles, which changes the leave times
+after a restart, before the top is laid out again. No sign-off figure of
+the top below comes from the new layout. The engine is unchanged, and
+its sign-off stands.
 
 The figures below, until the new layout replaces them, are those of the
 layout of commit 1fcbc3a, which carries the earlier top RTL. At that
@@ -177,13 +182,19 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- The layout of the mended top. Run r26 took it through synthesis and
-  placement in an empty build folder; the clock tree waits for the
-  engine's views, which are being rebuilt on a new machine. The sign-off
-  of `ilion_rm` and `ilion_rm_eco`, the own checks of both revisions and
-  the scan chain lengths in the integration notes (section 5) follow from
-  it. The repair, closure and trim stages of r19 to r25 are generic
-  scripts; whether the new layout needs each of them is not known yet.
+- The layout of the mended top. Run r26 took it through the clock tree
+  (6,342 hold buffers, -45.9 ps on 186 endpoints), and its global route
+  diverged (overflow 13,893 to 32,137 tracks in the sorter's part of the
+  band) and was stopped. The sorter's one-cycle rank is the cause; a rank
+  of two entries per cycle read 1,423 tracks of overflow in a global-route
+  probe, against 1,220 for the earlier sorter and 6,958 for this one
+  (record r26). The rank over several cycles needs the rule of section
+  7.6 (leave times after a restart), the testbench's expected cycles and
+  a review again. The sign-off of `ilion_rm` and `ilion_rm_eco`, the own
+  checks of both revisions and the scan chain lengths in the integration
+  notes (section 5) follow from the new layout. The repair, closure and
+  trim stages of r19 to r25 are generic scripts; whether the new layout
+  needs each of them is not known yet.
 - Two restarts of the count at most 4 cycles apart, whose periods can
   leave as one burst, are not run in the testbench (design review, T1).
 - A top mutant survives in the sorter's phase window (`!restart` stuck at
