@@ -116,6 +116,15 @@ repeats the figures of runs r18 and r21:
    SIGNOFF PASS sector_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    setup_slack_ns 0.026268   hold_slack_ns 0.008229   ir_drop_pct 0.336   power_mw 55.69   synth_cells 75733
 
+The ECO stage on the rebuilt engine added 123 cells, removed 12, moved
+none and resized 29, as in run r21, and the ECO engine's whole sign-off
+run passed again:
+
+.. code-block:: text
+
+   SIGNOFF PASS sector_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup_slack_ns 0.007534   hold_slack_ns 0.008117   eco_cells_changed 123
+
 The top's tree step on the mended top (29 minutes beside the ECO engine's
 route) inserted 6,342 hold buffers (r22: 6,347) and left setup at
 -45.9 ps on 186 endpoints (the flow's estimate, flow SDC):

@@ -42,8 +42,10 @@ the sign-off command refuses to measure.
   check was not applicable in that clone) and in run r26 from a rebuild
   of commit 1c5aac9 in an empty build folder (29 passed, the same
   figures).
-- `sector_engine_eco`: SIGNOFF PASS, 29 checks passed (r18), and 28 in
-  r21 with the engine kept inside its abstract.
+- `sector_engine_eco`: SIGNOFF PASS, 29 checks passed (r18), 28 in r21
+  with the engine kept inside its abstract, and 30 in run r26 from the
+  rebuild (setup +7.5 ps, hold +8.1 ps, 123 cells added, none moved, as
+  in r21).
 - `ilion_rm`, earlier top RTL: SIGNOFF PASS, 29 checks passed (run r25,
   flow of commit 810ac1f, bench of commit dca66cf). Setup +12.4 ps at SS,
   hold +2.2 ps at FF, no slew pin over, port skew 44.5 ps against 52 ps, clock-pin slew
