@@ -168,9 +168,20 @@ over eight cycles with the comparators of the earlier design:
    earlier (commit 1fcbc3a)         9,787        1,220          794,022
    one-cycle rank (this commit)    16,377        6,958          914,471
    two entries per cycle           10,228        1,423          796,904
+   four entries per cycle          11,803            1          827,138
 
-The earlier design's full flow routed clean from a probe figure of this
-size, so a rank over several cycles is the way on. It changes the leave
+The two-entry variant was then taken through the tree step and the
+flow's own global route (its RTL is a probe, not committed, and was not
+simulated). The route converged where the mended top's had diverged:
+
+.. code-block:: text
+
+   congestion-5.rpt    1,627 tracks of overflow
+   congestion-10.rpt   1,423
+   congestion-15.rpt     611
+   Took 511 seconds: global_route ... -congestion_iterations 30   (no overflow left)
+
+So a rank over several cycles is the way on. It changes the leave
 times after a restart: a waiting burst can leave only once it is ranked
 (about 11 cycles after its load with two entries per cycle), and the
 margin on the 27 cycles between two pairs of an engine shrinks to one

@@ -187,9 +187,11 @@ Open (each miss with its figure in signoff/pending):
 - The layout of the mended top. Run r26 took it through the clock tree
   (6,342 hold buffers, -45.9 ps on 186 endpoints), and its global route
   diverged (overflow 13,893 to 32,137 tracks in the sorter's part of the
-  band) and was stopped. The sorter's one-cycle rank is the cause; a rank
-  of two entries per cycle read 1,423 tracks of overflow in a global-route
-  probe, against 1,220 for the earlier sorter and 6,958 for this one
+  band) and was stopped. The sorter's one-cycle rank is the cause. In a
+  global-route probe of the placements, a rank of two entries per cycle
+  read 1,423 tracks of overflow and one of four entries per cycle 1,
+  against 1,220 for the earlier sorter and 6,958 for this one, and the
+  two-entry variant's own global route converged after its tree step
   (record r26). The rank over several cycles needs the rule of section
   7.6 (leave times after a restart), the testbench's expected cycles and
   a review again. The sign-off of `ilion_rm` and `ilion_rm_eco`, the own
