@@ -307,6 +307,7 @@ signoff:
 	wait $$top || failed="$$failed signoff-top" ; \
 	wait $$engine_eco || failed="$$failed signoff-engine-eco" ; \
 	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed signoff-top-eco" ; \
+	$(MAKE) --no-print-directory prove-sorter || failed="$$failed prove-sorter" ; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks" ; \
 	$(MAKE) --no-print-directory -k checks-eco || failed="$$failed checks-eco" ; \
 	if [ -n "$$failed" ] ; then echo "signoff: failed:$$failed" ; exit 1 ; fi ; \

@@ -308,29 +308,29 @@ cases are given below.
        however short the burst, and a second restart 3 or 4 cycles after
        the first merged two periods that the text sent apart.
      - Document
-     - Accepted. *Ilion-RM Interface*, section 7.6, now states when the
-       bank frees and that periods ended by two restarts at most 4 cycles
-       apart can leave as one burst.
-     - Not covered: every case of run ``restart`` has one restart.
+     - Accepted. *Ilion-RM Interface*, section 7.6, states when the bank
+       frees and that periods which wait for it together leave as one
+       burst.
+     - Top testbench, run ``restart`` (two restarts 2 to 6 cycles apart).
    * - T2
      - With the registered ``hit_bcr`` at phase 18 the burst has already
        started and leaves at phases 0 to 3 of the restarted count, not
        from phase 1.
      - Minor
-     - Accepted. Section 7.6 now gives the leave phase by the phase of the
-       registered ``hit_bcr``: 18 to 21 go on from phase 19 of the old
-       count, 17 or earlier leave from phase 1.
+     - Accepted. Section 7.6 states that a burst, once started, runs its
+       cycles across any restart, and gives the start of a burst that has
+       not started.
      - Top testbench, run ``restart``.
    * - T3
      - A pair that arrives while its engine's entries wait for the sort
        bank after a restart is dropped, although it is the first pair of
        its period.
      - Minor
-     - Accepted. The entries wait at most 4 cycles, so an entry is held at
-       most 21 cycles after its pair, and the case needs pairs closer than
-       the 27 cycles that an engine allows. Section 7.6 and the
+     - Accepted. The case needs pairs of one engine closer than the 27
+       cycles that an engine allows. Section 7.6 and the
        ``CNT_TRACK_DROP`` entry name it.
-     - Not covered: no legal input reaches it.
+     - Proof ``make prove-sorter``: no drop under any pattern of restarts
+       with pairs 27 cycles apart.
    * - T4
      - "That period is shorter than 24 cycles" is wrong for a restart at
        phase 23, the aligned orbit BCR.
@@ -358,9 +358,51 @@ cases are given below.
      - The scan-chain lengths in the integration notes change with the
        sorter's flops.
      - Document
-     - Open until the mended top is laid out, since the chains are stitched
-       at placement.
-     - Scan shift check on the new layout.
+     - Accepted. The integration notes (section 5) give the chains of the
+       new layout, stitched at its placement (run r27).
+     - Scan shift check on the new layout's final netlist, not yet run.
+
+A sixth review read the requirements, the track sorter's RTL and the rule
+of section 7.6 after the rank was spread over four cycles, four entries
+per cycle, so that the band in front of the engines can route it. A
+reference model of the rule was compared cycle by cycle with a simulation
+of the RTL in 4,532 cases (every restart phase, two and three restarts 1 to
+10 cycles apart, restarts in every cycle for up to 80 cycles, random
+restarts, ties of \|sagitta\|, and resets in mid-rank and mid-burst), with
+every engine sending pairs 27 to 34 cycles apart. No track was dropped or
+sent twice, and no leave cycle differed. A search of the rule model's
+reachable states gave an engine's entries at most 24 cycles in the
+collection, against the 27 cycles between its pairs. Its two cases are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - No.
+     - Case raised
+     - Severity
+     - Disposition
+     - Covered by
+   * - U1
+     - A pair in the last cycle of a period (phase 23, or the cycle of a
+       restart) at the sorter's inputs is collected in the next period, so
+       it leaves 24 cycles later than a track taken in that period.
+     - None
+     - Not a fault. The case took the sorter's inputs for the outputs of
+       an input register. They are the engine's pins, and the sorter's
+       collection registers are the input register of section 7.6, so a
+       track at the engine pins in cycle *c* belongs to the period of
+       cycle *c* + 1 as the section says. With that reading the model and
+       the RTL agreed in all 4,532 cases.
+     - Top testbench, run ``gating`` (tracks at the sorter in the last and
+       first cycle of a period) and run ``restart``.
+   * - U2
+     - "Follows a restart later than the move" can be read as the cycle
+       just after that restart.
+     - Document
+     - Accepted. Section 7.6 now says any number of cycles after it.
+     - Top testbench, run ``restart``.
 
 3 Checked and Found Sound
 =========================

@@ -91,9 +91,9 @@ The block has 37 chains on ``scan_in[36:0]`` and ``scan_out[36:0]``, with
 ``scan_en`` and ``scan_mode``. Chains 0 to 3 are the top's ``clk_core``
 chains, chain 4 is the top's ``clk_ring`` chain, and chain 5 + 4 *s* + *i* is
 chain *i* of engine *s*. Chain lengths and the order of flops on each chain
-come from scan insertion at layout (see runs). In the base revision (run
-r16) the engine's chains hold 1,946 or 1,947 flops, the top's ``clk_core``
-chains 1,927 or 1,928 and its ``clk_ring`` chain 111. The ECO revision adds
+come from scan insertion at layout (see runs). In the base revision the
+engine's chains hold 1,946 or 1,947 flops (run r16), the top's ``clk_core``
+chains 1,954 each and its ``clk_ring`` chain 111 (run r27). The ECO revision adds
 no flop, so its chains are those of the base revision. Every stage has an inverting scan flop (SDFH, output
 QN), so a chain of odd length inverts. ``scan_mode`` must be high during
 shift and capture. It opens every clock gate, the sector gates included.

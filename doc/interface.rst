@@ -336,8 +336,9 @@ one entry for each engine and slot, 16 in all. A pair that finds its
 engine's entries held, by an earlier pair of the same period or by a period
 waiting for the sort bank after a restart, is dropped and counted in
 ``CNT_TRACK_DROP``. Two track outputs of one engine are at least 27 cycles
-apart, so an engine delivers at most one pair per period and no track is
-dropped in operation.
+apart, so an engine delivers at most one pair per period, and under any
+pattern of restarts its entries move before its next pair arrives. No track
+is dropped in operation.
 
 At the end of the period the tracks are sorted by \|sagitta\|, smallest
 first, ties by sector and then slot. They leave during the next period, 4 per
@@ -348,15 +349,22 @@ gives no output cycle.
 
 A restart of the count by ``hit_bcr`` (4.1) ends the period in progress with
 the cycle in which the registered ``hit_bcr`` is high, so a period can be
-shorter than 24 cycles. Its tracks leave from phase 19 of the restarted
-count. The burst of the period before it is sent once. When the registered
-``hit_bcr`` is high at phase 18 to 21, that burst leaves from phase 19 of the
-old count and goes on in consecutive cycles across the restart. When it is
-high at phase 17 or earlier, the burst leaves from phase 1 of the restarted
-count. A burst keeps the sort bank until the cycle after its second output
-cycle, whatever its length, and a period that ends before then waits for
-the bank. So the tracks of periods ended by two restarts at most 4 cycles apart can
-leave together, as one sorted burst.
+shorter than 24 cycles.
+
+The tracks of a period move to the sort bank in the cycle in which the
+period ends. When the bank still holds the burst before them, they wait and
+move two cycles after that burst's first output cycle, together with every
+later period that has ended by then, and periods that move together leave as
+one sorted burst. A burst is ranked in the 7 cycles after its move. Its
+first output cycle is the cycle after *C*. *C* is the first cycle, at least
+7 cycles after the move, that is at phase 18 to 23 or that comes any number
+of cycles after a restart registered later than the move. Once started, a
+burst runs its consecutive cycles across any restart. So, with no further
+restart, the tracks of a period cut by a restart leave from phase 19 of the
+restarted count, and a burst that a restart finds waiting in the bank leaves
+from phase 1 of the restarted count, or 8 cycles after its move when that is
+later.
+
 
 8 Register Ring
 ===============

@@ -443,8 +443,9 @@ Hit router              A queue of 4 per stream, and per sector two lanes,
 Candidate dispatcher    8 sector queues of 4, pairing by crossing, send
                         control per engine
 Track sorter            One collection entry per engine and slot (16) for
-                        each crossing period, sort by \|sagitta\|, 4 words
-                        per cycle out from phase 19
+                        each crossing period, a sort bank ranked by
+                        \|sagitta\| 4 entries per cycle, 4 words per cycle
+                        out from phase 19
 Register ring           Byte-wide ring node on ``clk_ring``, handshake to
                         the core registers, configuration and counters
 Root clock control      Sector clock gates, scrub wake timer, reset

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks_simulation.mk : scan shift and four-state simulation checks
+# checks_simulation.mk : scan shift, four-state and sorter proof checks
 # ============================================================================
 
 # Each check writes check.log and the tool logs to its own folder under
@@ -18,7 +18,7 @@ SCAN_TOP_NETLIST          ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/tri
 FOUR_STATE_ENGINE_NETLIST ?= $(CURDIR)/build/sector_engine/results/asap7/sector_engine/repair/6_final.v
 FOUR_STATE_TOP_NETLIST    ?= $(CURDIR)/build/ilion_rm/results/asap7/ilion_rm/trim/6_final.v
 
-.PHONY: scan-shift-engine scan-shift-top four-state-engine four-state-top
+.PHONY: scan-shift-engine scan-shift-top four-state-engine four-state-top prove-sorter
 
 # ----------------------------------------------------------------------------
 # Cell models from the kit's Liberty
@@ -74,3 +74,11 @@ four-state-top: $(SIMULATION_MODELS)/cells.v
 	  --top $(FOUR_STATE_TOP_NETLIST) --engine $(FOUR_STATE_ENGINE_NETLIST) \
 	  --models $(SIMULATION_MODELS)/cells.v \
 	  --work $(SIMULATION_CHECKS)/$@)
+
+# ----------------------------------------------------------------------------
+# Sorter drop proof on the RTL
+# ----------------------------------------------------------------------------
+
+prove-sorter:
+	@$(call simulation_check,$@,sby -f scripts/track_sorter_drop.sby \
+	  --prefix $(SIMULATION_CHECKS)/$@/run)

@@ -599,6 +599,28 @@ means that the stage did not produce the figure.
      - --
      - 184,755
 
+   * - r27a
+     - ilion_rm
+     - synthesis and placement of the top with the sorter's rank over four cycles (record r27), placement estimate at SS before the tree
+     - 39,009 (top logic)
+     - -39.56
+     - -1.48
+     - --
+     - --
+     - --
+     - 184,151
+
+   * - r27b
+     - ilion_rm
+     - tree step and global route of the r27 placement, after the repair of that stage (flow SDC)
+     - 7,050 + 1,226 hold buffers
+     - -10.69 (scan_out[0])
+     - --
+     - +15.00
+     - 0
+     - --
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -631,3 +653,4 @@ The records below give the cause and the decision of each run.
 - *r24: ring bench start, touch pass of the closure stage* (r24_top_touch.rst)
 - *r25: trim stage, the last hold and slew misses by Vt twins* (r25_top_trim.rst)
 - *r26: top mended for a count restart and overlapping resets, new layout* (r26_top_restart_reload.rst)
+- *r27: the sorter's rank over four cycles, the mended top laid out again* (r27_top_rank.rst)

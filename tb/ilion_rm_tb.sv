@@ -100,7 +100,7 @@ module ilion_rm_tb;
     case (test_name)
       "orbit":     watchdog_ns = 160000.0;
       "handshake": watchdog_ns = 200000.0;
-      "restart":   watchdog_ns = 80000.0;
+      "restart":   watchdog_ns = 120000.0;
       "reload":    watchdog_ns = 80000.0;
       default:     watchdog_ns = 50000.0;
     endcase
@@ -123,10 +123,8 @@ module ilion_rm_tb;
 
   engine_model em [8];
 
-  // Last restart of the count: the cycle of its phase 0 and the phase of
-  // the cycle before, which ended the period in progress
+  // Cycle of phase 0 after the last restart of the count
   longint restart_cycle = -1;
-  int     cut_phase = -1;
 
   always @(posedge clk_core) begin
     bcr_q <= hit_bcr;
@@ -134,7 +132,6 @@ module ilion_rm_tb;
       phase_m <= 0;
       bx_m <= 0;
       restart_cycle <= cycle + 1;
-      cut_phase <= phase_m;
     end else if (phase_m == CYCLES_PER_CROSSING - 1) begin
       phase_m <= 0;
       bx_m <= (bx_m == ORBIT_LENGTH - 1) ? 0 : bx_m + 1;
@@ -454,6 +451,112 @@ module ilion_rm_tb;
   endfunction
 
   // ==========================================================================
+  // Sort bank model
+  // ==========================================================================
+
+  // A period ends at phase 23 or in the cycle of the registered hit_bcr, and
+  // its tracks move to the sort bank then, or two cycles after the first
+  // output cycle of the burst still in the bank. A burst starts at least
+  // RANK_CYCLES after its move, at phase 18 to 23 or after a restart later
+  // than the move, and leaves in the next cycles, 4 tracks per cycle.
+  localparam int BURST_PHASE = 19;
+  localparam int RANK_CYCLES = 7;
+  localparam int BANK_HOLD   = 2;
+
+  typedef struct {
+    longint      when;
+    logic [63:0] word;
+  } arrival_t;
+
+  arrival_t    arrival_q [$];
+  logic [63:0] open_words [$];
+  logic [63:0] waiting_words [$];
+  logic [63:0] bank_words [$];
+  longint      bank_move = 0;
+  longint      bank_first = -1;
+  bit          bank_restarted = 1'b0;
+  longint      leave_model [bit [63:0]];
+  bit          start_model [longint];
+
+  // Tracks of a pair in the sorter's input register in cycle when
+  function automatic void plan_arrival(input int pair, input longint when);
+    arrival_t arrival;
+    arrival.when = when;
+    foreach (expect_q[i]) begin
+      if (expect_q[i].pair == pair) begin
+        arrival.word = expect_q[i].word0;
+        arrival_q.push_back(arrival);
+      end
+    end
+  endfunction
+
+  function automatic bit entries_held(input logic [2:0] sector);
+    foreach (open_words[i])
+      if (open_words[i][63:61] == sector)
+        return 1'b1;
+    foreach (waiting_words[i])
+      if (waiting_words[i][63:61] == sector)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void sort_model_step();
+    logic [63:0] arrived [$];
+    bit          held [$];
+
+    // Arrivals, judged against the entries as the cycle before left them
+    for (int i = arrival_q.size() - 1; i >= 0; i--) begin
+      if (arrival_q[i].when == cycle) begin
+        arrived.push_back(arrival_q[i].word);
+        arrival_q.delete(i);
+      end
+    end
+    foreach (arrived[i])
+      held.push_back(entries_held(arrived[i][63:61]));
+    foreach (arrived[i]) begin
+      if (held[i])
+        fail($sformatf("planned track %0s finds its engine's entries held", track_text(arrived[i])));
+      else
+        open_words.push_back(arrived[i]);
+    end
+
+    // Period end
+    if (bcr_q || phase_m == CYCLES_PER_CROSSING - 1) begin
+      foreach (open_words[i])
+        waiting_words.push_back(open_words[i]);
+      open_words.delete();
+    end
+
+    // Move
+    if (waiting_words.size() > 0
+        && (bank_words.size() == 0 || (bank_first >= 0 && cycle >= bank_first + BANK_HOLD))) begin
+      bank_words = waiting_words;
+      waiting_words.delete();
+      bank_move = cycle;
+      bank_first = -1;
+      bank_restarted = 1'b0;
+    end
+
+    // Output start
+    if (bank_words.size() > 0 && bank_first < 0 && cycle >= bank_move + RANK_CYCLES
+        && (phase_m >= BURST_PHASE - 1 || bank_restarted)) begin
+      bank_words.sort(w) with (track_key(w));
+      bank_first = cycle + 1;
+      start_model[bank_first] = 1'b1;
+      foreach (bank_words[i])
+        leave_model[bank_words[i]] = bank_first + i / 4;
+    end
+
+    if (bcr_q && cycle > bank_move)
+      bank_restarted = 1'b1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (mirror_ok)
+      sort_model_step();
+  end
+
+  // ==========================================================================
   // Track monitor
   // ==========================================================================
 
@@ -536,15 +639,10 @@ module ilion_rm_tb;
     core_reset_seen = 1'b1;
   end
 
-  // A restart registered at phase 17 or earlier sends the waiting burst from
-  // phase 1 of the restarted count. One at phase 18 leaves it on the old
-  // count, from what would have been its phase 19.
-  function automatic bit flushed_burst();
-    if (restart_cycle < 0)
-      return 1'b0;
-    if (cut_phase < burst_phase - 1)
-      return phase_m == 1 && cycle == restart_cycle + 1;
-    return cycle - restart_cycle + cut_phase + 1 == burst_phase;
+  // Around a restart a burst can start away from its usual phase. It is
+  // taken when the sort bank model starts one in that cycle.
+  function automatic bit predicted_burst();
+    return start_model.exists(cycle);
   endfunction
 
   always @(negedge clk_core) begin
@@ -556,7 +654,7 @@ module ilion_rm_tb;
         if (mirror_ok && !ignore_tracks) begin
           if (burst_phase < 0)
             burst_phase = phase_m;
-          else if (burst_phase != phase_m && !flushed_burst())
+          else if (burst_phase != phase_m && !predicted_burst())
             fail($sformatf("track burst starts at phase %0d, earlier bursts at %0d", phase_m, burst_phase));
         end
       end
@@ -2402,7 +2500,6 @@ module ilion_rm_tb;
   // registered copy and the dispatcher's pin register
   localparam int READY_REACTION   = 2;
 
-  localparam int BURST_PHASE      = 19;
   localparam int LATE_SECTOR      = 6;
   localparam int LATE_SPACING     = 13;
 
@@ -2412,6 +2509,7 @@ module ilion_rm_tb;
   localparam int RESTART_SETTLE   = 640;
 
   cand_beat_t beat_plan [longint];
+  bit         bcr_plan [longint];
 
   function automatic void plan_pair(input longint when, input logic [63:0] cand0, input logic [63:0] cand1);
     cand_beat_t beat;
@@ -2424,17 +2522,26 @@ module ilion_rm_tb;
     beat_plan[when] = beat;
   endfunction
 
+  // Restart registered in cycle when, which ends the period in progress
+  function automatic void plan_restart(input longint when);
+    bcr_plan[when] = 1'b1;
+  endfunction
+
   // Each planned beat is queued a quarter cycle after the negedge before its
   // own cycle, clear of the candidate driver, and hit_bcr is driven at the
-  // negedge of its cycle.
-  task automatic play_plan(input longint bcr_at);
+  // negedge of the cycle before its registered cycle.
+  task automatic play_plan();
     longint last;
+    longint last_bcr;
+    last = 0;
+    last_bcr = 0;
     void'(beat_plan.last(last));
-    if (bcr_at > last)
-      last = bcr_at;
+    void'(bcr_plan.last(last_bcr));
+    if (last_bcr > last)
+      last = last_bcr;
     @(negedge clk_core);
     while (cycle <= last) begin
-      hit_bcr = (cycle == bcr_at);
+      hit_bcr = bcr_plan.exists(cycle + 1);
       #(core_period_ns / 4.0);
       if (beat_plan.exists(cycle + 1))
         cand_q.push_back(beat_plan[cycle + 1]);
@@ -2442,6 +2549,7 @@ module ilion_rm_tb;
     end
     hit_bcr = 1'b0;
     beat_plan.delete();
+    bcr_plan.delete();
   endtask
 
   function automatic void pair_tracks(input int pair, inout logic [63:0] words [$]);
@@ -2450,14 +2558,31 @@ module ilion_rm_tb;
         words.push_back(expect_q[i].word0);
   endfunction
 
-  // Word i of a burst in |sagitta| order leaves in cycle start + i / 4
-  task automatic check_leave(input logic [63:0] words [$], input longint start, input longint restarted,
-                             input string what);
-    words.sort(w) with (track_key(w));
+  // Quiet count and no track pending before the next case
+  task automatic restart_settle();
+    while (cycle < restart_cycle + RESTART_SETTLE)
+      @(negedge clk_core);
+    track_leave.delete();
+  endtask
+
+  // Hits of the full roads of both slots of each sector
+  function automatic void full_roads(input int sectors [$], input logic [6:0] tag, inout logic [31:0] words [$]);
+    words.delete();
+    foreach (sectors[i]) begin
+      road_words(sectors[i], 100, 0, tag, -1, 24'hFFFFFF, words);
+      road_words(sectors[i], 600, 0, tag, -1, 24'hFFFFFF, words);
+    end
+  endfunction
+
+  // Leave cycles against the sort bank model, counted from the restart
+  task automatic check_leave(input logic [63:0] words [$], input longint restarted, input string what);
     foreach (words[i]) begin
-      if (track_leave.exists(words[i]) && track_leave[words[i]] != start + i / 4)
+      if (!leave_model.exists(words[i]))
+        fail($sformatf("%0s: the model never sends %0s", what, track_text(words[i])));
+      else if (track_leave.exists(words[i]) && track_leave[words[i]] != leave_model[words[i]])
         fail($sformatf("%0s: %0s leaves %0d cycles after the restart, expected %0d", what,
-                       track_text(words[i]), track_leave[words[i]] - restarted, start + i / 4 - restarted));
+                       track_text(words[i]), track_leave[words[i]] - restarted,
+                       leave_model[words[i]] - restarted));
     end
   endtask
 
@@ -2481,26 +2606,18 @@ module ilion_rm_tb;
     longint      first_arrival;
     longint      second_arrival;
     longint      first_pins;
-    longint      early_start;
-    longint      second_start;
     int          awards;
     int          read_phase;
     int          group;
     int          pair;
 
-    while (cycle < restart_cycle + RESTART_SETTLE)
-      @(negedge clk_core);
-    track_leave.delete();
+    restart_settle();
 
     // Full roads of the early pairs, so that their sagittas set the order,
     // and shared hits for the awards of the first late pair. The roads of a
     // pair share no address, so the hits change no latency.
     tag = tag_now(0);
-    words.delete();
-    foreach (early[i]) begin
-      road_words(early[i], 100, 0, tag, -1, 24'hFFFFFF, words);
-      road_words(early[i], 600, 0, tag, -1, 24'hFFFFFF, words);
-    end
+    full_roads(early, tag, words);
     for (int l = 0; l < late_hits; l++)
       words.push_back(layer_hit(LATE_SECTOR, 2 * l, road_tube_at(late_pos, 0, 2 * l), $urandom_range(0, 2047), tag));
     if (words.size() > 0) begin
@@ -2520,9 +2637,9 @@ module ilion_rm_tb;
       cand1 = cand_word(early[i], tag, take_id(), 600, 0, spare_bits());
       plan_pair(period_start - CYCLES_PER_CROSSING + 6 + i - ARRIVAL_ASLEEP, cand0, cand1);
       pair = expect_pair(early[i], cand0, cand1, 1'b1, 1'b0);
+      plan_arrival(pair, period_start - CYCLES_PER_CROSSING + 6 + i);
       pair_tracks(pair, early_tracks);
     end
-    early_start = (cut < BURST_PHASE - 1) ? restarted + 1 : period_start + BURST_PHASE;
 
     // Late pairs of one engine at its least interval
     if (late_phase >= 0) begin
@@ -2543,30 +2660,78 @@ module ilion_rm_tb;
       first_arrival = period_start + late_phase;
       first_pins = first_arrival - ARRIVAL_ASLEEP - (read_phase - EMPTY_READ_PHASE) - 3 * awards;
       plan_pair(first_pins, cand0, cand1);
-
-      cand0 = cand_word(LATE_SECTOR, tag, take_id(), 100, 0, spare_bits());
-      cand1 = cand_word(LATE_SECTOR, tag, take_id(), 600, 0, spare_bits());
-      plan_pair(first_pins + LATE_SPACING, cand0, cand1);
-      pair = expect_pair(LATE_SECTOR, cand0, cand1, 1'b1, 1'b0);
-      pair_tracks(pair, second_tracks);
+      plan_arrival(pair, first_arrival);
 
       // Ready after the read phase and the longer of 8 cycles and the awards
       // with 3 cycles, both counted from the first pair's transfer
       second_arrival = first_arrival - 3 * awards + ((3 * awards + 3 > 8) ? 3 * awards + 3 : 8)
                      + READY_REACTION + EMPTY_READ_PHASE;
-      second_start = restarted + BURST_PHASE
-                   + CYCLES_PER_CROSSING * (1 + (second_arrival - restarted) / CYCLES_PER_CROSSING);
+      cand0 = cand_word(LATE_SECTOR, tag, take_id(), 100, 0, spare_bits());
+      cand1 = cand_word(LATE_SECTOR, tag, take_id(), 600, 0, spare_bits());
+      plan_pair(first_pins + LATE_SPACING, cand0, cand1);
+      pair = expect_pair(LATE_SECTOR, cand0, cand1, 1'b1, 1'b0);
+      plan_arrival(pair, second_arrival);
+      pair_tracks(pair, second_tracks);
     end
 
-    play_plan(period_start + cut - 1);
+    plan_restart(period_start + cut);
+    play_plan();
     drain_tracks(600);
     $display("%0s: count restarted in cycle %0d", what, restarted);
 
-    check_leave(early_tracks, early_start, restarted, $sformatf("%0s, early pairs", what));
+    check_leave(early_tracks, restarted, $sformatf("%0s, early pairs", what));
     if (late_phase >= 0) begin
-      check_leave(first_tracks, restarted + BURST_PHASE, restarted, $sformatf("%0s, first pair of the cut period", what));
-      check_leave(second_tracks, second_start, restarted, $sformatf("%0s, second pair", what));
+      check_leave(first_tracks, restarted, $sformatf("%0s, first pair of the cut period", what));
+      check_leave(second_tracks, restarted, $sformatf("%0s, second pair", what));
     end
+    check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
+  endtask
+
+  // One pair of full roads per sector, whose tracks reach the sorter at the
+  // given offsets from phase 0 of period P, and restarts registered at the
+  // given offsets. Every pair is transferred before the first restart, so
+  // its tags extend against the count of P.
+  task automatic restart_train(input string what, input int sectors [$], input int arrivals [$],
+                               input int restarts [$]);
+    logic [31:0] words [$];
+    logic [63:0] cand0;
+    logic [63:0] cand1;
+    logic [63:0] tracks [$];
+    logic [6:0]  tag;
+    longint      period_start;
+    longint      restarted;
+    int          group;
+    int          pair;
+
+    restart_settle();
+
+    tag = tag_now(0);
+    full_roads(sectors, tag, words);
+    interleave(words);
+    group = push_spread(words, 1'b1);
+    wait_group(group);
+    wait_cycles(100);
+
+    @(negedge clk_core);
+    period_start = cycle + (CYCLES_PER_CROSSING - phase_m) + 3 * CYCLES_PER_CROSSING;
+    restarted = period_start + restarts[0] + 1;
+
+    foreach (sectors[i]) begin
+      cand0 = cand_word(sectors[i], tag, take_id(), 100, 0, spare_bits());
+      cand1 = cand_word(sectors[i], tag, take_id(), 600, 0, spare_bits());
+      plan_pair(period_start + arrivals[i] - ARRIVAL_ASLEEP, cand0, cand1);
+      pair = expect_pair(sectors[i], cand0, cand1, 1'b1, 1'b0);
+      plan_arrival(pair, period_start + arrivals[i]);
+      pair_tracks(pair, tracks);
+    end
+    foreach (restarts[i])
+      plan_restart(period_start + restarts[i]);
+
+    play_plan();
+    drain_tracks(600);
+    $display("%0s: count restarted in cycle %0d", what, restarted);
+
+    check_leave(tracks, restarted, what);
     check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
   endtask
 
@@ -2586,7 +2751,9 @@ module ilion_rm_tb;
     // Restart in every phase, with a burst of the period before and both
     // late pairs. From phase 8 on the first late pair holds two awards, so
     // that the second pair's tracks follow 29 cycles later, the least
-    // interval of an engine behind the top's reaction to cand_ready.
+    // interval of an engine behind the top's reaction to cand_ready. A
+    // restart in phases 0 to 4 comes fewer than 6 cycles after the early
+    // burst moved at phase 23, so that burst leaves 8 cycles after its move.
     for (int cut = 0; cut < CYCLES_PER_CROSSING; cut++) begin
       if (cut < 8)
         late_phase = (cut < 2) ? 0 : cut - 2;
@@ -2597,6 +2764,29 @@ module ilion_rm_tb;
       restart_case($sformatf("restart in phase %0d", cut), cut, all_early, late_phase, 16 * (10 + 2 * cut) + 8,
                    (cut < 8) ? 0 : 2);
     end
+
+    // A period cut in phase 10 moves to the empty bank at once, and a second
+    // restart 1 to 7 cycles later finds its burst still ranked or waiting
+    for (int gap = 1; gap <= 7; gap++)
+      restart_train($sformatf("second restart %0d cycles after a move", gap), '{3}, '{8}, '{10, 10 + gap});
+
+    // Sector 3 in phase 8 of P, sector 4 in phase 5 of P + 1, restarts in
+    // phase 12 of P + 1 and 2 to 6 cycles later. The period of sector 4
+    // waits for the bank until 4 cycles after the first restart, so the
+    // second restart comes before, with or after its move. Sector 5 then
+    // adds a pair in phase 0 of the first restarted count, which leaves with
+    // sector 4 when its period has ended by their move.
+    for (int gap = 2; gap <= 6; gap++) begin
+      restart_train($sformatf("restarts %0d cycles apart", gap), '{3, 4}, '{8, 29}, '{36, 36 + gap});
+      restart_train($sformatf("restarts %0d cycles apart, pair between them", gap), '{3, 4, 5}, '{8, 29, 37},
+                    '{36, 36 + gap});
+    end
+
+    // Two pairs of sector 6 at 29 cycles, the first in phase 0 of the cut
+    // period behind the early burst, which holds its entries longest
+    for (int cut = 0; cut < CYCLES_PER_CROSSING; cut++)
+      restart_case($sformatf("least interval, restart in phase %0d", cut), cut, all_early, 0, 16 * (10 + 2 * cut) + 8,
+                   2);
 
     check_counter(REG_CNT_TRACK_DROP, 0, 0, "track drop");
     check_counter(REG_CNT_CAND_DROP, 0, 0, "candidate drop");

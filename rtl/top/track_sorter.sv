@@ -40,10 +40,10 @@ module track_sorter (
   // A restart of the count ends the period in progress
   assign period_end = (phase == LAST_PHASE) || restart;
 
-  // A closed collection moves to the sort bank once the burst before it has
-  // left. It waits only after a restart at phase 20 or earlier, and for at
-  // most 4 cycles, so an engine's entry is held at most 21 cycles after its
-  // pair arrived, inside the 27 cycles between two pairs of one engine.
+  // A closed collection moves to the sort bank once the burst before it is in
+  // its last output cycles. It can wait only after a restart, and under any
+  // pattern of restarts an engine's entry moves within the 27 cycles between
+  // two pairs of one engine (track_sorter_drop proof).
   assign bank_free = (sort_valid == 16'd0) || burst_done;
   assign transfer  = bank_free && (waiting != 8'd0);
 
@@ -129,74 +129,134 @@ module track_sorter (
   end
 
   // ==========================================================================
-  // Rank, all entries in the cycle after the load
+  // Rank, four entries per cycle
   // ==========================================================================
 
-  logic        rank_load;
+  // Step k ranks entries 4k to 4k+3 against all 16. An all-pairs rank in one
+  // cycle needs 120 comparators fanned out across the bank, which the band in
+  // front of the engines cannot route.
   logic        ranked;
-  logic        rank_clk;
-  logic [15:0] ahead [16];
+  logic        rank_busy;
+  logic [1:0]  rank_step;
+  logic        select_valid;
+  logic [1:0]  select_step;
+  logic [13:0] select_magnitude [4];
+  logic        compare_valid;
+  logic [1:0]  compare_step;
+  logic [15:0] compare_ahead    [4];
+  logic [15:0] ahead            [4];
+  logic [3:0]  ahead_count      [4];
+  logic        select_clk;
+  logic        compare_clk;
 
-  // ahead[s][e]: entry e leaves before entry s
+  // ahead[k][e]: entry e leaves before the entry selected in column k
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       magnitude[e] = sort_track[e][47] ? 14'(-sort_track[e][47:34]) : sort_track[e][47:34];
     end
 
-    for (int s = 0; s < 16; s++) begin
-      ahead[s][s] = 1'b0;
-      for (int e = 0; e < s; e++) begin
-        ahead[s][e] = (magnitude[e] <= magnitude[s]);
-        ahead[e][s] = !ahead[s][e];
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 16; e++) begin
+        ahead[k][e] = sort_valid[e]
+                   && ((magnitude[e] < select_magnitude[k])
+                    || ((magnitude[e] == select_magnitude[k]) && (4'(e) < {select_step, 2'(k)})));
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      ahead_count[k] = '0;
+      for (int e = 0; e < 16; e++) begin
+        ahead_count[k] = ahead_count[k] + {3'd0, compare_ahead[k][e]};
       end
     end
   end
 
+  // Rank sequence
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank_load <= 1'b0;
-      ranked    <= 1'b0;
+      rank_busy     <= 1'b0;
+      rank_step     <= '0;
+      select_valid  <= 1'b0;
+      compare_valid <= 1'b0;
+      ranked        <= 1'b0;
     end else begin
-      rank_load <= transfer;
+      if (transfer) begin
+        rank_busy <= 1'b1;
+        rank_step <= '0;
+      end else if (rank_busy) begin
+        rank_busy <= (rank_step != 2'd3);
+        rank_step <= rank_step + 2'd1;
+      end
+
+      select_valid  <= rank_busy && !transfer;
+      compare_valid <= select_valid;
+
       if (transfer || burst_done) begin
         ranked <= 1'b0;
-      end else if (rank_load) begin
+      end else if (compare_valid && (compare_step == 2'd3)) begin
         ranked <= 1'b1;
       end
     end
   end
 
-  clock_gate u_rank_gate (
+  // Select and compare stages
+  clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (rank_load),
+    .enable      (rank_busy),
     .test_enable (scan_mode),
-    .gated_clk   (rank_clk)
+    .gated_clk   (select_clk)
   );
 
-  for (genvar s = 0; s < 16; s++) begin : g_rank
-    logic [3:0] count;
-    logic [3:0] value;
+  always_ff @(posedge select_clk) begin
+    select_step <= rank_step;
+    for (int k = 0; k < 4; k++) begin
+      select_magnitude[k] <= magnitude[{rank_step, 2'(k)}];
+    end
+  end
 
-    always_comb begin
-      count = '0;
-      for (int e = 0; e < 16; e++) begin
-        count = count + {3'd0, sort_valid[e] && ahead[s][e]};
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_step <= select_step;
+    for (int k = 0; k < 4; k++) begin
+      compare_ahead[k] <= ahead[k];
+    end
+  end
+
+  // Rank registers, one group of four per step
+  for (genvar g = 0; g < 4; g++) begin : g_rank_group
+    logic       group_clk;
+    logic [3:0] value [4];
+
+    clock_gate u_rank_gate (
+      .clk         (clk),
+      .enable      (compare_valid && (compare_step == 2'(g))),
+      .test_enable (scan_mode),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int k = 0; k < 4; k++) begin
+        value[k] <= ahead_count[k];
       end
     end
 
-    always_ff @(posedge rank_clk) begin
-      value <= count;
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      assign rank[4*g+k] = value[k];
     end
-
-    assign rank[s] = value;
   end
 
   // ==========================================================================
   // Output, four ranks per cycle
   // ==========================================================================
 
-  // A burst leaves from phase 18 of the count, or in the cycle after a
-  // restart that found it waiting. Once started, it runs its four cycles
+  // A ranked burst leaves from phase 18 of the count, or in the cycle after a
+  // restart that found it in the bank. Once started, it runs its four cycles
   // through any restart, so no track leaves twice. The phase window is
   // registered, since the compare sat on the path into every lane word.
   logic       late_phase;

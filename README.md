@@ -19,17 +19,18 @@ south edges. The engine's own pictures are in runs/.
 ## Status
 
 The top's RTL changed after its layout was signed off: the track sorter
-now handles a restart of the count by `hit_bcr` in mid-period, and the
-reload notice survives a ring reset that overlaps the end of a core reset
-(record r26). The top is therefore not signed off at this commit. Its new
-layout reached the clock tree in run r26, but its global routing did not
-converge: the sorter's one-cycle rank, which compares every pair of
-entries, overflows the band between the engine rows. A probe ranked two
-entries per cycle with little more wire than the earlier sorter, so the
-rank is to be spread over several cycles, which changes the leave times
-after a restart, before the top is laid out again. No sign-off figure of
-the top below comes from the new layout. The engine is unchanged, and
-its sign-off stands.
+handles a restart of the count by `hit_bcr` in mid-period (records r26
+and r27), and the reload notice survives a ring reset that overlaps the
+end of a core reset (record r26). The top is therefore not signed off at
+this commit. The sorter's one-cycle rank of r26 could not be routed, so
+the rank now takes four entries per cycle, and *Ilion-RM Interface*,
+section 7.6, gives the leave cycles after a restart for it. A proof on
+the RTL shows that the sorter drops no track under any pattern of
+restarts (`make prove-sorter`). The new layout of the top (run r27) is
+placed, has its tree and is routed globally with no overflow; its
+detailed route was started with the flow of this commit. No sign-off
+figure of the top below comes from the new layout. The engine is
+unchanged, and its sign-off stands.
 
 The figures below, until the new layout replaces them, are those of the
 layout of commit 1fcbc3a, which carries the earlier top RTL. At that
@@ -81,7 +82,8 @@ of each are in runs/.
 
 Figures come from the run records in runs/ or from the check named in each
 row. Every top and ECO top row is of the layout of the earlier top RTL
-(commit 1fcbc3a), except the testbench rows, which are of this commit. Rows marked r25 come from the r22 build folder taken through the
+(commit 1fcbc3a), except the testbench, proof and global routing rows,
+which are of this commit and of the new layout (run r27). Rows marked r25 come from the r22 build folder taken through the
 flow of commit 3dfec77, the touch pass of commit aec9054 and the trim
 stage of commit 810ac1f (sign-off figures in runs/signoff.csv), rows
 marked r24 from that folder through the touch pass, rows marked
@@ -118,7 +120,8 @@ figure does not exist yet.
 | Top static IR drop | 1.9% | 1.43% | r25, signoff ir |
 | Top LVS, routing | clean | passes, with the ECO engine merged too | r25, signoff lvs, routing |
 | Top detailed routing | no violation | 0 after 9 passes (every wire routed again in the touch pass; the trim stage moves no wire) | r24 |
-| Top global routing overflow | none | none, 852,797 um | r16 |
+| Top global routing overflow | none | none, 871,923 um, new layout (r16: none, 852,797 um) | r27 |
+| Sorter drops under restarts | no drop with pairs 27 cycles apart | none: proved for every pattern of restarts (abc pdr, 547 s); at 23 cycles the proof fails, as it must | r27, prove-sorter |
 | Channels between engines | at most 12 um | 11.070 um | r25, check-utilization |
 | SLVT share, whole design | at most 32% | 20.09% | r25, check-slvt |
 | Top DRC | no class beyond a stock block's | passes | r25, signoff drc |
@@ -130,8 +133,8 @@ figure does not exist yet.
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
 | Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (22 runs), after the bench fix of commit dca66cf | r25, signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | signoff mutants of commit 1c5aac9 |
-| Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches at commit 1c5aac9) | CI of commit 0223799, signoff coverage of commit 1c5aac9 |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | signoff mutants of this commit (r27) |
+| Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches) | CI of commit 0223799, signoff coverage of this commit (r27) |
 | ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the engine inside its abstract (r18: 29 passed) | r21, whole run of sector_engine_eco |
 | ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, r21, signoff frozen of sector_engine_eco |
 | ECO engine setup, func, SS | 0 ps | +7.5 ps (r18: +8.6 ps, before the keep-out) | r21, signoff slack of sector_engine_eco |
@@ -147,10 +150,14 @@ Closed:
 - Specification, interface, integration notes and the design review table
   (doc/), with the reviews of the changed plan and of the changed ECO.
 - RTL of both levels, frozen at commit cd03830 with two changes for a
-  reason from a report and the top's mend of record r26 (count restart
-  in the track sorter, reload notice across overlapping resets), the
-  reference model and the two self-checking testbenches (the top's with
-  the runs `restart` and `reload`, which fail on the earlier top RTL).
+  reason from a report and the top's mend of records r26 and r27 (count
+  restart in the track sorter with its rank over four cycles, reload
+  notice across overlapping resets), the reference model and the two
+  self-checking testbenches (the top's with the runs `restart` and
+  `reload`, which fail on the earlier top RTL; `restart` checks every
+  track's leave cycle against a model of section 7.6, with restarts at
+  every phase, two restarts 1 to 7 cycles apart and pairs of one engine
+  29 cycles apart, the least that the top's pins give).
 - `make signoff` fails when any level ends in SIGNOFF FAIL or ERROR or an
   own check fails, and stamps only runs that end in PASS or OPEN.
 - Constraints for both levels in the `func` and `shift` modes.
@@ -184,29 +191,24 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- The layout of the mended top. Run r26 took it through the clock tree
-  (6,342 hold buffers, -45.9 ps on 186 endpoints), and its global route
-  diverged (overflow 13,893 to 32,137 tracks in the sorter's part of the
-  band) and was stopped. The sorter's one-cycle rank is the cause. In a
-  global-route probe of the placements, a rank of two entries per cycle
-  read 1,423 tracks of overflow and one of four entries per cycle 1,
-  against 1,220 for the earlier sorter and 6,958 for this one, and the
-  two-entry variant's own global route converged after its tree step
-  (record r26). The rank over several cycles needs the rule of section
-  7.6 (leave times after a restart), the testbench's expected cycles and
-  a review again. The sign-off of `ilion_rm` and `ilion_rm_eco`, the own
-  checks of both revisions and the scan chain lengths in the integration
-  notes (section 5) follow from the new layout. The repair, closure and
-  trim stages of r19 to r25 are generic scripts; whether the new layout
-  needs each of them is not known yet.
-- Two restarts of the count at most 4 cycles apart, whose periods can
-  leave as one burst, are not run in the testbench (design review, T1).
+- The layout of the mended top (run r27): placed (wns -39.6 ps, the
+  flow's estimate), tree and global route with no overflow (setup
+  -10.7 ps on `scan_out[0]`, hold +15.0 ps after the repair of that
+  stage); the detailed route and the repair, closure and trim stages
+  follow. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
+  checks of both revisions follow from the new layout. The repair,
+  closure and trim stages of r19 to r25 are generic scripts; whether the
+  new layout needs each of them is not known yet.
 - A top mutant survives in the sorter's phase window (`!restart` stuck at
-  1 in `late_phase`, track_sorter.sv line 223). By reasoning it changes no
-  output: a restart that could start a burst through that term also sets
-  `flush`, which starts the same burst in the same cycle. The sign-off
-  command did not try it ("the design is too large"), so this is not
-  proved.
+  1 in `late_phase`, track_sorter.sv line 283). A restart that could
+  start a burst through that term also sets `flush`, which starts the
+  same burst in the same cycle. A miter of the sorter against the mutant,
+  with the track data tied to zero and the clock gates as the plain
+  clock, proved `trk_valid` and `track_drop` equal in every cycle for any
+  restarts and arrivals (abc pdr, 41 minutes, record r27). The data
+  words follow the same start cycles, but their compare was not proved,
+  and the sign-off command did not try the survivor ("the design is too
+  large").
 - ECO top: its frozen check and the goal on added and moved cells refuse
   a database that is the base top's byte for byte ("frozen.start is the
   final layout itself", again with signoff 1.6d in r25); they are pending
@@ -281,8 +283,9 @@ chains included), and the top's synthesis with its early checks. It took
 rebuilds both levels and both revisions to GDS, runs the whole sign-off of
 each configuration (`sector_engine`, `ilion_rm`, `sector_engine_eco`,
 `ilion_rm_eco`) and then the project's own checks on both revisions
-(`make checks`, `make checks-eco`). It takes several hours and also needs
-Icarus Verilog and OpenSTA. A sign-off run that ends in PASS or OPEN
+(`make checks`, `make checks-eco`) and the sorter's drop proof (`make
+prove-sorter`). It takes several hours and also needs Icarus Verilog,
+OpenSTA and SymbiYosys with Yices. A sign-off run that ends in PASS or OPEN
 leaves a stamp, so a second `make signoff` resumes after the last such
 run. The target fails when any level ends in FAIL or ERROR or any own
 check fails, after running every part it can. `make views`
@@ -300,7 +303,7 @@ runs `make signoff-engine`, `make signoff-top`, `make signoff-engine-eco`,
 `make signoff-top-eco`, and the checks `make scan-shift-engine`,
 `make scan-shift-top`, `make four-state-engine`, `make four-state-top`,
 `make flat-timing`, `make check-utilization`, `make check-slvt`,
-`make check-ir-share`, `make idle-power`. The repair stages write flow
+`make check-ir-share`, `make idle-power`, `make prove-sorter`. The repair stages write flow
 variants of their own (`repair`), the top's closure stage another
 (`closure`) and its trim stage a last one (`trim`), from which the views,
 the ECO stages and `make signoff` start.
