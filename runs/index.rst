@@ -621,6 +621,17 @@ means that the stage did not produce the figure.
      - --
      - --
 
+   * - r27c
+     - ilion_rm
+     - detailed route and final report of the r27 top (flow SDC, flow extraction), before its repair stage; 79 slew pins over
+     - --
+     - -36.18
+     - -0.35
+     - -29.33
+     - --
+     - 0
+     - --
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 

@@ -22,7 +22,7 @@ restart later than the load. The same rule gives the case of two
 restarts 2 to 4 cycles apart with a period waiting between them, whose
 earlier text gave phase 1 where the sorter sends from phase 19.
 
-A later load means that a period can wait longer for the bank, and an
+A later rank means that a period can wait longer for the bank, and an
 engine's entries must move before its next pair, 27 cycles after the
 last. This is now proved on the RTL for every pattern of restarts
 (``make prove-sorter``, abc pdr, 547 s): pairs at least 27 cycles apart
@@ -119,3 +119,23 @@ diverged:
 The scan chains were stitched at this placement: 1,954 flops on each of
 the four ``clk_core`` chains and 111 on the ``clk_ring`` chain (the
 integration notes, section 5).
+
+Detailed routing and final report
+---------------------------------
+
+The detailed route of the new top ended with no violation after eight
+passes (24,442, 6,402, 5,434, 372, 9, 6, 6, 0) in 1 h 46 min at 12
+threads, peak 18.3 GB, 778,107 um of wire. The flow's final report (flow
+SDC, SS, its own extraction) reads the misses that the repair stage is
+there for, of the same kind as the final report of run r22 (-31.5 ps):
+
+.. code-block:: text
+
+   wns max -36.18    u_hit_router/g_stream[13].g_entry[0].word[30] -> u_clock_control/g_sector[3].quiet_count[0]
+   tns max -348.31
+   setup violation count 38
+   hold violation count 131   worst -29.33 ps, u_sector7 -> u_track_sorter/g_sector[7].collect_track[0][4]
+   max slew violation count 79
+
+The repair stage on the routed top was started after the final report.
+The picture of the routed top in the README is of this database.

@@ -11,10 +11,11 @@ PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
 <img src="runs/ilion_rm_routed.png" width="360" alt="routed top level">
 
-The routed top level after its trim stage (run r25), shown with its
-routing congestion: eight engines in two rows of four, with the top's logic
-in the band between the rows and its ports on the west, north, east and
-south edges. The engine's own pictures are in runs/.
+The mended top level after detailed routing (run r27), before its repair
+stage, shown with its placement density: eight engines in two rows of
+four, with the top's logic in the band between the rows and its ports on
+the west, north, east and south edges. The engine's own pictures are in
+runs/.
 
 ## Status
 
@@ -27,8 +28,8 @@ the rank now takes four entries per cycle, and *Ilion-RM Interface*,
 section 7.6, gives the leave cycles after a restart for it. A proof on
 the RTL shows that the sorter drops no track under any pattern of
 restarts (`make prove-sorter`). The new layout of the top (run r27) is
-placed, has its tree and is routed globally with no overflow; its
-detailed route was started with the flow of this commit. No sign-off
+placed and routed with no overflow and no router violation, and its
+repair stage was started on the routed database. No sign-off
 figure of the top below comes from the new layout. The engine is
 unchanged, and its sign-off stands.
 
@@ -192,10 +193,10 @@ Closed:
 
 Open (each miss with its figure in signoff/pending):
 - The layout of the mended top (run r27): placed (wns -39.6 ps, the
-  flow's estimate), tree and global route with no overflow (setup
-  -10.7 ps on `scan_out[0]`, hold +15.0 ps after the repair of that
-  stage); the detailed route and the repair, closure and trim stages
-  follow. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
+  flow's estimate), tree and global route with no overflow, and detailed
+  route with no violation. Its final report (flow SDC) reads setup
+  -36.2 ps on 38 endpoints, hold -29.3 ps on 131 and 79 slew pins over,
+  which the repair, closure and trim stages that follow are for. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
   checks of both revisions follow from the new layout. The repair,
   closure and trim stages of r19 to r25 are generic scripts; whether the
   new layout needs each of them is not known yet.
@@ -276,7 +277,8 @@ chains included), and the top's synthesis with its early checks. It took
 5dad5c9), 32 minutes on the slower machine of run r21 (commit
 8aa0f33), 27 minutes beside a running top route (commit 259620d), and
 33 and 24 minutes beside a running `make signoff` (commits 515e859 and
-3059128, 8 of 8 each).
+3059128, 8 of 8 each) and 39 minutes beside a running top route (commit
+2ad81bc, 8 of 8).
 
     make signoff
 
