@@ -632,6 +632,17 @@ means that the stage did not produce the figure.
      - 0
      - --
 
+   * - r27d
+     - ilion_rm
+     - repair stage of the r27 top (165 slew buffers, setup repair, 773 hold buffers, route of every wire); timing from the closure stage's sign-off extraction with the repair SDC
+     - --
+     - -10.71
+     - -0.06
+     - -42.33
+     - --
+     - 0
+     - 185,282
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 

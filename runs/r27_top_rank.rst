@@ -137,5 +137,38 @@ there for, of the same kind as the final report of run r22 (-31.5 ps):
    hold violation count 131   worst -29.33 ps, u_sector7 -> u_track_sorter/g_sector[7].collect_track[0][4]
    max slew violation count 79
 
-The repair stage on the routed top was started after the final report.
 The picture of the routed top in the README is of this database.
+
+Repair stage
+------------
+
+The repair stage (14 threads, the sign-off extraction of the routed top,
+repair SDC) ran as in runs r19 to r25 and needed no change:
+
+.. code-block:: text
+
+   before repair           worst slack max -36.18   min -43.37   60 slew pins after 19 Vt swaps
+   clock ECO               port registers fast -40.7 to +57.2 ps, slow -52.3 to +55.9 ps;
+                           1 far-leaf branch, 8 Vt twins, 1 balance buffer removed
+   repair_design           [INFO RSZ-0038] Inserted 165 buffers in 148 nets.
+   setup repair            15 buffers, 126 resized          worst slack max +10.05 (estimate)
+   hold repair             [INFO RSZ-0032] Inserted 773 hold buffers.   worst slack min +8.02
+   route of every wire     0 violations after 9 passes, 1 h 36 min, 780,585 um
+   design area             185,282 um2, 85% utilization
+
+The closure stage's extraction of the repaired route (sign-off
+extraction, repair SDC with the engines' early derate) then read:
+
+.. code-block:: text
+
+   Closure before closure   worst slack max -10.71   min -42.33   tns max -63.84   9 slew
+   (run r23:                worst slack max -81.89   min -18.46   tns max -138.41  5 slew)
+
+So the new layout needs the closure stage as the earlier one did, and
+its hold misses are larger. The closure stage was started on this
+database and does not end before this record lands, so its Vt, slew and
+hold steps, the trim stage, the ECO top, the whole sign-off of
+``ilion_rm`` and ``ilion_rm_eco`` and the own checks of both revisions
+have not run on the new layout. Which of the repair,
+closure and trim scripts the new layout needs is therefore not known
+yet, beyond the repair and closure stages.

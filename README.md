@@ -20,17 +20,17 @@ runs/.
 ## Status
 
 The top's RTL changed after its layout was signed off: the track sorter
-handles a restart of the count by `hit_bcr` in mid-period (records r26
-and r27), and the reload notice survives a ring reset that overlaps the
-end of a core reset (record r26). The top is therefore not signed off at
-this commit. The sorter's one-cycle rank of r26 could not be routed, so
-the rank now takes four entries per cycle, and *Ilion-RM Interface*,
-section 7.6, gives the leave cycles after a restart for it. A proof on
-the RTL shows that the sorter drops no track under any pattern of
-restarts (`make prove-sorter`). The new layout of the top (run r27) is
-placed and routed with no overflow and no router violation, and its
-repair stage was started on the routed database. No sign-off
-figure of the top below comes from the new layout. The engine is
+handles a restart of the count by `hit_bcr` in mid-period (records r26 and
+r27), and the reload notice survives a ring reset that overlaps the end of
+a core reset (record r26). The top is therefore not signed off at this
+commit. The sorter's one-cycle rank of r26 could not be routed, so the
+rank now takes four entries per cycle, and *Ilion-RM Interface*, section
+7.6, gives the leave cycles after a restart for it. A proof on the RTL
+shows that the sorter drops no track under any pattern of restarts (`make
+prove-sorter`). The new layout of the top (run r27) is placed, routed with
+no overflow and no router violation, and taken through its repair stage;
+the closure and trim stages, the ECO top and the sign-off runs follow. No
+sign-off figure of the top below comes from the new layout. The engine is
 unchanged, and its sign-off stands.
 
 The figures below, until the new layout replaces them, are those of the
@@ -193,10 +193,13 @@ Closed:
 
 Open (each miss with its figure in signoff/pending):
 - The layout of the mended top (run r27): placed (wns -39.6 ps, the
-  flow's estimate), tree and global route with no overflow, and detailed
-  route with no violation. Its final report (flow SDC) reads setup
-  -36.2 ps on 38 endpoints, hold -29.3 ps on 131 and 79 slew pins over,
-  which the repair, closure and trim stages that follow are for. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
+  flow's estimate), tree and global route with no overflow, detailed
+  route with no violation (final report, flow SDC: setup -36.2 ps, hold
+  -29.3 ps, 79 slew pins), and its repair stage, routed again with no
+  violation. On the sign-off extraction of the repaired route (repair
+  SDC) it reads setup -10.7 ps, hold -42.3 ps and 9 slew pins, so the
+  closure stage and probably the trim stage follow; they were not run
+  to the end. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
   checks of both revisions follow from the new layout. The repair,
   closure and trim stages of r19 to r25 are generic scripts; whether the
   new layout needs each of them is not known yet.
