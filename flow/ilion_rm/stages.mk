@@ -330,19 +330,23 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 # wires, but on this top it leaves hundreds of metal spacing violations
 # that do not fall (runs r23 and r24). This stage mends such misses by Vt
 # twins alone, which keeps every wire, so that the closure stage's
-# extraction stays that of the final layout: a slower twin on the short
-# path's cells (launch register first) for hold, a faster twin of the
-# driver for slew. Its margins are those that the sign-off reads, since no
-# wire moves: 2 ps of hold at FF (the launch register's RVT twin gained
-# 8.4 ps on u_hit_router/_23034_/SI in a probe with the sign-off
-# extraction and views) and 1% under the 320 ps slew limit. The sign-off
-# run, the checks and the ECO revision read this variant.
+# extraction stays that of the final layout: a faster twin on the worst
+# path's cells for setup, a slower twin on the short path's cells (launch
+# register first) for hold, a faster twin of the driver for slew. Its
+# margins are those that the sign-off reads, since no wire moves: 2 ps of
+# setup at SS (the route of every wire in run r28 left one endpoint at
+# -1.2 ps, which the launch register's SLVT twin took to +4.2 ps), 2 ps of
+# hold at FF (the launch register's RVT twin gained 8.4 ps on
+# u_hit_router/_23034_/SI in a probe with the sign-off extraction and
+# views) and 1% under the 320 ps slew limit. The sign-off run, the checks
+# and the ECO revision read this variant.
 .PHONY: trim-top
 
 TOP_TRIM_RESULT      := $(TOP_WORK)/results/asap7/ilion_rm/trim
 TOP_TRIM_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_touch
 TOP_TRIM_CORES       := 4
-TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_HOLD_MARGIN=2 TRIM_SETUP_MARGIN=10 \
+TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_SETUP_TARGET=2 \
+                        TRIM_HOLD_MARGIN=2 TRIM_SETUP_MARGIN=10 \
                         TRIM_SLEW_LIMIT=320 TRIM_SLEW_MARGIN=1
 TOP_TRIM_INPUTS      := flow/scripts/ilion_rm_trim.tcl flow/scripts/routed_session.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 

@@ -1,12 +1,18 @@
 # ============================================================================
-# ilion_rm_trim.tcl : last hold and slew misses of the closed top by Vt twins
+# ilion_rm_trim.tcl : last setup, hold and slew misses by Vt twins
 # ============================================================================
 #
 # Reads the closure stage's routed top with the sign-off extraction of that
-# route, and mends the few hold and slew misses that its last route of
-# every wire left, by Vt twins alone. A twin has the same footprint and
+# route, and mends the few setup, hold and slew misses that its last route
+# of every wire left, by Vt twins alone. A twin has the same footprint and
 # pins, so no wire, cell position or net changes, and the extraction stays
 # valid: the figures that this stage prints are those of the final route.
+#
+# Setup: each endpoint whose slow-corner setup slack is under
+# TRIM_SETUP_TARGET (ps) has the data cells of its worst path swapped one by
+# one to the next faster twin, until the target is met. A swap is undone
+# when it does not raise the endpoint's slack or when the fast-corner hold
+# slack at the cell's pins falls under TRIM_HOLD_MARGIN.
 #
 # Hold: each endpoint whose fast-corner hold slack is under TRIM_HOLD_MARGIN
 # (ps) has the cells of its shortest path (launch register first, then the
@@ -111,35 +117,32 @@ foreach inst [$block getInsts] {
 set unwired_before [unwired_count]
 set swaps {}
 
+# After a swap the incremental update left stale delays elsewhere (worst
+# setup slack -2,453.8 ps in the session against +4.2 ps on a fresh read,
+# run r28), so every swap recomputes all delays.
 proc swap_to {inst master} {
   set old [[$inst getMaster] getName]
   $inst swapMaster $master
+  sta::delays_invalid
   return $old
 }
 
-report_trim "before"
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-set hold_ends {}
-foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]] {
-  lappend hold_ends [$path_end pin]
+# Endpoints whose slack of a kind (max or min) is under a margin in ps
+proc ends_under {kind margin} {
+  set ends {}
+  foreach path_end [sta::find_timing_paths -path_delay $kind -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [$path_end pin]
+  }
+  return $ends
 }
-puts "Trim hold: [llength $hold_ends] endpoints under $hold_margin ps"
 
-foreach end_pin $hold_ends {
-  set end [get_full_name $end_pin]
-  set before [get_property $end_pin slack_min]
-  set path_end [lindex [sta::find_timing_paths -path_delay min -to $end_pin \
+# Worst path of a kind to an endpoint, and its data cells in path order
+# (never the capture register and never a clock-network cell)
+proc path_to {end_pin kind} {
+  set path_end [lindex [sta::find_timing_paths -path_delay $kind -to $end_pin \
                           -group_path_count 1 -endpoint_path_count 1] 0]
   set end_inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
-  # A path from an input port has no launch register
-  set start_iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
-  set start_inst [expr {$start_iterm eq "NULL" || $start_iterm eq "" ? "" : [$start_iterm getInst]}]
-  # Cells of the path, launch register first
   set cells {}
   foreach pin [[$path_end path] pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -149,6 +152,70 @@ foreach end_pin $hold_ends {
     if {[is_clock_cell $inst]} continue
     lappend cells $inst
   }
+  return [list $path_end $cells]
+}
+
+report_trim "before"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+set setup_target $::env(TRIM_SETUP_TARGET)
+set faster {R L L SL}
+set setup_ends [ends_under max $setup_target]
+puts "Trim setup: [llength $setup_ends] endpoints under $setup_target ps"
+
+foreach end_pin $setup_ends {
+  set end [get_full_name $end_pin]
+  set before [get_property $end_pin slack_max]
+  lassign [path_to $end_pin max] path_end cells
+  foreach inst $cells {
+    if {[get_property $end_pin slack_max] >= $setup_target} break
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    set vt [vt_of $master_name]
+    if {![dict exists $faster $vt]} continue
+    set twin [twin_of $master_name [dict get $faster $vt]]
+    if {$twin eq ""} continue
+    set slack_before [get_property $end_pin slack_max]
+    swap_to $inst $twin
+    set hold [cell_slack $inst min]
+    set slack_after [get_property $end_pin slack_max]
+    if {$hold < $hold_margin || $slack_after <= $slack_before} {
+      swap_to $inst [[ord::get_db] findMaster $master_name]
+      puts "Trim setup: $name to [$twin getName] undone, hold [format %.2f $hold] ps,\
+        endpoint [format %.2f $slack_before] -> [format %.2f $slack_after] ps"
+      continue
+    }
+    lappend swaps $name $master_name [$twin getName]
+    puts "Trim setup: $name $master_name -> [$twin getName], $end\
+      [format %.2f $slack_before] -> [format %.2f $slack_after] ps, hold at the cell [format %.2f $hold] ps"
+  }
+  set after [get_property $end_pin slack_max]
+  puts "Trim setup: $end [format %.2f $before] -> [format %.2f $after] ps"
+  if {$after < $setup_target} {
+    utl::error FLW 971 "setup trim: $end left at [format %.2f $after] ps, under $setup_target ps"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+set hold_ends [ends_under min $hold_margin]
+puts "Trim hold: [llength $hold_ends] endpoints under $hold_margin ps"
+
+foreach end_pin $hold_ends {
+  set end [get_full_name $end_pin]
+  set before [get_property $end_pin slack_min]
+  lassign [path_to $end_pin min] path_end cells
+
+  # A path from an input port has no launch register
+  set start_iterm [sta::sta_to_db_pin [get_property $path_end startpoint]]
+  set start_inst [expr {$start_iterm eq "NULL" || $start_iterm eq "" ? "" : [$start_iterm getInst]}]
+
+  # Launch register first
   set order [expr {$start_inst eq "" ? {} : [lsearch -all -inline -exact $cells $start_inst]}]
   foreach inst $cells {
     if {$inst ne $start_inst} { lappend order $inst }
@@ -186,7 +253,6 @@ foreach end_pin $hold_ends {
 # Slew
 # ----------------------------------------------------------------------------
 
-set faster {R L L SL}
 set slew_list [slew_pins_over $slew_target]
 puts "Trim slew: [llength $slew_list] pins over [format %.1f $slew_target] ps"
 foreach name $slew_list {
@@ -195,6 +261,12 @@ foreach name $slew_list {
     utl::error FLW 970 "slew trim: no pin $name"
   }
   set before [get_property $pin slew_max]
+
+  # An earlier swap of the same driver can have mended this pin
+  if {[lsearch -exact [slew_pins_over $slew_target] $name] < 0} {
+    puts "Trim slew: $name [format %.1f $before] ps, no longer over"
+    continue
+  }
   set driver ""
   foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set driver [[sta::sta_to_db_pin $other] getInst]
@@ -214,7 +286,7 @@ foreach name $slew_list {
   swap_to $driver $twin
   set hold [cell_slack $driver min]
   set after [get_property $pin slew_max]
-  if {$hold < $hold_margin || $after > $slew_target} {
+  if {$hold < $hold_margin || [lsearch -exact [slew_pins_over $slew_target] $name] >= 0} {
     swap_to $driver [[ord::get_db] findMaster $master_name]
     utl::error FLW 964 "slew trim: $name [format %.1f $before] -> [format %.1f $after] ps\
       with [$twin getName] at [$driver getName], hold there [format %.2f $hold] ps"
@@ -224,6 +296,10 @@ foreach name $slew_list {
     [$driver getName] $master_name -> [$twin getName], hold there [format %.2f $hold] ps"
 }
 
+set slew_left [slew_pins_over $slew_target]
+if {[llength $slew_left] > 0} {
+  utl::error FLW 972 "slew trim: [llength $slew_left] pins left over, first [lindex $slew_left 0]"
+}
 set_max_transition $::env(TRIM_SLEW_LIMIT) [current_design]
 
 # ----------------------------------------------------------------------------
