@@ -643,6 +643,50 @@ means that the stage did not produce the figure.
      - 0
      - 185,282
 
+   * - r28a
+     - ilion_rm
+     - closure stage's main pass on the r27 top (151 Vt twins, port branch resized, route of every wire, 0 violations after 8 passes); timing from the touch pass's sign-off extraction with the repair SDC
+     - 9 added, 2 removed
+     - -1.17
+     - -0.00
+     - +3.93
+     - --
+     - 0
+     - 185,284
+
+   * - r28b
+     - ilion_rm
+     - closure stage's touch pass (61 slew splits, 2 clock-pin buffers, 1 hold buffer, route of every wire, 0 violations after 9 passes); timing from the trim stage's sign-off extraction with the repair SDC
+     - 64 added
+     - -0.42
+     - -0.00
+     - +2.07
+     - --
+     - 0
+     - 185,293
+
+   * - r28c
+     - ilion_rm
+     - trim stage (2 Vt twins, no wire moved): setup by the launch register's SLVT twin, one engine input's slew by its driver's
+     - 2 swapped
+     - +4.81
+     - 0
+     - +2.07
+     - --
+     - 0
+     - 185,293
+
+   * - r28d
+     - ilion_rm
+     - whole sign-off run of the trimmed top, ended after its LVS check (machine out of memory); SIGNOFF FAIL on port skew (54.2 ps) and IR drop (2.35%); timing from the slack check's reports
+     - --
+     - +4.8
+     - 0
+     - +1.2
+     - --
+     - not run
+     - 185,293
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -676,3 +720,4 @@ The records below give the cause and the decision of each run.
 - *r25: trim stage, the last hold and slew misses by Vt twins* (r25_top_trim.rst)
 - *r26: top mended for a count restart and overlapping resets, new layout* (r26_top_restart_reload.rst)
 - *r27: the sorter's rank over four cycles, the mended top laid out again* (r27_top_rank.rst)
+- *r28: closure and trim of the new top, sign-off of both revisions* (r28_top_closure.rst)

@@ -334,8 +334,8 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 # path's cells for setup, a slower twin on the short path's cells (launch
 # register first) for hold, a faster twin of the driver for slew. Its
 # margins are those that the sign-off reads, since no wire moves: 2 ps of
-# setup at SS (the route of every wire in run r28 left one endpoint at
-# -1.2 ps, which the launch register's SLVT twin took to +4.2 ps), 2 ps of
+# setup at SS (the touch pass's route in run r28 left one endpoint at
+# -0.4 ps, which the launch register's SLVT twin took to +4.8 ps), 2 ps of
 # hold at FF (the launch register's RVT twin gained 8.4 ps on
 # u_hit_router/_23034_/SI in a probe with the sign-off extraction and
 # views) and 1% under the 320 ps slew limit. The sign-off run, the checks

@@ -11,33 +11,24 @@ PDK for `clk_core` at 1,040 ps (24 times the 40.079 MHz bunch clock).
 
 <img src="runs/ilion_rm_routed.png" width="360" alt="routed top level">
 
-The mended top level after detailed routing (run r27), before its repair
-stage, shown with its placement density: eight engines in two rows of
-four, with the top's logic in the band between the rows and its ports on
-the west, north, east and south edges. The engine's own pictures are in
-runs/.
+The top level after its trim stage (run r28), shown with its placement
+density: eight engines in two rows of four, with the top's logic in the
+band between the rows and its ports on the west, north, east and south
+edges. The engine's own pictures are in runs/.
 
 ## Status
 
-The top's RTL changed after its layout was signed off: the track sorter
-handles a restart of the count by `hit_bcr` in mid-period (records r26 and
-r27), and the reload notice survives a ring reset that overlaps the end of
-a core reset (record r26). The top is therefore not signed off at this
-commit. The sorter's one-cycle rank of r26 could not be routed, so the
-rank now takes four entries per cycle, and *Ilion-RM Interface*, section
-7.6, gives the leave cycles after a restart for it. A proof on the RTL
-shows that the sorter drops no track under any pattern of restarts (`make
-prove-sorter`). The new layout of the top (run r27) is placed, routed with
-no overflow and no router violation, and taken through its repair stage;
-the closure and trim stages, the ECO top and the sign-off runs follow. No
-sign-off figure of the top below comes from the new layout. The engine is
-unchanged, and its sign-off stands.
-
-The figures below, until the new layout replaces them, are those of the
-layout of commit 1fcbc3a, which carries the earlier top RTL. At that
-commit the base revision was signed off at both levels, and the ECO
-revision at the engine level; the ECO top was open only on two rows that
-the sign-off command refuses to measure.
+The top's RTL was mended after its earlier layout was signed off: the
+track sorter handles a restart of the count by `hit_bcr` in mid-period,
+with its rank now over four entries per cycle, and the reload notice
+survives a ring reset that overlaps the end of a core reset (records r26
+and r27). *Ilion-RM Interface*, section 7.6, gives the leave cycles after
+a restart, and a proof on the RTL shows that the sorter drops no track
+under any pattern of restarts (`make prove-sorter`). The top was laid out
+again from synthesis (r27) and taken through its repair, closure and trim
+stages (r28). The engine is unchanged, and its views and sign-off stand.
+The top is not signed off at this commit: its sign-off run fails on port
+skew and static IR drop, and neither revision's top run ended.
 
 - `sector_engine`: SIGNOFF PASS, 29 checks passed (run r18), and again in
   run r21 from a clean checkout of commit 19b15dc (27 passed; the lock
@@ -48,54 +39,58 @@ the sign-off command refuses to measure.
   with the engine kept inside its abstract, and 30 in run r26 from the
   rebuild (setup +7.5 ps, hold +8.1 ps, 123 cells added, none moved, as
   in r21).
-- `ilion_rm`, earlier top RTL: SIGNOFF PASS, 29 checks passed (run r25,
-  flow of commit 810ac1f, bench of commit dca66cf). Setup +12.4 ps at SS,
-  hold +2.2 ps at FF, no slew pin over, port skew 44.5 ps against 52 ps, clock-pin slew
-  55.6 ps against 60 ps, IR drop 1.43%, DRC, LVS, routing, gate-level
-  simulation, equivalence and mutants pass.
-- `ilion_rm_eco` (the same top layout with the ECO engine merged), earlier
-  top RTL: SIGNOFF OPEN, 28 checks passed (r25). It is open only on its
-  frozen check and the goal on added and moved cells, whose 'tool:' rows
-  are in signoff/pending. The check refuses to compare the ECO top with
-  the base top, since the two are the same layout byte for byte.
+- `ilion_rm`: SIGNOFF FAIL in run r28 on two checks, port skew
+  (54.2 ps against 52 ps, 16 of 864 port registers over) and static IR
+  drop (2.35% on VDD against 1.9%, at a cluster of the clock root's
+  buffers in the edge rows beside the `clk_core` pin). Both misses stand
+  in signoff/pending with their figures. Setup (+4.8 ps at SS), hold
+  (+1.2 ps at SS, +1.8 ps at FF, on `cand_data[38]` into the dispatcher),
+  slew, equivalence, gate-level simulation, mutants, coverage, routing
+  and LVS passed (24 checks). The run was ended before its DRC check: the
+  machine ran out of memory beside the ECO top's run and the flat timing
+  check, and the runs were stopped with the shell that had started them.
+  DRC was not run and the run's report was not written; the slack figures
+  above are read from the slack check's timing reports.
+- `ilion_rm_eco` (the same top layout with the ECO engine merged):
+  the whole run was ended after its corners check in the same way (13
+  checks passed, the frozen check open on its 'tool:' row, again with
+  signoff 1.6d). Its layout equals the base top's (`cmp` of
+  `6_final.odb` and `6_final.v`), so the two misses above apply to it,
+  and they stand in signoff/pending for it too.
 
-Not yet done for release 1.0: the layout of the mended top, `make
-signoff` from a clean checkout of the release commit and `signoff run
---release` on every configuration. The release run of `make signoff` on
-commit f33162b (record r25) ended with its machine before the engine was
-routed, and no figure here comes from it. The r22 to r25 figures
-come from a rebuild of a clean checkout taken stage by stage across four
-sessions, with the stamps of the last two stages written by hand after
-changes that alter no result (records r24 and r25).
+Not yet done for release 1.0: `make signoff` from a clean checkout of the
+release commit and `signoff run --release` on every configuration. The
+r28 figures come from the build folder of runs r26 to r28, taken stage by
+stage across three sessions: the engines rebuilt from commit 1c5aac9 in
+an empty folder (r26), the top from synthesis at commit 2ad81bc (r27) and
+its closure and trim stages at commit 1b98349 (r28). A release run of
+`make signoff` on commit f33162b (record r25) ended with its machine
+before the engine was routed, and no figure here comes from it.
 
 The top's history in brief: r19 was the first whole run of the repaired
-top (setup -27.3 ps, 3 slew pins); r20 added the closure stage (Vt twins,
-slew splits) and found the cause of the ECO top's LVS short; r22 rebuilt
-the design from a clean checkout of commit a4dfab2; r23 put the hit
-ingest's port registers on a clock branch of their own and ran the
-closure stage with a route of every wire; r24 fixed the bench's ring
-monitor and added the closure stage's touch pass, which left hold at FF
-(-9.0 ps, 2 endpoints) and one slew pin (324.1 ps); r25 added the trim
-stage, which mends those by four Vt twins and moves no wire. The records
-of each are in runs/.
+top; r20 added the closure stage (Vt twins, slew splits); r23 put the hit
+ingest's port registers on a clock branch of their own and routed every
+wire again in the closure stage; r24 added the closure stage's touch pass;
+r25 added the trim stage and signed off the earlier top RTL (setup +12.4
+ps, hold +2.2 ps); r26 and r27 mended the RTL and laid the top out again;
+r28 gave the trim stage setup by Vt twins. The records of each are in
+runs/.
 
 ## Targets and measured results
 
 Figures come from the run records in runs/ or from the check named in each
-row. Every top and ECO top row is of the layout of the earlier top RTL
-(commit 1fcbc3a), except the testbench, proof and global routing rows,
-which are of this commit and of the new layout (run r27). Rows marked r25 come from the r22 build folder taken through the
-flow of commit 3dfec77, the touch pass of commit aec9054 and the trim
-stage of commit 810ac1f (sign-off figures in runs/signoff.csv), rows
-marked r24 from that folder through the touch pass, rows marked
-r23 from that folder through the flow of commit 3dfec77. Rows marked r21 come from a rebuild of commit 19b15dc (flow of
-commit 5dad5c9) in an empty build folder, whose engine figures the
-rebuild of run r22 (commit a4dfab2) repeated, rows marked r19 from the flow
-of commit 40985d7 (records in commit 682d7fa), rows marked r18 from the flow of commit 632e230, whose
-engine results the r19 flow reproduced, and rows marked r16 from the flow
-of commits 3fb6ce8 and 0223799. The testbench, mutant and coverage
-figures come from the CI run of commit 0223799. A dash means that the
-figure does not exist yet.
+row. Every top and ECO top row is of the new top layout (run r28: the
+build folder of runs r26 to r28, top synthesized and routed at commit
+2ad81bc, closure and trim stages at commit 1b98349; sign-off figures in
+runs/signoff.csv), and the testbench, mutant, coverage and proof rows of
+the top are of commit 2ad81bc (r27). Engine rows marked r21 come from a
+rebuild of commit 19b15dc (flow of commit 5dad5c9) in an empty build
+folder, whose engine figures the rebuilds of runs r22 (commit a4dfab2)
+and r26 (commit 1c5aac9) repeated, rows marked r18 from the flow of
+commit 632e230, and rows marked r16 from the flow of commits 3fb6ce8 and
+0223799. The engine's testbench, mutant and coverage figures come from
+the CI run of commit 0223799. Figures in parentheses marked r25 are those
+of the earlier top RTL's layout, signed off at commit 1fcbc3a.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -110,29 +105,29 @@ figure does not exist yet.
 | Engine cells | 152,000 | 75,733 synthesized | r16, signoff size |
 | Engine die area | 22,400 um2 | 22,161 um2 | r16, signoff goals |
 | Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, r21, scan-shift-engine |
-| Four-state simulation, final netlists | no unknown control output | engine and top pass | r19 (engine), r25 (top), four-state-engine, four-state-top |
-| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | shift simulation passes | r25, scan-shift-top |
-| Top sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (r24: SIGNOFF FAIL, 27 passed, on hold and slew) | r25, whole run |
-| Top setup, func, SS, extracted | 0 ps | +12.4 ps, passes at every corner in both modes (r23: +9.1 ps) | r25, signoff slack |
-| Top hold | 0 ps | +2.2 ps at FF on `u_hit_router/_23034_/SI`, +16.6 ps at TT, +11.0 ps at SS (r24: -9.0 ps at FF on 2 endpoints) | r25, signoff slack |
-| Top slew | 320 ps; 80 ps at engine inputs | no pin over; worst 313.3 ps at SS (`input1189/A`), 65.0 ps at engine inputs at TT (r24: 324.1 ps, 1 pin) | r25, signoff electrical |
-| Top port skew | 52 ps | 44.5 ps, passes at every corner | r25, signoff clocks |
-| Top clock slew, TT | 60 ps | 55.6 ps, passes (r23: 171.55 ps on `lane_valid_q`, now on a clock buffer of its own) | r25, signoff clocks |
-| Top static IR drop | 1.9% | 1.43% | r25, signoff ir |
-| Top LVS, routing | clean | passes, with the ECO engine merged too | r25, signoff lvs, routing |
-| Top detailed routing | no violation | 0 after 9 passes (every wire routed again in the touch pass; the trim stage moves no wire) | r24 |
+| Four-state simulation, final netlists | no unknown control output | engine and top pass (top: 1,253 core cycles after reset, 0 with an unknown control output) | r19 (engine), r28 (top), four-state-engine, four-state-top |
+| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | 1,954 flops on each clk_core chain, 111 on clk_ring (r27); shift simulation of the r28 top: @@SCAN (r25: passes) | r28, scan-shift-top |
+| Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on port skew and IR drop, 24 checks passed, run ended before DRC (r25, earlier top RTL: SIGNOFF PASS, 29 checks) | r28, whole run |
+| Top setup, func, SS, extracted | 0 ps | +4.8 ps (`quiet_count[0]` to a hit router entry gate), passes at every corner in both modes (r25: +12.4 ps) | r28, signoff slack |
+| Top hold | 0 ps | +1.8 ps at FF, +3.5 ps at TT, +1.2 ps at SS, each on `cand_data[38]` into `u_dispatcher/g_input[0].word[9]` (r25: +2.2 ps at FF) | r28, signoff slack |
+| Top slew | 320 ps; 80 ps at engine inputs | no pin over at any corner (the trim stage's worst before its swap: 82.0 ps at `u_sector6/bx_count[2]`) | r28, signoff electrical |
+| Top port skew | 52 ps | 54.2 ps at func SS, fails: 16 of 864 port registers over, latest `u_hit_ingest/g_stream[13].word[29]` (r25: 44.5 ps) | r28, signoff clocks |
+| Top clock slew, TT | 60 ps | passes | r28, signoff clocks |
+| Top static IR drop | 1.9% | 2.35% on VDD, fails, at the clock root's buffers in the edge rows at x 261 to 264 um (r25: 1.43%) | r28, signoff ir |
+| Top LVS, routing | clean | passes (ECO top not run in r28) | r28, signoff lvs, routing |
+| Top detailed routing | no violation | 0 after 9 passes (every wire routed again in the closure stage's touch pass; the trim stage moves no wire) | r28 |
 | Top global routing overflow | none | none, 871,923 um, new layout (r16: none, 852,797 um) | r27 |
 | Sorter drops under restarts | no drop with pairs 27 cycles apart | none: proved for every pattern of restarts (abc pdr, 547 s); at 23 cycles the proof fails, as it must | r27, prove-sorter |
-| Channels between engines | at most 12 um | 11.070 um | r25, check-utilization |
-| SLVT share, whole design | at most 32% | 20.09% | r25, check-slvt |
-| Top DRC | no class beyond a stock block's | passes | r25, signoff drc |
-| IR shares added | 2.5% | 1.77% (engine 0.34%, top 1.43%) | r25, check-ir-share |
-| Flat timing, whole hierarchy | 0 ps | passes in every mode and corner: setup +5.2 ps at func SS (+353.2 ps in shift), hold +1.7 ps at FF and +8.5 ps at SS; setup into the engines reads up to 28.4 ps better through the views (integration notes, section 8) | r25, flat-timing |
-| Idle standard-cell power | 15% of full load | 4.27% (8.69 of 203.69 mW, typical corner) | r25, idle-power |
+| Channels between engines | at most 12 um | 11.070 um | r28, check-utilization |
+| SLVT share, whole design | at most 32% | 20.15% (top 18.64%, engine 20.28%) | r28, check-slvt |
+| Top DRC | no class beyond a stock block's | not run on the r28 top (r25: passes) | r25, signoff drc |
+| IR shares added | 2.5% | 2.69% (engine 0.34%, top 2.35%), from the sign-off figures; check-ir-share was not run, since the top's run wrote no report | r28, signoff ir |
+| Flat timing, whole hierarchy | 0 ps | not run to the end on the r28 top (stopped in its first corner); r25: passes in every mode and corner, setup +5.2 ps at func SS, hold +1.7 ps at FF | r25, flat-timing |
+| Idle standard-cell power | 15% of full load | @@IDLE (r25: 4.27%, 8.69 of 203.69 mW, typical corner) | r28, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
-| Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (22 runs), after the bench fix of commit dca66cf | r25, signoff gatesim |
+| Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (24 items) | r28, signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
 | Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | signoff mutants of this commit (r27) |
 | Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches) | CI of commit 0223799, signoff coverage of this commit (r27) |
@@ -142,8 +137,8 @@ figure does not exist yet.
 | ECO engine hold | 0 ps | +8.1 ps | r18, r21, signoff slack of sector_engine_eco |
 | ECO engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops, 7,787 in all) | r18, r21, scan-shift-engine of the ECO revision |
 | ECO engine four-state simulation | no unknown control output | passes | r18, r21, four-state-engine of the ECO revision |
-| ECO top sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; frozen and its goal open on their 'tool:' rows (r24: SIGNOFF FAIL on the base top's hold and slew) | r25, whole run of ilion_rm_eco |
-| ECO top own checks | all pass | scan shift, four-state, channels, SLVT 20.22%, IR shares 1.77%, idle power 4.27%; flat timing setup +5.7 ps, hold +1.2 ps | r25, checks-eco |
+| ECO top sign-off verdict | SIGNOFF PASS | run ended after its corners check, 13 checks passed, frozen open on its 'tool:' row; the base top's port skew and IR misses apply (r25: SIGNOFF OPEN, 28 checks) | r28, whole run of ilion_rm_eco |
+| ECO top own checks | all pass | not run on the r28 top (r25: all pass) | r25, checks-eco |
 
 ## What is closed and what is open
 
@@ -168,22 +163,19 @@ Closed:
 - Engine, ECO revision: SIGNOFF PASS in its whole run (r18, and again in
   r21 with the engine kept inside its abstract), with 123 cells added and
   none moved. Its scan shift and four-state checks pass (r18, r21).
-- Top, base revision, earlier top RTL: SIGNOFF PASS in its whole run
-  (r25), after the repair stage on the routed top (r19, r23), the closure
-  stage (Vt twins, slew splits, port branches sized on the extraction,
-  hold repair, a route of every wire, then a touch pass on its own
-  extraction; r23, r24)
-  and the trim stage (four Vt twins on the sign-off extraction, no wire
-  moved; r25). Its scan shift, four-state, flat timing, SLVT, channel,
-  IR share and idle power checks pass on the r25 top.
-- Top, ECO revision: the same layout with the ECO engine's views; its own
-  checks (`make checks-eco`) pass on the r25 top, flat timing included
-  (setup +5.7 ps, hold +1.2 ps).
-- Power note (doc/power.rst) for both revisions, on the top of run r25.
+- Top layout of the mended RTL: synthesis, placement, tree and global
+  route with no overflow, detailed route with no violation (r27), and the
+  repair, closure and trim stages (r27, r28). Each stage changed the new
+  layout (repair: 165 slew buffers and 773 hold buffers; closure: 151 Vt
+  twins, a resized port branch, 61 slew splits, 2 clock-pin buffers and
+  1 hold buffer; trim: 2 Vt twins), so no stage's script is left outside
+  the build. In its sign-off run (r28) setup, hold, slew, equivalence,
+  gate-level simulation, mutants, coverage, routing and LVS pass; its
+  channel, SLVT and four-state checks pass.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`); hand-off views of
-  both revisions (`make views`, r25).
+  both revisions (`make views`, collected again from the r28 top).
 - The difference between flat hold timing and hold through the engine's
   views: cause found, views now written before any timing, and an early
   derate on the engines in the top's repair (integration notes, section
@@ -192,17 +184,25 @@ Closed:
   fail on a bad input.
 
 Open (each miss with its figure in signoff/pending):
-- The layout of the mended top (run r27): placed (wns -39.6 ps, the
-  flow's estimate), tree and global route with no overflow, detailed
-  route with no violation (final report, flow SDC: setup -36.2 ps, hold
-  -29.3 ps, 79 slew pins), and its repair stage, routed again with no
-  violation. On the sign-off extraction of the repaired route (repair
-  SDC) it reads setup -10.7 ps, hold -42.3 ps and 9 slew pins, so the
-  closure stage and probably the trim stage follow; they were not run
-  to the end. The sign-off of `ilion_rm` and `ilion_rm_eco` and the own
-  checks of both revisions follow from the new layout. The repair,
-  closure and trim stages of r19 to r25 are generic scripts; whether the
-  new layout needs each of them is not known yet.
+- `ilion_rm` fails two checks on the r28 top, with their figures in
+  signoff/pending. Port skew reads 54.2 ps against 52 ps at func SS (16 of
+  864 port registers over, latest `u_hit_ingest/g_stream[13].word[29]`):
+  the closure stage resizes only the one port branch that it builds, and
+  the lasting fix is a balanced branch for the hit ingest's far port
+  registers in the tree step. Static IR drop reads 2.35% on VDD against
+  1.9% (16.5 mV), at a cluster of the clock root's buffers
+  (`top_clock_delay_2`, `engine_clock_*_0`, `engine_clock_trim_*`) in the
+  first two rows at the south edge, x 261 to 264 um; all 23 nodes under
+  0.6895 V are in that cluster. The root's buffers need to stand off the
+  edge rows or get a strap of their own. With 0.34% in the engine, the
+  shares add to 2.69% against 2.5%.
+- Not run to the end on the r28 top: the DRC check of `ilion_rm`, the
+  whole run of `ilion_rm_eco` (ended after its corners check), the flat
+  timing check, the IR share check and `make checks-eco`. The r28 runs
+  were ended when the machine ran out of memory with two whole sign-off
+  runs and the flat timing check side by side.
+- The power note (doc/power.rst) gives the figures of the earlier top
+  (run r25); the new top's idle share is in the table above.
 - A top mutant survives in the sorter's phase window (`!restart` stuck at
   1 in `late_phase`, track_sorter.sv line 283). A restart that could
   start a burst through that term also sets `flush`, which starts the
@@ -215,12 +215,12 @@ Open (each miss with its figure in signoff/pending):
   large").
 - ECO top: its frozen check and the goal on added and moved cells refuse
   a database that is the base top's byte for byte ("frozen.start is the
-  final layout itself", again with signoff 1.6d in r25); they are pending
+  final layout itself", again with signoff 1.6d in r28); they are pending
   with a 'tool:' reason, and cmp of the two databases and netlists stands
   in.
-- Hold at FF has 2.2 ps of margin on `u_hit_router/_23034_/SI`, the most
-  that Vt twins give on that path; a hold buffer there needs a route,
-  which the finding below would let keep every other wire.
+- Hold has 1.2 ps of margin at SS and 1.8 ps at FF, on the input port
+  path from `cand_data[38]` into the dispatcher (r28); a hold buffer there
+  needs a route, which the finding below would let keep every other wire.
 - The incremental detailed route read about 1,000 spacing violations on
   M1 and M2 in the routed top as it stands (r25, one net changed), all
   but two on clock nets with the tree's non-default rule, so every edit
@@ -228,10 +228,7 @@ Open (each miss with its figure in signoff/pending):
   With the rules cleared from the 322 ruled nets before the route, the
   same probe read 6 violations, all on the changed net (record r25). No
   stage clears them yet.
-- Port registers: port skew passes (44.5 ps against 52 ps) through a
-  branch of its own for the hit ingest's far clock leaves. The lasting fix
-  is a balanced branch for those port registers in the tree step.
-- Flat timing passes (r25), but reads setup into the engines up to
+- Flat timing passed on the earlier top (r25), but read setup into the engines up to
   28.4 ps worse than the sign-off through the views, whose setup arcs carry
   no derate (integration notes, section 8); the views have no margin for it.
 - The base engine has two nets (`u_writer/net11141`, `u_writer/net11158`)
@@ -242,8 +239,8 @@ Open (each miss with its figure in signoff/pending):
   that the trim stage shares from `flow/scripts/routed_session.tcl`; they
   move there at those stages' next change, since an edit of their inputs
   runs them again.
-- Release 1.0: the r22 to r25 runs are a rebuild from a clean checkout
-  taken stage by stage across four sessions; `make signoff` from a clean
+- Release 1.0: the r26 to r28 runs are a rebuild taken stage by stage
+  across three sessions; `make signoff` from a clean
   checkout (a release run on commit f33162b was started, not finished)
   and `signoff run --release` remain.
 - Cell counts are 3.0 times (engine) and 2.4 times (top) the plan's first
