@@ -170,10 +170,23 @@ Own checks
    check_utilization: 0 failed     channels 11.070 um, at most 12
    check_slvt: 0 failed            whole design SLVT 139405 of 691673 cells, 20.15%, at most 32%
    FOUR-STATE PASS ilion_rm        1253 core cycles checked, 0 with an unknown control output
+   SCAN-SHIFT PASS ilion_rm        37 chains, 0 mismatches; 7927 top scan flops, 7787 in each engine
 
-The scan shift check of the top was ended by the kernel for memory in
-its Verilator build, the flat timing check was stopped in its first
-corner with the sign-off runs, and the IR share check and ``make
+   IDLE POWER RATIO 4.16%          8.4558 of 203.3481 mW; top's own cells 5.3687 of 9.0480 mW
+   FAIL  setup func SS: WNS -5.7 ps, TNS -5.7 ps      (flat timing)
+   FAIL  hold  func SS: WNS -11.5 ps, TNS -24.3 ps
+
+The scan shift check's first run was ended by the kernel for memory in
+its Verilator build and passed when run again alone. The flat timing
+check was run again alone after the sign-off runs had ended; its func SS
+run fails, and its other corners and modes had not finished when this
+record was written. Its worst setup path goes from
+``u_hit_router/g_sector[7].g_lane[1].lane_word[17]`` into
+``u_sector7/u_writer/lane_entry[41]`` (-5.7 ps), a path into an engine
+that reads better through the views. Its worst hold path is the input
+port path from ``cand_data[38]`` into ``u_dispatcher/g_input[0].word[9]``
+(-11.5 ps), where the sign-off reads +1.2 ps at SS on the same path; the
+difference is not explained yet. The IR share check and ``make
 checks-eco`` were not run.
 
 Before and after
@@ -208,5 +221,6 @@ Before and after
      - 1.43%
 
 Not checked in this run: the top's DRC, the ECO top's whole run, flat
-timing, IR shares, scan shift, idle power and the ECO revision's own
-checks.
+timing beyond func SS, IR shares and the ECO revision's own checks. CI of
+commit 5c15d60 passed in a clean clone with an empty HOME (8 of 8, about
+24 minutes, beside the own checks).

@@ -106,7 +106,7 @@ of the earlier top RTL's layout, signed off at commit 1fcbc3a.
 | Engine die area | 22,400 um2 | 22,161 um2 | r16, signoff goals |
 | Engine scan chains | 4 on clk_core | shift simulation passes (1,946 and 1,947 flops) | r16, r21, scan-shift-engine |
 | Four-state simulation, final netlists | no unknown control output | engine and top pass (top: 1,253 core cycles after reset, 0 with an unknown control output) | r19 (engine), r28 (top), four-state-engine, four-state-top |
-| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | 1,954 flops on each clk_core chain, 111 on clk_ring (r27); shift simulation of the r28 top: @@SCAN (r25: passes) | r28, scan-shift-top |
+| Top scan chains | 4 on clk_core, 1 on clk_ring, 32 engine chains | 1,954 flops on each clk_core chain, 111 on clk_ring (r27); shift simulation of the r28 top passes on all 37 chains with 0 mismatches (7,927 top scan flops, 7,787 in each engine) | r28, scan-shift-top |
 | Top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on port skew and IR drop, 24 checks passed, run ended before DRC (r25, earlier top RTL: SIGNOFF PASS, 29 checks) | r28, whole run |
 | Top setup, func, SS, extracted | 0 ps | +4.8 ps (`quiet_count[0]` to a hit router entry gate), passes at every corner in both modes (r25: +12.4 ps) | r28, signoff slack |
 | Top hold | 0 ps | +1.8 ps at FF, +3.5 ps at TT, +1.2 ps at SS, each on `cand_data[38]` into `u_dispatcher/g_input[0].word[9]` (r25: +2.2 ps at FF) | r28, signoff slack |
@@ -122,8 +122,8 @@ of the earlier top RTL's layout, signed off at commit 1fcbc3a.
 | SLVT share, whole design | at most 32% | 20.15% (top 18.64%, engine 20.28%) | r28, check-slvt |
 | Top DRC | no class beyond a stock block's | not run on the r28 top (r25: passes) | r25, signoff drc |
 | IR shares added | 2.5% | 2.69% (engine 0.34%, top 2.35%), from the sign-off figures; check-ir-share was not run, since the top's run wrote no report | r28, signoff ir |
-| Flat timing, whole hierarchy | 0 ps | not run to the end on the r28 top (stopped in its first corner); r25: passes in every mode and corner, setup +5.2 ps at func SS, hold +1.7 ps at FF | r25, flat-timing |
-| Idle standard-cell power | 15% of full load | @@IDLE (r25: 4.27%, 8.69 of 203.69 mW, typical corner) | r28, idle-power |
+| Flat timing, whole hierarchy | 0 ps | fails at func SS: setup -5.7 ps (`u_hit_router` lane word into `u_sector7/u_writer/lane_entry[41]`), hold -11.5 ps (`cand_data[38]` into `u_dispatcher/g_input[0].word[9]`, TNS -24.3 ps); the other corners and modes did not finish (r25: passes) | r28, flat-timing |
+| Idle standard-cell power | 15% of full load | 4.16% (8.46 of 203.35 mW, typical corner; top's own cells 5.37 of 9.05 mW) (r25: 4.27%) | r28, idle-power |
 | Engine pair interval, workload | 72 cycles | 38 | engine testbench, run workload |
 | Engine candidate-to-track latency | 80 cycles | 74 (base); 77 (ECO, run conflict) | engine testbenches |
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
@@ -171,7 +171,7 @@ Closed:
   1 hold buffer; trim: 2 Vt twins), so no stage's script is left outside
   the build. In its sign-off run (r28) setup, hold, slew, equivalence,
   gate-level simulation, mutants, coverage, routing and LVS pass; its
-  channel, SLVT and four-state checks pass.
+  channel, SLVT, four-state and scan shift checks pass.
 - ECO revision: patch in eco/, ECO benches (lock, design and bench run in
   CI), the ECO stage on the routed engine (`make eco-engine`), its views
   and the frozen top merged with them (`make eco-top`); hand-off views of
@@ -196,13 +196,21 @@ Open (each miss with its figure in signoff/pending):
   0.6895 V are in that cluster. The root's buffers need to stand off the
   edge rows or get a strap of their own. With 0.34% in the engine, the
   shares add to 2.69% against 2.5%.
+- The flat timing check fails on the r28 top at func SS (the only corner
+  and mode that finished): setup -5.7 ps into `u_sector7/u_writer`
+  (through the views the sign-off reads that path as passing, see the
+  item below), and hold -11.5 ps on the input port path from
+  `cand_data[38]` into `u_dispatcher/g_input[0].word[9]`, where the
+  sign-off reads +1.2 ps at SS. The difference on that top-only path is
+  not explained yet.
 - Not run to the end on the r28 top: the DRC check of `ilion_rm`, the
   whole run of `ilion_rm_eco` (ended after its corners check), the flat
-  timing check, the IR share check and `make checks-eco`. The r28 runs
-  were ended when the machine ran out of memory with two whole sign-off
-  runs and the flat timing check side by side.
+  timing check in its other corners and modes, the IR share check and
+  `make checks-eco`. The r28 sign-off runs were ended when the machine ran
+  out of memory with two whole sign-off runs and the flat timing check
+  side by side.
 - The power note (doc/power.rst) gives the figures of the earlier top
-  (run r25); the new top's idle share is in the table above.
+  (run r25); the new top's idle share (4.16%) is in the table above.
 - A top mutant survives in the sorter's phase window (`!restart` stuck at
   1 in `late_phase`, track_sorter.sv line 283). A restart that could
   start a burst through that term also sets `flush`, which starts the
@@ -277,8 +285,9 @@ chains included), and the top's synthesis with its early checks. It took
 5dad5c9), 32 minutes on the slower machine of run r21 (commit
 8aa0f33), 27 minutes beside a running top route (commit 259620d), and
 33 and 24 minutes beside a running `make signoff` (commits 515e859 and
-3059128, 8 of 8 each) and 39 minutes beside a running top route (commit
-2ad81bc, 8 of 8).
+3059128, 8 of 8 each), 39 minutes beside a running top route (commit
+2ad81bc, 8 of 8) and 24 minutes beside the own checks (commit 5c15d60,
+8 of 8).
 
     make signoff
 
