@@ -180,6 +180,37 @@ file delete -force [file join $work_folder top.spef] [file join $work_folder eng
 # The tree is built, as at sign-off, so the SDC's port budgets take their
 # reference pins from the propagated clocks.
 set ::clock_tree_built 1
+
+# The port budgets count from the mean clock arrival of the top's
+# registers. The sign-off of the top sees the engines as blocks and leaves
+# them out of that mean. Flat, the budget helper finds the engines' own
+# registers too, and its reference moved 12.7 ps earlier (hold -11.5 ps on
+# cand_data[38] where the top's sign-off read +1.2 ps, run r28). Each time
+# an SDC sources the helper, its register list is cut to the top's own.
+set ::flat_engines $engines
+proc top_registers_only {command code result operation} {
+  if {[file tail [lindex $command 1]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found [::clock_arrival::every_latency $skip]
+    set kept {}
+    dict for {clock pins} $found {
+      dict for {pin corners} $pins {
+        set instance [lindex [split [sta::get_full_name $pin] /] 0]
+        if {$instance in $::flat_engines} continue
+        dict set kept $clock $pin $corners
+      }
+    }
+    return $kept
+  }
+  puts "NOTE  port budgets from the mean clock arrival of the top's own registers"
+}
+trace add execution source leave top_registers_only
 cd $::env(FLAT_ROOT)
 foreach file $constraints {
   if {![quietly "read_sdc [file tail $file]" [list source $file]]} { finish }

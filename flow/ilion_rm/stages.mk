@@ -321,6 +321,41 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Top level: clock root and far port gates on the closed top
+# ----------------------------------------------------------------------------
+
+# The tree step left the clock root's 56 buffers in the channel's first
+# rows by the clk_core pin, where they read 2.35% of static drop on VDD in
+# run r28 against 1.9%, and one hit ingest gate 118 um from its driver,
+# whose registers read 54.2 ps of port skew against 52 ps. This stage moves
+# the root's trim and delay buffers above the first M8 VDD strap (7.52 um),
+# one to a row, and gives a port gate whose registers lie 40 ps or more
+# after the mean its SLVT twin. It routes only the changed nets, with the
+# tree's non-default rules cleared (record r25). The route repeats exactly
+# only at its thread count.
+.PHONY: root-top
+
+TOP_ROOT_RESULT   := $(TOP_WORK)/results/asap7/ilion_rm/root
+TOP_ROOT_CORES    := 12
+TOP_ROOT_SETTINGS  = ROOT_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) ROOT_CLEAR_HEIGHT=7.5 ROOT_PORT_OFFSET=40
+TOP_ROOT_INPUTS   := flow/scripts/ilion_rm_root.tcl flow/scripts/routed_route.tcl \
+                     flow/scripts/routed_session.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
+
+$(TOP_STAMPS)/root.hash: HASH = $(call top_hash_of,$(TOP_ROOT_INPUTS),echo $(TOP_ROOT_CORES) $(TOP_ROOT_SETTINGS))
+
+root-top: $(TOP_STAMPS)/root.done
+
+$(TOP_STAMPS)/root.done: $(TOP_STAMPS)/closure.done $(TOP_STAMPS)/root.hash
+	rm -rf $(TOP_ROOT_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/root
+	$(TOP_ORFS) FLOW_VARIANT=root NUM_CORES=$(TOP_ROOT_CORES) $(TOP_ROOT_SETTINGS) \
+	  ROOT_SOURCE=$(TOP_CLOSURE_RESULT)/6_final.odb \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_root.tcl RUN_LOG_NAME_STEM=8_root
+	$(TOP_ORFS) FLOW_VARIANT=root NUM_CORES=$(TOP_ROOT_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=root \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_image.tcl RUN_LOG_NAME_STEM=6_image
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Top level: Vt trim of the closed top
 # ----------------------------------------------------------------------------
 
@@ -328,25 +363,29 @@ $(TOP_STAMPS)/closure.done: $(TOP_STAMPS)/repair.done $(TOP_STAMPS)/closure.hash
 # FF (-9.0 ps) and one slew pin at SS (324.1 ps) in run r24, on paths whose
 # wires it had not changed. An incremental route would keep the other
 # wires, but on this top it leaves hundreds of metal spacing violations
-# that do not fall (runs r23 and r24). This stage mends such misses by Vt
-# twins alone, which keeps every wire, so that the closure stage's
-# extraction stays that of the final layout: a faster twin on the worst
+# that do not fall (runs r23 and r24). This stage mends such misses, on the
+# root stage's result, by Vt twins alone, which keeps every wire, so that
+# the extraction stays that of the final layout: a faster twin on the worst
 # path's cells for setup, a slower twin on the short path's cells (launch
 # register first) for hold, a faster twin of the driver for slew. Its
 # margins are those that the sign-off reads, since no wire moves: 2 ps of
 # setup at SS (the touch pass's route in run r28 left one endpoint at
-# -0.4 ps, which the launch register's SLVT twin took to +4.8 ps), 2 ps of
+# -0.4 ps, which the launch register's SLVT twin took to +4.8 ps), 1 ps of
 # hold at FF (the launch register's RVT twin gained 8.4 ps on
 # u_hit_router/_23034_/SI in a probe with the sign-off extraction and
-# views) and 1% under the 320 ps slew limit. The sign-off run, the checks
-# and the ECO revision read this variant.
+# views; with 2 ps, the root stage's result of run r29 left
+# u_dispatcher/g_sector[4].pin_word[1][6] at +1.81 ps with every cell of
+# its path at RVT) and 1% under the 320 ps slew limit. An engine input keeps 36 ps
+# of setup through the views, since flat timing read the path into
+# u_sector7/hit_data[49] 32.6 ps worse than they did (run r29). The
+# sign-off run, the checks and the ECO revision read this variant.
 .PHONY: trim-top
 
 TOP_TRIM_RESULT      := $(TOP_WORK)/results/asap7/ilion_rm/trim
-TOP_TRIM_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_touch
+TOP_TRIM_PARASITICS  := $(CURDIR)/build/signoff/ilion_rm.parasitics_root
 TOP_TRIM_CORES       := 4
-TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_SETUP_TARGET=2 \
-                        TRIM_HOLD_MARGIN=2 TRIM_SETUP_MARGIN=10 \
+TOP_TRIM_SETTINGS     = TRIM_SDC=$(CURDIR)/$(TOP_REPAIR_SDC) TRIM_SETUP_TARGET=2 TRIM_ENGINE_SETUP_TARGET=36 \
+                        TRIM_HOLD_MARGIN=1 TRIM_SETUP_MARGIN=10 \
                         TRIM_SLEW_LIMIT=320 TRIM_SLEW_MARGIN=1
 TOP_TRIM_INPUTS      := flow/scripts/ilion_rm_trim.tcl flow/scripts/routed_session.tcl $(TOP_FLOW_SDC) $(TOP_REPAIR_SDC)
 
@@ -354,11 +393,11 @@ $(TOP_STAMPS)/trim.hash: HASH = $(call top_hash_of,$(TOP_TRIM_INPUTS),echo $(TOP
 
 trim-top: $(TOP_STAMPS)/trim.done
 
-$(TOP_STAMPS)/trim.done: $(TOP_STAMPS)/closure.done $(TOP_STAMPS)/trim.hash
-	signoff run signoff/ilion_rm.toml -D variant=closure --only parasitics --out $(TOP_TRIM_PARASITICS)
+$(TOP_STAMPS)/trim.done: $(TOP_STAMPS)/root.done $(TOP_STAMPS)/trim.hash
+	signoff run signoff/ilion_rm.toml -D variant=root --only parasitics --out $(TOP_TRIM_PARASITICS)
 	rm -rf $(TOP_TRIM_RESULT) $(TOP_WORK)/logs/asap7/ilion_rm/trim
 	$(TOP_ORFS) FLOW_VARIANT=trim NUM_CORES=$(TOP_TRIM_CORES) $(TOP_TRIM_SETTINGS) \
-	  TRIM_SOURCE=$(TOP_CLOSURE_RESULT)/6_final.odb TRIM_PARASITICS=$(TOP_TRIM_PARASITICS)/parasitics \
+	  TRIM_SOURCE=$(TOP_ROOT_RESULT)/6_final.odb TRIM_PARASITICS=$(TOP_TRIM_PARASITICS)/parasitics \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/ilion_rm_trim.tcl RUN_LOG_NAME_STEM=8_trim
 	$(TOP_ORFS) FLOW_VARIANT=trim NUM_CORES=$(TOP_TRIM_CORES) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	IMAGE_STAGE=6_final $(TOP_ORFS) FLOW_VARIANT=trim \

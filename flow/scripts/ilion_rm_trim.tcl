@@ -9,8 +9,9 @@
 # valid: the figures that this stage prints are those of the final route.
 #
 # Setup: each endpoint whose slow-corner setup slack is under
-# TRIM_SETUP_TARGET (ps) has the data cells of its worst path swapped one by
-# one to the next faster twin, until the target is met. A swap is undone
+# TRIM_SETUP_TARGET (ps), or under TRIM_ENGINE_SETUP_TARGET at an engine's
+# input, has the data cells of its worst path swapped one by one to the
+# next faster twin, until the target is met. A swap is undone
 # when it does not raise the endpoint's slack or when the fast-corner hold
 # slack at the cell's pins falls under TRIM_HOLD_MARGIN.
 #
@@ -130,7 +131,7 @@ proc swap_to {inst master} {
 # Endpoints whose slack of a kind (max or min) is under a margin in ps
 proc ends_under {kind margin} {
   set ends {}
-  foreach path_end [sta::find_timing_paths -path_delay $kind -group_path_count 1000 \
+  foreach path_end [sta::find_timing_paths -path_delay $kind -group_path_count 20000 \
                       -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [$path_end pin]
   }
@@ -161,17 +162,33 @@ report_trim "before"
 # Setup
 # ----------------------------------------------------------------------------
 
+# An engine's input is held to TRIM_ENGINE_SETUP_TARGET, since the views'
+# setup arcs carry no derate. The arc of u_sector7/hit_data[49] reads
+# 5.7 ps at SS, where the engine's derated paths from that pin give
+# 31.3 ps, and flat timing of both netlists read the path 32.6 ps worse
+# than the views (run r29). The target is a margin for flat timing: an
+# engine input left under it is reported, and only one under
+# TRIM_SETUP_TARGET stops the stage.
 set setup_target $::env(TRIM_SETUP_TARGET)
+set engine_target $::env(TRIM_ENGINE_SETUP_TARGET)
 set faster {R L L SL}
-set setup_ends [ends_under max $setup_target]
-puts "Trim setup: [llength $setup_ends] endpoints under $setup_target ps"
+set setup_ends {}
+foreach end_pin [ends_under max [expr {max($setup_target, $engine_target)}]] {
+  set iterm [sta::sta_to_db_pin $end_pin]
+  set on_engine [expr {$iterm ne "NULL" && $iterm ne "" && [[$iterm getInst] isBlock]}]
+  if {$on_engine || [get_property $end_pin slack_max] < $setup_target} {
+    lappend setup_ends [list $end_pin [expr {$on_engine ? $engine_target : $setup_target}]]
+  }
+}
+puts "Trim setup: [llength $setup_ends] endpoints under $setup_target ps, or under $engine_target ps at an engine"
 
-foreach end_pin $setup_ends {
+foreach entry $setup_ends {
+  lassign $entry end_pin end_target
   set end [get_full_name $end_pin]
   set before [get_property $end_pin slack_max]
   lassign [path_to $end_pin max] path_end cells
   foreach inst $cells {
-    if {[get_property $end_pin slack_max] >= $setup_target} break
+    if {[get_property $end_pin slack_max] >= $end_target} break
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
     set vt [vt_of $master_name]
@@ -194,6 +211,9 @@ foreach end_pin $setup_ends {
   }
   set after [get_property $end_pin slack_max]
   puts "Trim setup: $end [format %.2f $before] -> [format %.2f $after] ps"
+  if {$after < $end_target && $end_target > $setup_target} {
+    puts "Trim setup: $end left under the engine target of $end_target ps"
+  }
   if {$after < $setup_target} {
     utl::error FLW 971 "setup trim: $end left at [format %.2f $after] ps, under $setup_target ps"
   }
