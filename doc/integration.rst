@@ -212,7 +212,8 @@ The worst hold path through the views at SS in run r16 is an input path
 8.8 ps worse flat. The port budgets count from the register clock pin
 nearest the mean arrival, and flat that pin is one of the engines'
 registers (621.5 ps), while through the views it is one of the hit
-router's (630.3 ps).
+router's (630.3 ps). The flat timing check therefore takes the mean over
+the top's own registers, as the top's sign-off does.
 
 Setup into the engines reads better through the views than flat, for the
 same kind of reason. The views' setup arcs are the engine's internal data
@@ -228,7 +229,10 @@ figures would be 246.7 and 239.3 ps, and the arc 38.8 ps, so the derates
 account for about 24 of the 28.4 ps. The worst figures of the two
 analyses (+12.4 ps through the views, +5.2 ps flat) are therefore on
 different paths. Flat timing is the reference for setup on paths into the
-engines too, and passes in every mode and corner in r25.
+engines too. The top's trim stage keeps 36 ps of setup through the views at
+every engine input, since the path into ``u_sector7/hit_data[49]`` read
+32.6 ps worse flat in run r29 (a view arc of 5.7 ps against 31.3 ps from
+the engine's derated paths).
 
 The mean latency of the engine's registers behind its clock pin is written
 beside the views, and the top's clock tree allows for it. The table gives

@@ -553,6 +553,12 @@ apart from the rest of the tree, as follows:
    sixth earliest engine's registers meet the mean arrival of the top's
    registers. The engines that are earlier still get delay buffers at the
    head of their own chain.
+4. The delay chain and the engines' delay buffers are moved from the
+   port's edge rows to the channel rows above the first M8 VDD strap
+   (7.5 um), one to a row beside the channel's VDD strap, so that no
+   supply rail carries more than two of them. In the edge rows they drew
+   2.35% of static drop (run r28). The first buffer of each engine chain
+   stays at the port with the long wire that it drives.
 
 The table gives the result at SS in run r12.
 

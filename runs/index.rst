@@ -687,6 +687,72 @@ means that the stage did not produce the figure.
      - not run
      - 185,293
 
+   * - r29a
+     - ilion_rm
+     - root stage, first form: all 56 root buffers moved off the edge rows, stream 13 gate fed by a buffer of its own, incremental route with the non-default rules cleared (0 violations after 3 passes); timing from the trim stage's sign-off extraction with the repair SDC; dropped (engine clock pins up to 48 ps earlier)
+     - 56 moved, 1 added
+     - -10.50
+     - --
+     - -51.76
+     - --
+     - 0
+     - --
+
+   * - r29b
+     - ilion_rm
+     - root stage, second form: heads kept, the same feed buffer (0 violations after 3 passes); the trim stage stopped at a hold endpoint of -0.10 ps; dropped
+     - 48 moved, 1 added
+     - -0.30
+     - --
+     - -4.79
+     - --
+     - 0
+     - --
+
+   * - r29c
+     - ilion_rm
+     - root stage as kept: 48 trim and delay buffers moved, stream 13 gate swapped to its SLVT twin, 49 nets routed incrementally (0 violations after 2 passes, 12 min); timing from the trim stage's sign-off extraction with the repair SDC
+     - 48 moved, 1 swapped
+     - -0.30
+     - --
+     - +1.55
+     - --
+     - 0
+     - 185,294
+
+   * - r29d
+     - ilion_rm
+     - trim stage (3 Vt twins, no wire moved), engine inputs held to 36 ps of setup
+     - 3 swapped
+     - +4.94
+     - 0
+     - +1.55
+     - --
+     - 0
+     - 185,294
+
+   * - r29e
+     - ilion_rm
+     - whole sign-off run of ilion_rm on the r29 top: SIGNOFF PASS, 29 checks; IR drop 1.38%, port skew 51.7 ps; hold +0.3 ps at FF
+     - --
+     - +4.9
+     - 0
+     - +1.6
+     - --
+     - 0
+     - 185,294
+
+   * - r29f
+     - ilion_rm
+     - whole sign-off run of ilion_rm_eco on the same layout: SIGNOFF OPEN, 28 checks passed, open on the frozen check and its goal ('tool:' rows); hold +0.3 ps at FF
+     - --
+     - +4.9
+     - 0
+     - +1.6
+     - --
+     - 0
+     - 185,294
+
 Cell counts are the synthesis report's, buffers and ties included. Area is the
 cell area including the six SRAMs of an engine (2,064 um2).
 
@@ -721,3 +787,4 @@ The records below give the cause and the decision of each run.
 - *r26: top mended for a count restart and overlapping resets, new layout* (r26_top_restart_reload.rst)
 - *r27: the sorter's rank over four cycles, the mended top laid out again* (r27_top_rank.rst)
 - *r28: closure and trim of the new top, sign-off of both revisions* (r28_top_closure.rst)
+- *r29: clock root off the edge rows, port gate twin, sign-off of both revisions* (r29_top_root.rst)

@@ -373,7 +373,7 @@ $(TOP_STAMPS)/root.done: $(TOP_STAMPS)/closure.done $(TOP_STAMPS)/root.hash
 # -0.4 ps, which the launch register's SLVT twin took to +4.8 ps), 1 ps of
 # hold at FF (the launch register's RVT twin gained 8.4 ps on
 # u_hit_router/_23034_/SI in a probe with the sign-off extraction and
-# views; with 2 ps, the root stage's result of run r29 left
+# views; with 2 ps, an earlier form of the root stage in run r29 left
 # u_dispatcher/g_sector[4].pin_word[1][6] at +1.81 ps with every cell of
 # its path at RVT) and 1% under the 320 ps slew limit. An engine input keeps 36 ps
 # of setup through the views, since flat timing read the path into
