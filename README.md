@@ -82,9 +82,9 @@ Figures come from the run records in runs/ or from the check named in each
 row. Every top and ECO top row is of the new top layout (run r29: the
 build folder of runs r26 to r29, top synthesized and routed at commit
 2ad81bc, closure stage at commit 1b98349, root and trim stages at commit
-61c263c; sign-off figures in runs/signoff.csv), and the mutant, coverage
-and proof rows of the top are of the RTL of commit 2ad81bc (r27, and
-again in the sign-off runs of r29). Engine rows marked r21 come from a
+61c263c; sign-off figures in runs/signoff.csv). The top's RTL is that of
+commit 2ad81bc: its mutant and coverage rows come from the sign-off runs
+of r29, and its proof row from r27. Engine rows marked r21 come from a
 rebuild of commit 19b15dc (flow of commit 5dad5c9) in an empty build
 folder, whose engine figures the rebuilds of runs r22 (commit a4dfab2)
 and r26 (commit 1c5aac9) repeated, rows marked r18 from the flow of
@@ -130,8 +130,8 @@ of the earlier top RTL's layout, signed off at commit 1fcbc3a.
 | Top pair interval, slowest sector | 72 cycles | 66 | top testbench, run workload |
 | Gate-level runs | all pass | engine passes (r18); top passes on the synthesized and final netlists with every initialisation (24 items), both revisions | r29, signoff gatesim |
 | Mutants, engine | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI of commit 0223799 |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | signoff mutants of this commit (r27) |
-| Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches) | CI of commit 0223799, signoff coverage of this commit (r27) |
+| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (17 of 20 at commit 0223799) | r29, signoff mutants (r27: the same) |
+| Coverage, engine and top | 90% of lines and branches | passes (top: 99.9% of lines, 98.7% of branches) | CI of commit 0223799, r29 signoff coverage of the top |
 | ECO engine sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with the engine inside its abstract (r18: 29 passed) | r21, whole run of sector_engine_eco |
 | ECO cells added or moved | 400 | 123 added, 0 moved (12 removed, 29 resized) | r18, r21, signoff frozen of sector_engine_eco |
 | ECO engine setup, func, SS | 0 ps | +7.5 ps (r18: +8.6 ps, before the keep-out) | r21, signoff slack of sector_engine_eco |
